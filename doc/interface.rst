@@ -1,0 +1,323 @@
+Beetleweed-CFL interface specification
+======================================
+
+Beetleweed-CFL takes segment records of curved contours from the curve preprocessor and returns the contours'
+vertices, snapped to the 0.1 nm write grid, to the rasterizer. This note gives everything that is seen at the
+ports and registers. The arithmetic behind each vertex is in the design specification (sections Arithmetic and
+Repair), which the reference model follows bit for bit.
+
+Ports
+-----
+
+All timed ports are registered at the block edge. An input goes straight into a flop, at most through that
+flop's enable, and an output comes straight from a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 850 MHz (1.176 ns)
+   * - ``cfg_sync``
+     - in
+     - 1
+     - ``clk_core``
+     - phase of ``clk_cfg`` (section Clocks)
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - asynchronous
+     - register port reset (ARESETn), active low
+   * - ``seg_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - a segment record is offered
+   * - ``seg_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - the record is taken in a cycle where both are high
+   * - ``seg_slot_ready``
+     - out
+     - 8
+     - ``clk_core``
+     - bit s is high while slot s can take a record
+   * - ``seg_data``
+     - in
+     - 256
+     - ``clk_core``
+     - segment record
+   * - ``vtx_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - a vertex is offered
+   * - ``vtx_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - the vertex is taken in a cycle where both are high
+   * - ``vtx_data``
+     - out
+     - 64
+     - ``clk_core``
+     - vertex
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - both
+     - see below
+     - ``clk_cfg``
+     - AXI4-Lite slave, 8-bit address, 32-bit data
+   * - ``scan_en``
+     - in
+     - 1
+     - mode ``shift``
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - mode ``shift``
+     - scan chains 0 to 7 (chain 7 on ``clk_cfg``)
+
+The register port has ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[7:0]``, ``s_axi_wvalid``,
+``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
+``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[7:0]``, ``s_axi_rvalid``,
+``s_axi_rready``, ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. There is no ``AxPROT``: the block has one
+privilege level.
+
+Clocks
+------
+
+``clk_cfg`` is ``clk_core`` divided by 2 inside the block. Its flop toggles on every ``clk_core`` edge, except
+that in a cycle where ``cfg_sync`` is high the flop is set, so ``clk_cfg`` is high after the next ``clk_core``
+edge. If it was in phase already, nothing changes. Otherwise ``clk_cfg`` stays high for one more ``clk_core``
+cycle, which is never a short pulse. The AXI fabric and all other instances take their 425 MHz phase from the
+same ``cfg_sync``, which the chip asserts at least once after power-up and before it releases ``rst_cfg_n``. The
+divider has no reset and runs through both resets.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each is synchronized into its own clock by two flops, so it
+takes effect two edges of its clock after the pin changes. The table gives what each reset does alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Ports while in reset
+   * - ``rst_core_n``
+     - contexts, pending records, stacks, pipelines, rings, output buffer
+     - registers and counters
+     - ``seg_ready`` and ``seg_slot_ready`` low, ``vtx_valid`` low
+   * - ``rst_cfg_n``
+     - ``TOLERANCE``, ``DEPTH_LIMIT``, counters and ``STATUS`` flags to their defaults
+     - all core state, traffic goes on
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready`` low, ``s_axi_bvalid``, ``s_axi_rvalid`` low
+
+``rst_core_n`` is the reset of the chip's whole ``clk_core`` domain, the preprocessor and rasterizer included, so
+traffic restarts at a contour boundary. Contours cut by a core reset are not terminated at the output: vertices
+of them that left before the reset stay sent, and nothing more of them follows. ``rst_cfg_n`` is asserted
+together with the fabric's side of the register port, so no response is owed across it.
+
+The first cycle after a reset ends is the first cycle in which its synchronized reset is low. In that cycle the
+ports behind it may show ready, and a transfer in it is accepted and handled as any other.
+
+Segment port
+------------
+
+A record is taken in every cycle where ``seg_valid`` and ``seg_ready`` are high. It is 256 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[28i+27:28i]``, i = 0 to 8
+     - value ``v<i>``, signed 28 bits
+   * - ``[254:252]``
+     - slot (context number)
+   * - ``[255]``
+     - last segment of the contour
+
+Coordinates have 6 fraction bits of the write grid (one grid unit is 64). Weights are positive, unsigned, with 26
+fraction bits, so 1.0 is ``0x4000000``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``v0`` to ``v8``
+   * - cubic (``v8[27]`` = 0)
+     - ``X0 Y0 X1 Y1 X2 Y2 X3 Y3 W``, four control points with one common weight ``W`` = ``v8[26:0]``
+   * - arc (``v8[27]`` = 1)
+     - ``X0 Y0 W0 X1 Y1 W1 X2 Y2 W2``, a rational quadratic in standard form
+
+An arc must have ``W0`` and ``W2`` equal to 1.0. The block does not read ``v2`` and ``v8[26:0]`` of an arc and
+takes both as 1.0. ``W1`` is the cosine of half the arc's angle, so an arc spans at most a half circle. The
+control points of a cubic and the end points of an arc must lie within 2^27 - 1 of each other in each
+coordinate. A segment continues where the one before it in the same slot ended: only the first segment of a
+contour gives the contour's start point, and the ``X0 Y0`` of later segments must equal the end of the one
+before (they are not read).
+
+Slots and ``seg_slot_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot has one context and one pending record. ``seg_slot_ready[s]`` is high while the pending record of slot
+s is free and no record for s is on its way to it. The preprocessor sends a record for slot s only while the bit
+is high, and must ignore the bit for the two cycles after a transfer for s, because it is registered on both
+sides. From the third cycle after the transfer the bit includes the accepted record. It can be high again at that
+point, if the context was idle and took the record at once.
+
+``seg_ready`` falls only when a record waits for a pending record that is taken, which a preprocessor that keeps
+the rule above never causes, and during a core reset. A record that waits blocks the port for all slots until its
+pending record frees. Records of one slot are handled in the order they arrive.
+
+Vertex port
+-----------
+
+A vertex is taken in every cycle where ``vtx_valid`` and ``vtx_ready`` are high. ``vtx_data`` holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[23:0]``
+     - x, signed grid units
+   * - ``[47:24]``
+     - y, signed grid units
+   * - ``[50:48]``
+     - slot
+   * - ``[51]``
+     - first vertex of the contour
+   * - ``[52]``
+     - last vertex of the contour
+   * - ``[54:53]``
+     - source: 0 start point, 1 cubic chord end, 2 arc chord end
+   * - ``[55]``
+     - closure error: the contour's end did not meet its start (on its last vertex only)
+   * - ``[63:56]``
+     - zero
+
+The vertices of one slot leave in order, and each contour's first vertex is its start point. A closed contour
+leaves without its closing vertex, which equals the start point, so the rasterizer closes every contour from its
+last vertex to its first. Contours of different slots interleave in any order. ``vtx_valid`` stays high and
+``vtx_data`` stays unchanged until the vertex is taken.
+
+Registers
+---------
+
+Addresses are byte offsets. Bits [1:0] of an address are ignored. A write applies the bytes whose ``s_axi_wstrb``
+bit is set, except where the table says that any write acts. A read of an address that holds no register returns
+0 with ``SLVERR``, a write to it changes nothing and answers ``SLVERR``. Every other access answers ``OKAY``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - ``0x0CF10100``
+     - block code ``0x0CF1`` in [31:16], version 1.0 in [15:0]; writes are ignored
+   * - 0x04
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [7:0] context busy (live), [8] stack overflow, [9] closure error, [10] record for a missing slot, each
+       flag sticky and cleared by writing 1 to it
+   * - 0x08
+     - ``TOLERANCE``
+     - RW
+     - 64
+     - [27:0] chord tolerance, same units as the values (64 is one grid unit)
+   * - 0x0C
+     - ``DEPTH_LIMIT``
+     - RW
+     - 12
+     - [5:0] largest subdivision level, 0 to 32; a write of more than 32 stores 32
+   * - 0x10
+     - ``ERR_STACK``
+     - RO, any write clears
+     - 0
+     - [15:0] stack overflows, saturating at 0xFFFF
+   * - 0x14
+     - ``ERR_CLOSURE``
+     - RO, any write clears
+     - 0
+     - [15:0] contours whose end did not meet their start, saturating
+   * - 0x18
+     - ``ERR_SLOT``
+     - RO, any write clears
+     - 0
+     - [15:0] records dropped for a slot without a context, saturating
+   * - 0x1C
+     - ``LOOPS``
+     - RO, any write clears
+     - 0
+     - [15:0] loops removed by repair, saturating
+
+A context busy bit is high while the context holds a segment. Unused bits read 0.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one address or resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a read and a write of one register accepted in the same ``clk_cfg`` cycle
+     - the read returns the value from before the write
+   * - a write that clears a counter in the ``clk_core`` cycle of an event that counts
+     - the clear acts first, so the counter reads 1
+   * - a ``STATUS`` write of 1 to a flag in the cycle of a new event of that flag
+     - the flag stays set
+   * - a ``clk_cfg`` strobe (a register write or clear) seen by the ``clk_core`` domain
+     - it is high for two ``clk_core`` cycles and acts exactly once
+   * - a ``TOLERANCE`` or ``DEPTH_LIMIT`` write while segments are in flight
+     - a segment uses the values sampled when its record enters its pending record; a record transferred 8 or
+       more ``clk_core`` cycles after ``s_axi_bvalid`` of the write sees the new value, one transferred earlier
+       may see either
+   * - a write address and write data arriving in different cycles
+     - the write takes place when both have arrived; ``s_axi_awready`` and ``s_axi_wready`` rise together
+   * - a new read or write while a response waits for ``s_axi_rready`` or ``s_axi_bready``
+     - it is not accepted until the response is taken (one access of each kind at a time)
+   * - two contexts on one stack SRAM or one ring SRAM
+     - each context has its own cycles on the macro, so they never meet
+   * - a record for slot s while the pending record of s is taken
+     - the record waits at the port and ``seg_ready`` falls until it can move on
+   * - a context whose ring has no free entry reaches an emit
+     - the step is cancelled and repeats at that context's next turn, other contexts go on
+   * - a record for a slot without a context (only with 6 contexts)
+     - the record is dropped, ``ERR_SLOT`` counts and ``STATUS[10]`` is set
+   * - ``cfg_sync`` high while ``clk_cfg`` is already in phase
+     - nothing changes
+   * - ``cfg_sync`` high while ``clk_cfg`` is out of phase
+     - ``clk_cfg`` stays high for one more ``clk_core`` cycle, and register accesses in flight on the fabric side
+       must not span it (the chip aligns the phase before it releases ``rst_cfg_n``)
+   * - ``rst_core_n`` alone
+     - as in section Resets; ``STATUS[7:0]`` reads 0 while it is asserted
+   * - ``rst_cfg_n`` alone
+     - as in section Resets; segments in flight keep the tolerance and depth limit they loaded

@@ -1,0 +1,333 @@
+Beetleweed-CFL design specification
+===================================
+
+Beetleweed-CFL flattens curved contours for one stripe channel of the mask-writer data path. Segment records
+arrive from the curve preprocessor, each segment is cut into chords by recursive midpoint subdivision, the chord
+end points are divided out of homogeneous space and snapped to the 0.1 nm write grid, small self-intersections
+are repaired, and the vertices leave for the rasterizer. The block is one hard macro, closed flat on ASAP7 at
+850 MHz and placed 12 times on the chip. What is seen at the ports and registers is in the interface
+specification. This note gives the plan behind it, the arithmetic that the reference model follows bit for bit,
+and the sizes and margins of the layout.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - Ingest
+     - ``cfl_ingest``
+     - port registers, skid buffer, arc translation and tolerance scaling, one pending record per context,
+       ``seg_slot_ready``, context load
+   * - Context register file
+     - ``cfl_context_rf``
+     - N contexts of 252 bits, read ports A and B, write ports 0 and 1, flops and muxes, a clock gate per context
+   * - Subdivide and test
+     - ``cfl_subdivide``
+     - turn counter, per-context state, flatness test, de Casteljau split, depth check, start step, credit check
+   * - Subdivision stack
+     - ``cfl_stack``
+     - stack pointers, push and pop, overflow, N/2 stack SRAMs
+   * - Divide and snap
+     - ``cfl_divide_snap``
+     - pipelined projective divide and half-even snap, offset add, clamp
+   * - Repair
+     - ``cfl_repair``
+     - per-contour window, duplicate and spike collapse, orientation tests, loop removal, closure check
+   * - Rings and output
+     - ``cfl_ring``
+     - N/2 ring SRAMs, per-context pointers and credits, output arbiter, vertex skid buffer and port registers
+   * - Registers
+     - ``cfl_regs``
+     - AXI4-Lite slave on ``clk_cfg``, tolerance, depth limit, counters and flags on ``clk_core``
+   * - Clocks and resets
+     - ``cfl_clock_reset``
+     - ``clk_cfg`` divider and its clock buffer, reset synchronizers
+
+The SRAMs, clock gates and synchronizers sit behind the wrappers ``cfl_sram_stack``, ``cfl_sram_ring``,
+``cfl_clock_gate`` and ``cfl_reset_sync``. N, the context count, is the package parameter ``CONTEXTS``. It is 8,
+which gives four stack and four ring SRAMs with two contexts each (the first synthesis run record gives the
+reason). The RTL also builds at 6 for the cell count, which is not verified further.
+
+Data flow
+---------
+
+A record for slot s is registered at the port, passes the arc translation and tolerance scaling, and waits in
+the pending record of context s. When context s is idle, the ingest writes the record into the context register
+file and hands the context's state to the subdivision unit. The context then takes one step at each of its turns
+until its segment is done. A step emits the current piece or splits it. An emit sends the piece's end point to
+divide and snap and pops the next piece from the context's stack. A split keeps the left half in the register
+file and pushes the right half. Divide and snap turns each point into a grid vertex. Repair keeps the last three
+vertices of each contour open, removes duplicates, spikes and loops among them, and writes each vertex that no
+later vertex can change into the context's ring. The output arbiter drains the rings to the vertex port.
+
+Each contour's start point goes through divide and snap and repair like any vertex, so repair can test the first
+edge and check closure against it. The start point is sent by the first step of a contour's first segment: if
+that step splits, the divide and snap slot that a split leaves unused carries the start point, and if it would
+emit, the step sends the start point instead and the emit follows at the next turn.
+
+The subdivide loop
+------------------
+
+A turn counter steps through the contexts in a fixed order, one a cycle, so each context takes one step every N
+cycles and the loop gives one step a cycle while N contours are in flight. A context's step runs through stages
+L0 to L5, and the next turn of the same context starts at L0 only after L5 has written the register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - L0
+     - read port A reads the context into the input registers of the subdivision unit
+   * - L1
+     - second differences of the control polygon
+   * - L2
+     - absolute values, largest value, compare with the tolerance, depth and credit checks, verdict registered;
+       read port B reads the same context into the split registers
+   * - L3
+     - de Casteljau sums; an emit issues the stack pop and sends the end point to divide and snap, a start step
+       sends the start point
+   * - L4
+     - last sums and half-even rounding; pop data returns from the SRAM (218 ps plus wire)
+   * - L5
+     - write port 0 writes the left half or the popped piece, a split pushes its right half
+   * - L6, L7
+     - empty at N = 8, so the next turn of the context reads at L0 what L5 wrote
+
+Write port 1 belongs to the ingest, which loads a record into an idle context in any cycle. A context is idle from
+the L3 of the emit that finds its stack empty until its next record is loaded. Because a load can take place in
+the cycles L4 to L7 of that last turn, a context with a pending record loses no turn between segments.
+
+Besides its 252 bits in the register file, each context keeps in flops of the subdivision unit its level (0 to
+32), kind, last-segment flag, contour-open flag, start-pending flag, scaled tolerance (29 bits), depth limit (6
+bits), arc offset (two 22-bit grid values) and stack pointer (0 to 32).
+
+Stack SRAM k holds contexts k and k + N/2, 32 entries each, at addresses ``{half, pointer}``. A pop reads at L3
+and a push writes at L5, so context c uses its macro in the cycles c + 3 and c + 5 modulo N, and context c + N/2
+in c + N/2 + 3 and c + N/2 + 5. These never meet for N = 6 or 8. The testbench asserts it.
+
+Arithmetic
+----------
+
+All values are signed 28-bit two's complement. ``rhe(n / 2^k)`` is the division of an exact integer by a power
+of two, rounded to the nearest integer with ties to the even one. It is symmetric, so ``rhe(-a) = -rhe(a)``.
+
+Load
+~~~~
+
+For a cubic the context loads ``v0`` to ``v7`` as they are and ``W = v8[26:0]``. Its tolerance is
+``floor(TOLERANCE * W / 2^26)``. The flatness test works on homogeneous values, which are the real values times
+W, so the tolerance is scaled by the same weight.
+
+For an arc the ingest translates by the rounded midpoint of the two end points, in whole grid units:
+
+- ``Ox = rhe((X0 + X2) / 128)`` and ``Oy = rhe((Y0 + Y2) / 128)`` (22 bits each)
+- ``X0' = X0 - 64 Ox`` and ``X2' = X2 - 64 Ox``
+- ``X1' = X1 - rhe(Ox * W1 / 2^20)``, which is ``64 Ox`` times ``W1`` in homogeneous form
+- likewise for y; ``W0`` and ``W2`` are loaded as 1.0 (``0x4000000``), ``W1`` as given
+
+Half the chord, and the weighted middle control point of an arc up to a half circle, then fit in 28 bits, where a
+translation to the start point would wrap for end points far apart. An arc's tolerance is ``TOLERANCE`` itself.
+The offset stays with the context and divide and snap adds it back. Results are kept modulo 2^28, which matters
+only for records that break the interface rules.
+
+Flatness test
+~~~~~~~~~~~~~
+
+For a cubic with control points P0 to P3 the second differences are ``P0 - 2 P1 + P2`` and ``P1 - 2 P2 + P3``
+in x and in y, four values of 30 bits. For an arc with control points P0 to P2 they are ``P0 - 2 P1 + P2`` in x
+and y (weights are not tested). The piece is flat when the largest absolute value is at most the context's
+tolerance.
+
+Verdict
+~~~~~~~
+
+At L2 a step takes the first of these that applies:
+
+#. The context has no segment: nothing.
+#. The start-pending flag is set and the piece would be emitted (flat or at the depth limit): a start step, if
+   the ring has a free entry, else the step is cancelled.
+#. The piece's level equals the depth limit, or the piece is flat: an emit, if the ring has a free entry, else
+   the step is cancelled.
+#. Otherwise a split. If the start-pending flag is set and the ring has a free entry, the split also sends the
+   start point.
+
+A start step and a split that sends the start point clear the start-pending flag. A cancelled step changes
+nothing and repeats at the context's next turn. A step that is not cancelled counts towards the step rate,
+except a start step.
+
+Split
+~~~~~
+
+A cubic P0 P1 P2 P3 splits at t = 1/2 into two halves that share the middle point M:
+
+- ``L1 = rhe((P0 + P1) / 2)``, ``L2 = rhe((P0 + 2 P1 + P2) / 4)``
+- ``M = rhe((P0 + 3 P1 + 3 P2 + P3) / 8)``
+- ``R1 = rhe((P1 + 2 P2 + P3) / 4)``, ``R2 = rhe((P2 + P3) / 2)``
+- left half ``P0 L1 L2 M``, right half ``M R1 R2 P3``
+
+An arc P0 P1 P2 splits the same way in all three homogeneous values (x, y, weight): ``L1 = rhe((P0 + P1) / 2)``,
+``M = rhe((P0 + 2 P1 + P2) / 4)``, ``R1 = rhe((P1 + P2) / 2)``. Each value is rounded once, from its exact
+sum. Both halves get the level of the piece plus one. The left half is written back and the right half pushed.
+
+A stack entry holds the right half without its start point M, which equals the end point of the last piece
+emitted before the entry is popped: six 28-bit values and the level, 174 bits in a 256-bit word (the rest zero).
+
+Emit and pop
+~~~~~~~~~~~~
+
+An emit sends the piece's end point (``X3 Y3`` and W for a cubic, ``X2 Y2 W2`` for an arc) with the context's
+offset. If the stack is not empty, the pop returns the next piece, whose start point is the end point just sent,
+and L5 writes it with its level. If the stack is empty, the segment is done. Its last emit carries the contour's
+last-vertex mark when the segment is the last of its contour.
+
+A push when the stack already holds 32 entries is an overflow: it is counted in ``ERR_STACK``, and the piece is
+emitted as if flat. A piece at level L has at most L entries on its stack and splits only below the depth limit,
+which is at most 32, so an overflow cannot happen with the register's range. The counter and its flag are kept as
+the guard that the register map promises.
+
+Divide and snap
+~~~~~~~~~~~~~~~
+
+A point ``(X, Y, W)`` with offset ``(Ox, Oy)`` becomes the grid vertex
+
+- ``x = clamp(rhe(X * 2^20 / W) + Ox)`` and ``y = clamp(rhe(Y * 2^20 / W) + Oy)``
+
+where the quotient is rounded from its exact value, half to even, and ``clamp`` limits the result to the signed
+24-bit range -2^23 to 2^23 - 1. W is at least 1, so the quotient can be large for a tiny weight. The divider then
+only needs to know that its result is out of range. Divide and snap is a fixed-latency pipeline without stalls,
+so each context's points leave it in the same cycle modulo N.
+
+Repair
+------
+
+Repair keeps for each contour a window of up to three open vertices (oldest A, then B, newest C) and the
+contour's start point S. A vertex that leaves the window at its old end is final and is written into the ring.
+Each arriving vertex V is handled by the first rule that applies:
+
+#. Start point: the window becomes ``(V)`` and S is set to V.
+#. Duplicate: V equals the newest window vertex. V is dropped.
+#. Spike: the window holds two or more vertices and V equals the one before the newest. The newest is removed
+   and V is dropped, so a path that goes to a point and straight back collapses.
+#. Loop: the window holds three vertices A, B, C, and the new edge C V crosses the edge A B properly. B and C are
+   removed, the window becomes ``(A, V)`` and ``LOOPS`` counts.
+#. Otherwise V is appended. If the window held three vertices, A leaves and is final.
+
+Edges cross properly when ``orient(A, B, C)`` and ``orient(A, B, V)`` are both non-zero with opposite signs, and
+``orient(C, V, A)`` and ``orient(C, V, B)`` are too, where
+``orient(P, Q, R) = (Qx - Px)(Ry - Py) - (Qy - Py)(Rx - Px)`` in exact integers (at most 51 bits).
+
+A removal never reaches back beyond the window. The vertices before A are final, so the contour streams out with
+at most three vertices held. After a removal the window holds two vertices and the next edge is appended without
+a crossing test, which keeps the test window at three and the bound exact. A zigzag whose loops overlap further
+back leaves repair with its remaining crossings, which the rasterizer's fill rule resolves.
+
+When the vertex marked last has been handled, the contour closes. If the window's newest vertex equals S and the
+window holds more than one vertex, the newest is dropped, because the rasterizer closes every contour to its
+first vertex. Otherwise the end did not meet the start: ``ERR_CLOSURE`` counts, and the newest vertex stays and
+carries the closure error flag. The remaining window vertices are then final in order, and the last of them
+carries the last-vertex flag. The start point is the contour's first vertex and carries the first-vertex flag,
+also when it is the only one.
+
+Every arriving vertex came with one ring credit (section Rings). Each vertex that is dropped or removed returns
+its credit when repair drops it.
+
+Rings and output
+----------------
+
+Ring SRAM k holds the rings of contexts k and k + N/2, 128 entries each, in order. A ring entry is the 64-bit
+vertex word of the interface specification. Each context has a credit counter, 128 after reset. The subdivision
+unit takes a credit for each emit and start step at L2, repair returns the credits of the vertices it drops, and
+the ring returns one as each vertex leaves the ring for the output. A step without a credit is cancelled. The
+ring therefore never overflows, and it never waits for a contour to close.
+
+Repair writes a final vertex into the ring in one of the write cycles of its context. Context c owns the write
+cycles ``c + j`` modulo N of its macro, j = 0 to N/2 - 1, relative to its arrival phase at repair. A closure
+writes up to four vertices (the one leaving on the last arrival and the three in the window), which fit in the
+four write cycles of one turn at N = 8. Reads for the output use the cycles without a write. The output arbiter
+takes the rings in turn and keeps the vertex skid buffer from overflowing under ``vtx_ready`` back-pressure.
+
+Registers and the crossing between clocks
+-----------------------------------------
+
+The register slave runs on ``clk_cfg``. ``TOLERANCE`` and ``DEPTH_LIMIT`` are read by the ingest in the
+``clk_core`` domain. The counters and flags count events of the ``clk_core`` domain in ``clk_core`` flops, and
+the slave reads them across. Both clocks come from one source and the paths between them are timed as
+ordinary synchronous paths. A ``clk_cfg`` strobe lasts two ``clk_core`` cycles. The ``clk_core`` side acts on
+it only in the first of them, which it knows from the divider's phase, so it acts exactly once. The ``clk_core``
+flops of the register map are cleared by ``rst_cfg_n``, taken from its ``clk_cfg`` synchronizer.
+
+Clocks, resets and modes
+------------------------
+
+- ``clk_core`` is the 850 MHz input (1.176 ns) for everything except the register slave.
+- ``clk_cfg`` is ``clk_core`` divided by 2 (2.352 ns). The generated clock is defined on the clock buffer after
+  the divider flop, never on the flop itself. The divider flop is the port register of ``cfg_sync``.
+- ``rst_core_n`` and ``rst_cfg_n`` are synchronized into their own clocks. Flops have synchronous resets,
+  because the kit's scan flops have no reset pin.
+- Mode ``func`` times both clocks at speed. Mode ``shift`` holds ``scan_en`` at 1, with ``clk_core`` at 10 ns
+  and ``clk_cfg`` at 20 ns.
+- Every flop is a scan flop except the divider flop. There are eight chains, 0 to 6 on ``clk_core`` and 7 on
+  ``clk_cfg``, and no chain mixes clocks or ends on a synchronizer's first stage. The clock gates take
+  ``scan_en`` as their test enable.
+
+Unit interfaces
+---------------
+
+All signals below are on ``clk_core`` and registered at the sending unit, unless a line says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+   * - ingest to register file
+     - ``load_valid``, ``load_context``, ``load_values[251:0]`` (write port 1)
+   * - ingest to subdivide
+     - ``load_valid``, ``load_context``, ``load_kind``, ``load_last``, ``load_tolerance[28:0]``,
+       ``load_depth_limit[5:0]``, ``load_offset_x[21:0]``, ``load_offset_y[21:0]``
+   * - subdivide to ingest
+     - ``context_idle[N-1:0]``: high while the context can be loaded
+   * - register file to subdivide
+     - ``read_a_values[251:0]`` for ``read_a_context`` (L0), ``read_b_values[251:0]`` for ``read_b_context``
+       (L2), both registered in the register file's output registers
+   * - subdivide to register file
+     - ``read_a_context``, ``read_b_context``, ``write_valid``, ``write_context``, ``write_values[251:0]``
+       (write port 0, L5)
+   * - subdivide and stack
+     - ``pop_valid``, ``pop_context`` (L3), ``pop_entry[173:0]`` back (L4); ``push_valid``, ``push_context``,
+       ``push_entry[173:0]`` (L5); ``stack_empty[N-1:0]``, ``stack_full[N-1:0]``; ``overflow`` event
+   * - subdivide to divide and snap
+     - ``point_valid``, ``point_context``, ``point_source[1:0]``, ``point_last``, ``point_x[27:0]``,
+       ``point_y[27:0]``, ``point_weight[26:0]``, ``point_offset_x[21:0]``, ``point_offset_y[21:0]`` (L3)
+   * - divide and snap to repair
+     - ``vertex_valid``, ``vertex_context``, ``vertex_source``, ``vertex_last``, ``vertex_x[23:0]``,
+       ``vertex_y[23:0]``
+   * - repair to ring
+     - per bank: ``ring_write_valid``, ``ring_write_half``, ``ring_write_data[63:0]``; per context:
+       ``credit_return[N-1:0]`` and ``credit_return_two[N-1:0]`` (a spike returns two)
+   * - subdivide to ring
+     - ``credit_take[N-1:0]`` (L2); ring to subdivide ``credit_available[N-1:0]``
+   * - to registers
+     - events ``stack_overflow``, ``closure_error``, ``slot_error``, ``loop_removed``; ``context_busy[N-1:0]``
+   * - registers to ingest
+     - ``tolerance[27:0]``, ``depth_limit[5:0]`` (``clk_cfg`` flops)
+
+Timing budget
+-------------
+
+The slow corner is SS at 0.63 V and 100 C, with 5% OCV on cells and nets, 10% on the SRAMs (typical view only),
+and 35 ps of setup uncertainty. Clock-to-output of an LVT flop is about 50 ps and its setup about 20 ps, which
+leaves about 950 ps of logic and wire in each 1.176 ns stage once the derates on data and clock paths are taken.
+The ports use 470 ps (segments), 590 ps (vertices and ``cfg_sync``) and 1,290 ps of 2,353 (registers), counted
+from the mean clock arrival of all registers of their clock, so each port's path inside the block is a flop and
+at most a few gates.
+
+The stages that bind are L2 (largest of four 30-bit absolute values against a 29-bit tolerance), L3 and L4 (a
+cubic's sums of four 28-bit values and the rounding), the pop path (the SRAM's 218 ps plus wire to L4's
+registers), the register file's 8:1 read multiplexers, and repair's window loop, which has N cycles for two
+51-bit orientations and the window update.
