@@ -1,0 +1,22 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_checkpoint 7_scan_stitch
+set_dont_use $::env(DONT_USE_CELLS)
+
+# LEGALIZATION
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+# SUPPLY PINS
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_checkpoint 8_detail_place
+write_def $::env(RESULTS_DIR)/placed.def

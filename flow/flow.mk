@@ -1,0 +1,195 @@
+# DESIGN AND FOLDERS
+export DESIGN_NAME = cfl
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export SCRIPTS_DIR = flow
+export RESULTS_DIR = build/cfl
+export LOG_DIR = $(RESULTS_DIR)/logs
+export REPORTS_DIR = $(RESULTS_DIR)/reports
+export SDC_FILE = $(RESULTS_DIR)/1_synth.sdc
+export NUM_CORES = 8
+OPENROAD = openroad -no_init -no_splash -exit
+
+# LIBRARIES
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+liberty = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+          $(LIB_DIR)/fakeram7_64x256.lib \
+          $(LIB_DIR)/fakeram_256x64.lib
+export LIB_FILES = $(call liberty,SS)
+LIBRARY_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES
+
+# FLOORPLAN
+# The outline is sized from the synthesized netlist with scan flops, taps and macros. Distances are in um from
+# the core's west edge (stack pairs) and east edge (ring pairs).
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.76923
+export CORE_MARGIN = 3.78
+export PLACE_SITE = asap7sc7p5t
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export STACK_MACRO = fakeram7_64x256
+export RING_MACRO = fakeram_256x64
+export MACRO_PLACE_HALO = 2
+export STACK_PAIR_X = 36
+export STACK_CHANNEL = 30
+export RING_CHANNEL = 18
+export OUTPUT_BAND = 17
+export RF_REGION_SIZE = 56 50
+export RF_CELLS = u_context_rf?*
+export RF_INPUT_REGISTERS = u_context_rf?read_a_values* u_context_rf?read_b_values*
+export CFG_CLOCK_BUFFER = u_clock_reset?u_cfg_clock_buffer
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MAKE_TRACKS STACK_MACRO RING_MACRO \
+  MACRO_PLACE_HALO STACK_PAIR_X STACK_CHANNEL RING_CHANNEL OUTPUT_BAND RF_REGION_SIZE RF_CELLS RF_INPUT_REGISTERS \
+  CFG_CLOCK_BUFFER IO_PLACER_H IO_PLACER_V TAP_CELL_NAME TAPCELL_DISTANCE
+
+# TAPCELL
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAPCELL_DISTANCE = 25
+TAPCELL_SETTINGS = TAP_CELL_NAME TAPCELL_DISTANCE MACRO_PLACE_HALO
+
+# PDN
+export PDN_M9_WIDTH = 0.25
+export PDN_M9_PITCH = 5
+export PDN_M9_OFFSET = 1
+export PDN_RING_WIDTH = 0.8
+export PDN_RING_SPACING = 0.6
+export PDN_RING_OFFSET = 1.0
+export PDN_CUT_PITCH = 0.114
+PDN_SETTINGS = PDN_M9_WIDTH PDN_M9_PITCH PDN_M9_OFFSET PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET \
+  PDN_CUT_PITCH STACK_MACRO RING_MACRO MACRO_PLACE_HALO
+
+# SCAN
+export SCAN_INVERTER = INVx2_ASAP7_75t_L
+export SCAN_CHAINS = 8
+export SCAN_BAND = 5
+export SCAN_FANOUT = 24
+export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
+export ASYNC_INPUTS = rst_core_n rst_cfg_n
+SCAN_SWAP_SETTINGS = CFG_CLOCK_BUFFER SCAN_INVERTER
+SCAN_STITCH_SETTINGS = CFG_CLOCK_BUFFER SCAN_CHAINS SCAN_BAND SCAN_FANOUT SCAN_ENABLE_BUFFER ASYNC_INPUTS \
+  IO_PLACER_V
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+
+# STATIC DROP ESTIMATE
+export IR_LIB_FILES = $(call liberty,TT)
+export IR_SUPPLY = 0.7
+export IR_ACTIVITY = 0.2
+export IR_MACRO_POWER = 0.006
+
+# STAGE RULES
+# Each stage runs its script under $(PNR) from tools/tools.mk and writes its checkpoint. It reruns only when the
+# content of what it reads changes, because its input checkpoint, scripts, SDC and settings go into a sum that is
+# rewritten only when it differs.
+FORCE:
+.PHONY: FORCE
+
+define flow_stage
+$(RESULTS_DIR)/$(1).sum: $(3) FORCE
+	@mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	@{ md5sum $(3) $(SCRIPTS_DIR)/load.tcl $(SCRIPTS_DIR)/$(2).tcl $(SDC_FILE); \
+	   echo '$(foreach name,$(LIBRARY_SETTINGS) $(4),$(name)=$($(name)))'; } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(RESULTS_DIR)/$(1).odb $(5) &: $(RESULTS_DIR)/$(1).sum
+	@echo "$(2): $(LOG_DIR)/$(1).log"
+	@$(PNR) $(SCRIPTS_DIR)/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 30 $(LOG_DIR)/$(1).log; exit 1; }
+
+$(2): $(RESULTS_DIR)/$(1).odb
+.PHONY: $(2)
+endef
+
+$(eval $(call flow_stage,2_floorplan,floorplan,$(RESULTS_DIR)/1_synth.v,$(FLOORPLAN_SETTINGS)))
+$(eval $(call flow_stage,3_tapcell,tapcell,$(RESULTS_DIR)/2_floorplan.odb,$(TAPCELL_SETTINGS)))
+$(eval $(call flow_stage,4_pdn,pdn,$(RESULTS_DIR)/3_tapcell.odb,$(PDN_SETTINGS)))
+$(eval $(call flow_stage,5_scan_swap,scan_swap,$(RESULTS_DIR)/4_pdn.odb,$(SCAN_SWAP_SETTINGS)))
+$(eval $(call flow_stage,6_global_place,global_place,$(RESULTS_DIR)/5_scan_swap.odb,$(PLACE_SETTINGS)))
+$(eval $(call flow_stage,7_scan_stitch,scan_stitch,$(RESULTS_DIR)/6_global_place.odb,$(SCAN_STITCH_SETTINGS)))
+$(eval $(call flow_stage,8_detail_place,detail_place,$(RESULTS_DIR)/7_scan_stitch.odb,$(PLACE_SETTINGS), \
+  $(RESULTS_DIR)/placed.def))
+
+# LAYOUT REPORTS
+# congestion: a trial global route of the global placement. ir_drop: the static drop of the placed design.
+congestion: $(RESULTS_DIR)/6_global_place.odb
+	@$(PNR) $(SCRIPTS_DIR)/congestion.tcl > $(LOG_DIR)/6_congestion.log 2>&1 || { tail -n 30 $(LOG_DIR)/6_congestion.log; exit 1; }
+	@grep -E 'GRT-9010|GRT-0096|GRT-0211|^worst|^tns' $(LOG_DIR)/6_congestion.log
+
+ir_drop: $(RESULTS_DIR)/8_detail_place.odb
+	@$(PNR) $(SCRIPTS_DIR)/ir_drop.tcl > $(LOG_DIR)/8_ir_drop.log 2>&1 || { tail -n 30 $(LOG_DIR)/8_ir_drop.log; exit 1; }
+	@grep -E '^(Total  |Net  |Worstcase IR|Percentage)' $(LOG_DIR)/8_ir_drop.log
+
+.PHONY: congestion ir_drop
+
+# LAYOUT CHECKS
+# Each check prints its figures and ends on a PASS or FAIL line. It passes only with a PASS line and exit status 0,
+# so a missing tool, file or crash fails it.
+LAYOUT_DEF = $(RESULTS_DIR)/placed.def
+export RF_CONTEXT_FLOPS = u_context_rf?g_context*stored*
+export RF_PORT_A = u_context_rf?read_a_values*
+export RF_PORT_B = u_context_rf?read_b_values*
+
+# $(call layout_check,SCRIPT,DEF)
+layout_check = mkdir -p $(REPORTS_DIR) && { LAYOUT_DEF=$(2) $(OPENROAD) scripts/$(1).tcl \
+  > $(REPORTS_DIR)/$(1).txt 2>&1; status=$$?; \
+  grep -E '^(FAULT|FAIL|PASS)|^[a-z_-]+:' $(REPORTS_DIR)/$(1).txt; \
+  test $$status -eq 0 && grep -q '^PASS' $(REPORTS_DIR)/$(1).txt; }
+
+check_layout: $(LAYOUT_DEF)
+	@$(call layout_check,floorplan_check,$<)
+
+check_rf_distance: $(LAYOUT_DEF)
+	@$(call layout_check,rf_distance,$<)
+
+check_utilization: $(LAYOUT_DEF)
+	@$(call layout_check,utilization,$<)
+
+check_vt_mix: $(LAYOUT_DEF)
+	@$(call layout_check,vt_mix,$<)
+
+layout_checks: check_layout check_rf_distance check_utilization check_vt_mix
+
+# BAD CASES
+# Each check must fail on its bad input in tests/cases with the named faults (regular expressions, one word each).
+# $(call bad_case,SCRIPT,DEF,FAULTS)
+bad_case = mkdir -p $(REPORTS_DIR) && { LAYOUT_DEF=tests/cases/$(2) $(OPENROAD) scripts/$(1).tcl \
+  > $(REPORTS_DIR)/case_$(1).txt 2>&1 && { echo "$(1): passed $(2)"; exit 1; }; \
+  for fault in $(3); do grep -Eq "^FAULT .*$$fault" $(REPORTS_DIR)/case_$(1).txt \
+    || { echo "$(1): no fault '$$fault' on $(2)"; exit 1; }; done; \
+  echo "$(1): fails on $(2) as it must"; }
+
+check_cases:
+	@$(call bad_case,rf_distance,rf_distance_far_flop.def,45.0.um.from)
+	@$(call bad_case,utilization,utilization_crowded_region.def,region.78.7%.full)
+	@$(call bad_case,vt_mix,vt_mix_slvt_heavy.def,share.40.0%)
+	@$(call bad_case,floorplan_check,floorplan_turned_macro.def,is.R270 north.edge halo.of ends.on)
+
+.PHONY: check_layout check_rf_distance check_utilization check_vt_mix layout_checks check_cases
+
+# LAYOUT PICTURE
+# Drawn at a width at which cells still show, then reduced in colours for the repository.
+PICTURE = doc/layout.png
+layout_picture: $(LAYOUT_DEF)
+	@mkdir -p $(REPORTS_DIR)
+	@QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$(REPORTS_DIR)/layout.png PICTURE_WIDTH=1000 \
+	  $(OPENROAD) scripts/layout_picture.tcl > $(REPORTS_DIR)/layout_picture.txt 2>&1 \
+	  || { tail -n 5 $(REPORTS_DIR)/layout_picture.txt; exit 1; }
+	@convert $(REPORTS_DIR)/layout.png -resize 800x -colors 32 PNG8:$(PICTURE)
+	@echo "layout_picture: $(PICTURE) from $<"
+
+.PHONY: layout_picture

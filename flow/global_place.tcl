@@ -1,0 +1,23 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_checkpoint 5_scan_swap
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# GLOBAL PLACEMENT
+# The register file group stays inside its region, and the pins keep their floorplan places. The placer's repair
+# leaves scan_en alone, because its tree is built by location once the chains are stitched.
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# SUPPLY PINS
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_checkpoint 6_global_place
