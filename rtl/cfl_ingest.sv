@@ -128,8 +128,8 @@ module cfl_ingest
   assign offset_sum_y = (VALUE_BITS + 1)'($signed(head_y0)) + (VALUE_BITS + 1)'($signed(head_y2));
   assign offset_up_x = offset_sum_x[6] && (|offset_sum_x[5:0] || offset_sum_x[7]);
   assign offset_up_y = offset_sum_y[6] && (|offset_sum_y[5:0] || offset_sum_y[7]);
-  assign offset_x = offset_sum_x[VALUE_BITS:7] + OFFSET_BITS'(offset_up_x);
-  assign offset_y = offset_sum_y[VALUE_BITS:7] + OFFSET_BITS'(offset_up_y);
+  assign offset_x = OFFSET_BITS'($signed(offset_sum_x[VALUE_BITS:7])) + OFFSET_BITS'(offset_up_x);
+  assign offset_y = OFFSET_BITS'($signed(offset_sum_y[VALUE_BITS:7])) + OFFSET_BITS'(offset_up_y);
 
   logic                      a_valid;
   logic [CONTEXT_BITS-1:0]   a_slot;

@@ -24,7 +24,7 @@ package cfl_pkg;
   parameter int STACK_ENTRY_BITS = 6 * VALUE_BITS + LEVEL_BITS;  // 174
   parameter int TOLERANCE_BITS = 28;
   parameter int SCALED_TOLERANCE_BITS = 29;
-  parameter int OFFSET_BITS = 22;
+  parameter int OFFSET_BITS = 23;                // an arc's offset reaches 2^21
 
   // VERTICES AND RINGS
   parameter int GRID_BITS = 24;
