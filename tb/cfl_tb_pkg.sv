@@ -1,0 +1,1579 @@
+package cfl_tb_pkg;
+
+  import cfl_pkg::*;
+  import cfl_model::*;
+
+  class cfl_bench;
+
+    localparam logic [7:0] ADDRESS_ID = 8'h00;
+    localparam logic [7:0] ADDRESS_STATUS = 8'h04;
+    localparam logic [7:0] ADDRESS_TOLERANCE = 8'h08;
+    localparam logic [7:0] ADDRESS_DEPTH_LIMIT = 8'h0C;
+    localparam logic [7:0] ADDRESS_ERR_STACK = 8'h10;
+    localparam logic [7:0] ADDRESS_ERR_CLOSURE = 8'h14;
+    localparam logic [7:0] ADDRESS_ERR_SLOT = 8'h18;
+    localparam logic [7:0] ADDRESS_LOOPS = 8'h1C;
+    localparam logic [31:0] ID_VALUE = 32'h0CF1_0100;
+    localparam logic [1:0] OKAY = 2'b00;
+    localparam logic [1:0] SLVERR = 2'b10;
+    localparam longint ONE = longint'(1) <<< WEIGHT_FRACTION;
+    localparam longint GRID = 64;
+
+    virtual cfl_tb_if port;
+    string test;
+    real period_ns;
+    int seed;
+    int errors;
+    flattener model;
+
+    // REPORTING
+    function automatic string vertex_text(logic [63:0] word);
+      return $sformatf("slot %0d (%0d, %0d) first %0d last %0d source %0d closure %0d", word[50:48],
+                       $signed(word[23:0]), $signed(word[47:24]), word[51], word[52], word[54:53], word[55]);
+    endfunction
+
+    task automatic finish_bench();
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    endtask
+
+    task automatic fail(string text);
+      errors++;
+      $display("ERROR cycle %0d: %s", port.cycle, text);
+      if (errors >= 12) begin
+        $display("too many errors, stopping");
+        finish_bench();
+      end
+    endtask
+
+    task automatic note(string text);
+      $display("cycle %0d: %s", port.cycle, text);
+    endtask
+
+    // Watchdog, in clk_core cycles
+    longint watchdog_cycles = 400000;
+
+    task automatic watchdog();
+      while (port.cycle < watchdog_cycles)
+        @(negedge port.clk_core);
+      fail("watchdog: the run did not finish");
+      finish_bench();
+    endtask
+
+    // Register port outputs change only on a rising edge of clk_cfg
+    bit phase_known;
+    logic [40:0] axi_outputs_before;
+
+    function automatic logic [40:0] axi_outputs();
+      return {port.s_axi_awready, port.s_axi_wready, port.s_axi_bvalid, port.s_axi_bresp, port.s_axi_arready,
+              port.s_axi_rvalid, port.s_axi_rdata, port.s_axi_rresp};
+    endfunction
+
+    task automatic phase_monitor();
+      forever begin
+        @(negedge port.clk_core);
+        if (phase_known && !port.cfg_rose && axi_outputs() !== axi_outputs_before)
+          fail($sformatf("register port outputs changed without a clk_cfg edge (%h to %h)", axi_outputs_before,
+                         axi_outputs()));
+        if (phase_known && port.rst_cfg_n === 1'b1 && port.s_axi_awready !== port.s_axi_wready)
+          fail("s_axi_awready and s_axi_wready differ");
+        axi_outputs_before = axi_outputs();
+      end
+    endtask
+
+    // RASTERIZER
+    int ready_percent;
+    longint stall_from;
+    longint stall_to;
+    bit rasterizer_reset;
+    bit held_valid;
+    logic [63:0] held_data;
+    logic [63:0] observed[CONTEXTS][$];
+    longint vertices_seen;
+    longint last_vertex_cycle;
+
+    task automatic check_vertex(logic [63:0] word);
+      int slot;
+      logic [63:0] want;
+      slot = int'(word[50:48]);
+      vertices_seen++;
+      last_vertex_cycle = port.cycle;
+      observed[slot].push_back(word);
+      if (word[63:56] != 0)
+        fail($sformatf("vertex with nonzero bits [63:56]: %h", word));
+      if (model.expected[slot].size() == 0) begin
+        fail($sformatf("unexpected vertex: %s", vertex_text(word)));
+        return;
+      end
+      want = model.expected[slot].pop_front();
+      if (word !== want)
+        fail($sformatf("vertex mismatch: seen %s, expected %s", vertex_text(word), vertex_text(want)));
+    endtask
+
+    task automatic rasterizer();
+      forever begin
+        @(negedge port.clk_core);
+        if (rasterizer_reset)
+          port.vtx_ready = 1'b0;
+        else if (port.cycle >= stall_from && port.cycle < stall_to)
+          port.vtx_ready = 1'b0;
+        else
+          port.vtx_ready = ($urandom % 100) < ready_percent;
+
+        if (held_valid && !rasterizer_reset && (port.vtx_valid !== 1'b1 || port.vtx_data !== held_data))
+          fail($sformatf("vertex withdrawn or changed before it was taken: %h then %h", held_data, port.vtx_data));
+        if (!rasterizer_reset && $isunknown(port.vtx_valid))
+          fail("vtx_valid is unknown");
+        if (port.vtx_valid === 1'b1 && port.vtx_ready)
+          check_vertex(port.vtx_data);
+        held_valid = port.vtx_valid === 1'b1 && !port.vtx_ready;
+        held_data = port.vtx_data;
+      end
+    endtask
+
+    // PREPROCESSOR
+    logic [255:0] outbox[CONTEXTS][$];
+    logic [255:0] forced[$];             // offered regardless of seg_slot_ready
+    longint forced_from;                 // not before this cycle
+    bit preprocessor_reset;
+    int pause;                           // no new record while nonzero
+    bit presenting;
+    bit taken;
+    int next_slot;
+    longint last_transfer[CONTEXTS];
+    longint transfer_cycle[CONTEXTS][$];
+    int unsigned transfer_steps[CONTEXTS][$];
+    longint first_transfer_cycle;
+    longint records_sent;
+    bit ready_exempt;                    // seg_ready may fall (reset, broken slot rule)
+    logic [TOLERANCE_BITS-1:0] tolerance_now;
+    logic [LEVEL_BITS-1:0] depth_now;
+    int unsigned chords_of_record[$];
+    int unsigned slot_chords[CONTEXTS][$];
+
+    task automatic accept_record(logic [255:0] record);
+      int slot;
+      int unsigned steps;
+      slot = int'(record[254:252]);
+      steps = model.segment(record, tolerance_now, depth_now);
+      chords_of_record.push_back(model.chords);
+      slot_chords[slot].push_back(model.chords);
+      if (model.stack_errors != 0)
+        fail("the model saw a stack overflow");
+      last_transfer[slot] = port.cycle;
+      transfer_cycle[slot].push_back(port.cycle);
+      transfer_steps[slot].push_back(steps);
+      records_sent++;
+      if (first_transfer_cycle < 0)
+        first_transfer_cycle = port.cycle;
+    endtask
+
+    task automatic preprocessor();
+      int slot;
+      forever begin
+        @(negedge port.clk_core);
+        if (preprocessor_reset) begin
+          port.seg_valid = 1'b0;
+          presenting = 0;
+          taken = 0;
+        end
+        else begin
+          if (taken) begin
+            port.seg_valid = 1'b0;
+            presenting = 0;
+            taken = 0;
+          end
+          if (!presenting && forced.size() > 0 && port.cycle >= forced_from) begin
+            if (ready_exempt)
+              note($sformatf("forced record offered, seg_ready %b, seg_slot_ready %b", port.seg_ready,
+                             port.seg_slot_ready));
+            port.seg_data = forced.pop_front();
+            port.seg_valid = 1'b1;
+            presenting = 1;
+          end
+          if (!presenting && pause == 0) begin
+            for (int k = 0; k < CONTEXTS; k++) begin
+              slot = (next_slot + k) % CONTEXTS;
+              if (!presenting && outbox[slot].size() > 0 && port.seg_slot_ready[slot] === 1'b1
+                  && port.cycle >= last_transfer[slot] + 3) begin
+                port.seg_data = outbox[slot].pop_front();
+                port.seg_valid = 1'b1;
+                presenting = 1;
+                next_slot = (slot + 1) % CONTEXTS;
+              end
+            end
+          end
+          if (!ready_exempt && ($isunknown(port.seg_ready) || $isunknown(port.seg_slot_ready)))
+            fail("seg_ready or seg_slot_ready is unknown");
+          if (port.seg_ready !== 1'b1 && !ready_exempt)
+            fail("seg_ready is low although every record kept the slot rule");
+          if (port.seg_valid && port.seg_ready === 1'b1) begin
+            accept_record(port.seg_data);
+            taken = 1;
+          end
+        end
+      end
+    endtask
+
+    // AXI MASTER
+    // Every task starts and ends in the middle of the first clk_core cycle of a clk_cfg cycle.
+    longint aw_handshake_cycle;
+    longint ar_handshake_cycle;
+    longint bvalid_cycle;
+
+    task automatic cfg_wait();
+      do
+        @(negedge port.clk_core);
+      while (!port.cfg_rose);
+    endtask
+
+    task automatic cfg_wait_cycles(int count);
+      repeat (count)
+        cfg_wait();
+    endtask
+
+    task automatic axi_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response,
+                             input int aw_delay = 0, input int w_delay = 0);
+      bit aw_done;
+      bit w_done;
+      bit aw_ready_seen;
+      bit w_ready_seen;
+      bit b_seen;
+      int count;
+      longint w_cycle;
+      aw_done = 0;
+      w_done = 0;
+      count = 0;
+      w_cycle = -1;
+      aw_handshake_cycle = -1;
+      port.s_axi_awaddr = address;
+      port.s_axi_wdata = data;
+      port.s_axi_wstrb = strobe;
+      while (!(aw_done && w_done)) begin
+        port.s_axi_awvalid = !aw_done && count >= aw_delay;
+        port.s_axi_wvalid = !w_done && count >= w_delay;
+        aw_ready_seen = port.s_axi_awready === 1'b1;
+        w_ready_seen = port.s_axi_wready === 1'b1;
+        if (aw_ready_seen != w_ready_seen)
+          fail("s_axi_awready and s_axi_wready differ");
+        cfg_wait();
+        if (port.s_axi_awvalid && aw_ready_seen) begin
+          aw_done = 1;
+          aw_handshake_cycle = port.cfg_cycle_count;
+        end
+        if (port.s_axi_wvalid && w_ready_seen) begin
+          w_done = 1;
+          w_cycle = port.cfg_cycle_count;
+        end
+        count++;
+        if (count > 200) begin
+          fail($sformatf("write to %h not accepted", address));
+          return;
+        end
+      end
+      port.s_axi_awvalid = 1'b0;
+      port.s_axi_wvalid = 1'b0;
+      if (aw_handshake_cycle != w_cycle)
+        fail("write address and write data accepted in different cycles");
+      port.s_axi_bready = 1'b1;
+      count = 0;
+      do begin
+        b_seen = port.s_axi_bvalid === 1'b1;
+        response = port.s_axi_bresp;
+        bvalid_cycle = port.cycle;
+        cfg_wait();
+        count++;
+        if (count > 200) begin
+          fail($sformatf("no write response for %h", address));
+          return;
+        end
+      end while (!b_seen);
+      port.s_axi_bready = 1'b0;
+    endtask
+
+    task automatic axi_read(logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+      bit ar_ready_seen;
+      bit r_seen;
+      int count;
+      port.s_axi_araddr = address;
+      port.s_axi_arvalid = 1'b1;
+      count = 0;
+      do begin
+        ar_ready_seen = port.s_axi_arready === 1'b1;
+        cfg_wait();
+        count++;
+        if (count > 200) begin
+          fail($sformatf("read of %h not accepted", address));
+          return;
+        end
+      end while (!ar_ready_seen);
+      ar_handshake_cycle = port.cfg_cycle_count;
+      port.s_axi_arvalid = 1'b0;
+      port.s_axi_rready = 1'b1;
+      count = 0;
+      do begin
+        r_seen = port.s_axi_rvalid === 1'b1;
+        data = port.s_axi_rdata;
+        response = port.s_axi_rresp;
+        cfg_wait();
+        count++;
+        if (count > 200) begin
+          fail($sformatf("no read data for %h", address));
+          return;
+        end
+      end while (!r_seen);
+      port.s_axi_rready = 1'b0;
+    endtask
+
+    task automatic expect_read(logic [7:0] address, logic [31:0] want, logic [31:0] mask = 32'hFFFF_FFFF,
+                               logic [1:0] want_response = OKAY);
+      logic [31:0] data;
+      logic [1:0] response;
+      axi_read(address, data, response);
+      if (response !== want_response)
+        fail($sformatf("read of %h answered %b, expected %b", address, response, want_response));
+      if ((data & mask) !== (want & mask))
+        fail($sformatf("read of %h gave %h, expected %h (mask %h)", address, data, want, mask));
+    endtask
+
+    task automatic expect_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                logic [1:0] want_response = OKAY);
+      logic [1:0] response;
+      axi_write(address, data, strobe, response);
+      if (response !== want_response)
+        fail($sformatf("write to %h answered %b, expected %b", address, response, want_response));
+    endtask
+
+    // A write that changes what records load is kept away from records in flight: none is offered from a
+    // few cycles before the write, and the first one after it goes out exactly 8 cycles after s_axi_bvalid,
+    // the earliest transfer that must see the new value.
+    task automatic set_register(logic [7:0] address, logic [31:0] data);
+      pause++;
+      repeat (16)
+        @(negedge port.clk_core);
+      cfg_wait();
+      expect_write(address, data);
+      if (address == ADDRESS_TOLERANCE)
+        tolerance_now = data[27:0];
+      if (address == ADDRESS_DEPTH_LIMIT)
+        depth_now = data[5:0] > 32 ? 6'd32 : data[5:0];
+      while (port.cycle < bvalid_cycle + 8)
+        @(negedge port.clk_core);
+      pause--;
+      if (address == ADDRESS_TOLERANCE)
+        expect_read(address, {4'd0, tolerance_now});
+      if (address == ADDRESS_DEPTH_LIMIT)
+        expect_read(address, {26'd0, depth_now});
+    endtask
+
+    // Counters against the model; the model's counts restart with every clear
+    task automatic check_counters();
+      expect_read(ADDRESS_LOOPS, model.loops, 32'hFFFF_FFFF);
+      expect_read(ADDRESS_ERR_CLOSURE, model.closure_errors, 32'hFFFF_FFFF);
+      expect_read(ADDRESS_ERR_STACK, 0, 32'hFFFF_FFFF);
+      expect_read(ADDRESS_ERR_SLOT, 0, 32'hFFFF_FFFF);
+      expect_read(ADDRESS_STATUS, {21'd0, 1'b0, model.closure_errors != 0, 1'b0, 8'd0}, 32'hFFFF_FFFF);
+    endtask
+
+    // SHAPES
+    // Coordinates are real values in 1/64 of a grid unit; cubics carry them times their weight.
+    function automatic longint homogeneous(longint value, longint weight);
+      return round_shift(value * weight, WEIGHT_FRACTION);
+    endfunction
+
+    function automatic logic [255:0] cubic_record(int slot, bit last, longint x[4], longint y[4], longint weight);
+      logic [255:0] record;
+      longint value;
+      record = '0;
+      for (int i = 0; i < 4; i++) begin
+        value = homogeneous(x[i], weight);
+        record[56*i +: 28] = value[27:0];
+        value = homogeneous(y[i], weight);
+        record[56*i + 28 +: 28] = value[27:0];
+      end
+      record[224 +: 28] = {1'b0, weight[26:0]};
+      record[254:252] = slot[2:0];
+      record[255] = last;
+      return record;
+    endfunction
+
+    // x1 and y1 are homogeneous (times w1)
+    function automatic logic [255:0] arc_record(int slot, bit last, longint x0, longint y0, longint x1, longint y1,
+                                                longint w1, longint x2, longint y2);
+      logic [255:0] record;
+      longint value[9];
+      value = '{x0, y0, ONE, x1, y1, w1, x2, y2, ONE};
+      record = '0;
+      for (int i = 0; i < 9; i++)
+        record[28*i +: 28] = value[i][27:0];
+      record[8*28 + 27] = 1'b1;
+      record[254:252] = slot[2:0];
+      record[255] = last;
+      return record;
+    endfunction
+
+    function automatic logic [255:0] line_record(int slot, bit last, longint ax, longint ay, longint bx, longint by);
+      longint x[4];
+      longint y[4];
+      x = '{ax, ax + (bx - ax) / 3, ax + 2 * (bx - ax) / 3, bx};
+      y = '{ay, ay + (by - ay) / 3, ay + 2 * (by - ay) / 3, by};
+      return cubic_record(slot, last, x, y, ONE);
+    endfunction
+
+    // Second difference that gives 2^level chords at the present tolerance
+    function automatic longint bulge(int level);
+      return (longint'(tolerance_now) * 5 * (longint'(1) <<< (2 * (level - 1)))) / 2;
+    endfunction
+
+    // Square of four cubic sides, each a parabola bulging outwards with 2^levels[i] chords
+    task automatic queue_pillow(int slot, longint x, longint y, longint side, int levels[4], longint weight = ONE);
+      longint corner_x[5];
+      longint corner_y[5];
+      longint out_x[4];
+      longint out_y[4];
+      longint cx[4];
+      longint cy[4];
+      longint d;
+      corner_x = '{x, x + side, x + side, x, x};
+      corner_y = '{y, y, y + side, y + side, y};
+      out_x = '{0, 1, 0, -1};
+      out_y = '{-1, 0, 1, 0};
+      for (int i = 0; i < 4; i++) begin
+        d = bulge(levels[i]);
+        cx[0] = corner_x[i];
+        cy[0] = corner_y[i];
+        cx[3] = corner_x[i+1];
+        cy[3] = corner_y[i+1];
+        cx[1] = cx[0] + (cx[3] - cx[0]) / 3 + out_x[i] * d;
+        cy[1] = cy[0] + (cy[3] - cy[0]) / 3 + out_y[i] * d;
+        cx[2] = cx[0] + 2 * (cx[3] - cx[0]) / 3 + out_x[i] * d;
+        cy[2] = cy[0] + 2 * (cy[3] - cy[0]) / 3 + out_y[i] * d;
+        outbox[slot].push_back(cubic_record(slot, i == 3, cx, cy, weight));
+      end
+    endtask
+
+    task automatic queue_polygon(int slot, longint px[$], longint py[$], bit closed = 1, bit curly = 0,
+                                 longint weight = ONE);
+      int count;
+      longint x[4];
+      longint y[4];
+      count = closed ? px.size() : px.size() - 1;
+      for (int i = 0; i < count; i++) begin
+        x[0] = px[i];
+        y[0] = py[i];
+        x[3] = px[(i+1) % px.size()];
+        y[3] = py[(i+1) % py.size()];
+        x[1] = x[0] + (x[3] - x[0]) / 3;
+        y[1] = y[0] + (y[3] - y[0]) / 3;
+        x[2] = x[0] + 2 * (x[3] - x[0]) / 3;
+        y[2] = y[0] + 2 * (y[3] - y[0]) / 3;
+        if (curly) begin
+          x[1] = x[1] + 17 * GRID + 5 * i;
+          y[2] = y[2] - 11 * GRID - 3 * i;
+        end
+        outbox[slot].push_back(cubic_record(slot, i == count - 1, x, y, weight));
+      end
+    endtask
+
+    // Closed contour of cubics through points around a circle, control points moved at random
+    task automatic queue_random_contour(int slot, longint cx, longint cy, longint radius, longint spread,
+                                        int segments, longint weight);
+      longint px[$];
+      longint py[$];
+      longint x[4];
+      longint y[4];
+      real angle;
+      for (int i = 0; i < segments; i++) begin
+        angle = 6.283185307 * (i + 0.4 * ($urandom_range(0, 1000) / 1000.0)) / segments;
+        px.push_back(cx + longint'($rtoi(real'(radius) * $cos(angle))));
+        py.push_back(cy + longint'($rtoi(real'(radius) * $sin(angle))));
+      end
+      for (int i = 0; i < segments; i++) begin
+        x[0] = px[i];
+        y[0] = py[i];
+        x[3] = px[(i+1) % segments];
+        y[3] = py[(i+1) % segments];
+        x[1] = x[0] + (x[3] - x[0]) / 3 + longint'($urandom_range(0, 2 * spread)) - spread;
+        y[1] = y[0] + (y[3] - y[0]) / 3 + longint'($urandom_range(0, 2 * spread)) - spread;
+        x[2] = x[0] + 2 * (x[3] - x[0]) / 3 + longint'($urandom_range(0, 2 * spread)) - spread;
+        y[2] = y[0] + 2 * (y[3] - y[0]) / 3 + longint'($urandom_range(0, 2 * spread)) - spread;
+        outbox[slot].push_back(cubic_record(slot, i == segments - 1, x, y, weight));
+      end
+    endtask
+
+    // Closed contour of arcs around a circle, each spanning a random angle below a half circle
+    task automatic queue_random_arcs(int slot, longint cx, longint cy, longint radius);
+      real start;
+      real span;
+      real middle;
+      real total;
+      longint w1;
+      longint x0;
+      longint y0;
+      longint x2;
+      longint y2;
+      total = 0.0;
+      x0 = cx + radius;
+      y0 = cy;
+      while (total < 6.283185307) begin
+        span = 0.3 + 2.6 * ($urandom_range(0, 1000) / 1000.0);
+        if (total + span > 6.283185307 - 0.2)
+          span = 6.283185307 - total;
+        start = total;
+        total = total + span;
+        middle = start + span / 2.0;
+        w1 = longint'($rtoi($cos(span / 2.0) * real'(ONE)));
+        if (total >= 6.283185307) begin
+          x2 = cx + radius;
+          y2 = cy;
+        end
+        else begin
+          x2 = cx + longint'($rtoi(real'(radius) * $cos(total)));
+          y2 = cy + longint'($rtoi(real'(radius) * $sin(total)));
+        end
+        outbox[slot].push_back(arc_record(slot, total >= 6.283185307, x0, y0,
+                                          longint'($rtoi((real'(cx) + real'(radius) * $cos(middle) / $cos(span / 2.0))
+                                                         * $cos(span / 2.0))),
+                                          longint'($rtoi((real'(cy) + real'(radius) * $sin(middle) / $cos(span / 2.0))
+                                                         * $cos(span / 2.0))),
+                                          w1, x2, y2));
+        x0 = x2;
+        y0 = y2;
+      end
+    endtask
+
+    // Quarter-circle arcs have W1 = cos 45 degrees, rounded to a multiple of 2^10 so that a shift by a
+    // multiple of 1024 grid units moves the homogeneous middle point by an exact integer.
+    localparam longint W45 = 46341 * 1024;
+
+    task automatic queue_circle(int slot, longint cx, longint cy, longint radius, longint shift_x = 0,
+                                longint shift_y = 0);
+      longint px[5];
+      longint py[5];
+      longint mx[4];
+      longint my[4];
+      px = '{cx + radius, cx, cx - radius, cx, cx + radius};
+      py = '{cy, cy + radius, cy, cy - radius, cy};
+      mx = '{cx + radius, cx - radius, cx - radius, cx + radius};
+      my = '{cy + radius, cy + radius, cy - radius, cy - radius};
+      for (int i = 0; i < 4; i++)
+        outbox[slot].push_back(arc_record(slot, i == 3,
+                                          px[i] + GRID * shift_x, py[i] + GRID * shift_y,
+                                          homogeneous(mx[i], W45) + shift_x * W45 / (1 << 20),
+                                          homogeneous(my[i], W45) + shift_y * W45 / (1 << 20),
+                                          W45, px[i+1] + GRID * shift_x, py[i+1] + GRID * shift_y));
+    endtask
+
+    // WAITING
+    function automatic bit all_sent();
+      if (presenting || forced.size() > 0)
+        return 0;
+      for (int slot = 0; slot < CONTEXTS; slot++)
+        if (outbox[slot].size() > 0)
+          return 0;
+      return 1;
+    endfunction
+
+    function automatic bit all_out();
+      for (int slot = 0; slot < CONTEXTS; slot++)
+        if (model.expected[slot].size() > 0)
+          return 0;
+      return 1;
+    endfunction
+
+    task automatic drain(longint limit = 100000);
+      longint start;
+      start = port.cycle;
+      while (!(all_sent() && all_out())) begin
+        @(negedge port.clk_core);
+        if (port.cycle - start > limit) begin
+          for (int slot = 0; slot < CONTEXTS; slot++)
+            if (outbox[slot].size() > 0 || model.expected[slot].size() > 0)
+              note($sformatf("slot %0d: %0d records unsent, %0d vertices expected", slot, outbox[slot].size(),
+                             model.expected[slot].size()));
+          fail("traffic did not drain");
+          return;
+        end
+      end
+      repeat (40)
+        @(negedge port.clk_core);
+    endtask
+
+    // STEP RATE
+    // A slot's next record is sent when its pending record frees, which is when the segment two records
+    // back has finished. The span between the transfers of records 2 and n - 1 thus covers segments 1 to
+    // n - 3, and each context has one turn in CONTEXTS cycles.
+    function automatic real step_rate();
+      longint steps;
+      longint span;
+      int count;
+      steps = 0;
+      span = 0;
+      for (int slot = 0; slot < CONTEXTS; slot++) begin
+        count = transfer_cycle[slot].size();
+        if (count < 4)
+          continue;
+        span += transfer_cycle[slot][count-1] - transfer_cycle[slot][2];
+        for (int k = 1; k <= count - 3; k++)
+          steps += transfer_steps[slot][k];
+      end
+      if (span == 0)
+        return 0.0;
+      return 100.0 * real'(steps) * real'(CONTEXTS) / real'(span);
+    endfunction
+
+    // RESETS
+    task automatic start_up();
+      port.rst_core_n = 1'b0;
+      port.rst_cfg_n = 1'b0;
+      port.cfg_sync = 1'b0;
+      port.scan_en = 1'b0;
+      port.scan_in = '0;
+      repeat (4)
+        @(negedge port.clk_core);
+      port.cfg_sync = 1'b1;
+      @(negedge port.clk_core);
+      port.cfg_sync = 1'b0;
+      repeat (3)
+        @(negedge port.clk_core);
+      phase_known = 1;
+      cfg_wait_cycles(3);
+      port.rst_cfg_n = 1'b1;
+      port.rst_core_n = 1'b1;
+      cfg_wait_cycles(3);
+      preprocessor_reset = 0;
+      rasterizer_reset = 0;
+      repeat (6)
+        @(negedge port.clk_core);
+      ready_exempt = 0;
+    endtask
+
+    // TESTS
+
+    task automatic run_workload();
+      int levels[4];
+      longint weights[4];
+      real rate;
+      levels = '{4, 4, 4, 4};
+      weights = '{ONE, ONE / 2, ONE, 3 * ONE / 4};
+      for (int contour = 0; contour < 4; contour++)
+        for (int slot = 0; slot < CONTEXTS; slot++)
+          queue_pillow(slot, (slot - 4) * 400 * GRID, (contour - 2) * 400 * GRID, 300 * GRID, levels,
+                       weights[(slot + contour) % 4]);
+      drain();
+      foreach (chords_of_record[i])
+        if (chords_of_record[i] != 16)
+          fail($sformatf("workload record %0d has %0d chords, not 16", i, chords_of_record[i]));
+      rate = step_rate();
+      $display("FIGURE step_rate_pct %0.2f", rate);
+      $display("FIGURE cycles %0d", last_vertex_cycle - first_transfer_cycle);
+      if (rate < 99.0)
+        note($sformatf("step rate %0.2f%% is below the goal of 99%%", rate));
+      check_counters();
+    endtask
+
+    task automatic run_mixed();
+      int levels[4];
+      int smallest;
+      int largest;
+      for (int contour = 0; contour < 2; contour++)
+        for (int slot = 0; slot < CONTEXTS; slot++) begin
+          for (int side = 0; side < 4; side++)
+            levels[side] = 2 + (slot * 3 + side * 2 + contour) % 5;
+          queue_pillow(slot, (slot - 4) * 15000 * GRID, (contour - 1) * 15000 * GRID, 12000 * GRID, levels);
+        end
+      drain();
+      smallest = 1000;
+      largest = 0;
+      foreach (chords_of_record[i]) begin
+        smallest = chords_of_record[i] < smallest ? chords_of_record[i] : smallest;
+        largest = chords_of_record[i] > largest ? chords_of_record[i] : largest;
+      end
+      note($sformatf("chords per segment from %0d to %0d", smallest, largest));
+      if (smallest != 4 || largest != 64)
+        fail("mixed workload does not span 4 to 64 chords");
+      $display("FIGURE mixed_step_rate_pct %0.2f", step_rate());
+      check_counters();
+    endtask
+
+    task automatic run_arcs();
+      longint shift_x;
+      longint shift_y;
+      longint half_span;
+      longint base_y;
+      longint w1;
+      longint middle_y;
+      longint x;
+      longint y;
+      logic [63:0] a;
+      logic [63:0] b;
+
+      // the same circle at two places
+      shift_x = 1024 * 1000;
+      shift_y = -1024 * 700;
+      queue_circle(0, 5000 * GRID, 3000 * GRID, 2000 * GRID);
+      queue_circle(1, 5000 * GRID, 3000 * GRID, 2000 * GRID, shift_x, shift_y);
+      queue_circle(2, -7000 * GRID, -1000 * GRID, 500 * GRID);
+      queue_circle(3, -7000 * GRID, -1000 * GRID, 500 * GRID, -shift_x, shift_y);
+
+      // end points far apart: -100,000,000 and +100,000,000 with W1 near 1
+      half_span = 100000000;
+      base_y = 50000 * GRID;
+      w1 = 67108830;
+      middle_y = homogeneous(base_y + 100000, w1);
+      outbox[4].push_back(arc_record(4, 0, -half_span, base_y, 0, middle_y, w1, half_span, base_y));
+      outbox[4].push_back(arc_record(4, 1, half_span, base_y, 0, base_y, ONE, -half_span, base_y));
+      outbox[5].push_back(arc_record(5, 0, half_span, -base_y, 0, -middle_y, w1, -half_span, -base_y));
+      outbox[5].push_back(arc_record(5, 1, -half_span, -base_y, 0, -base_y, ONE, half_span, -base_y));
+
+      // an arc and a cubic in one contour, and a wider arc (W1 = cos 75 degrees) at two places
+      outbox[6].push_back(arc_record(6, 0, 0, 0, homogeneous(3000 * GRID, W45), homogeneous(3000 * GRID, W45), W45,
+                                     6000 * GRID, 0));
+      outbox[6].push_back(line_record(6, 1, 6000 * GRID, 0, 0, 0));
+      for (int place = 0; place < 2; place++) begin
+        longint dx;
+        longint w75;
+        dx = place * 2048 * 300;
+        w75 = 16962 * 1024;
+        outbox[7].push_back(arc_record(7, 0, (-1000 + dx) * GRID, 0, homogeneous(0, w75) + dx * w75 / (1 << 20),
+                                       homogeneous(3732 * GRID, w75), w75, (1000 + dx) * GRID, 0));
+        outbox[7].push_back(arc_record(7, 1, (1000 + dx) * GRID, 0, homogeneous(0, w75) + dx * w75 / (1 << 20),
+                                       homogeneous(-3732 * GRID, w75), w75, (-1000 + dx) * GRID, 0));
+      end
+      ready_percent = 90;
+      drain();
+
+      // vertices equal up to the offset
+      for (int pair = 0; pair < 2; pair++) begin
+        int first;
+        longint sign_x;
+        first = 2 * pair;
+        sign_x = pair == 0 ? 1 : -1;
+        if (observed[first].size() != observed[first+1].size() || observed[first].size() == 0)
+          fail($sformatf("the circle gives %0d vertices at one place and %0d at the other", observed[first].size(),
+                         observed[first+1].size()));
+        else
+          for (int i = 0; i < observed[first].size(); i++) begin
+            a = observed[first][i];
+            b = observed[first+1][i];
+            if ($signed(b[23:0]) - $signed(a[23:0]) != sign_x * shift_x
+                || $signed(b[47:24]) - $signed(a[47:24]) != shift_y || a[63:51] != b[63:51])
+              fail($sformatf("moved circle differs at vertex %0d: %s and %s", i, vertex_text(a), vertex_text(b)));
+          end
+        note($sformatf("circle at two places: %0d and %0d vertices", observed[first].size(),
+                       observed[first+1].size()));
+      end
+      if (observed[7].size() % 2 != 0 || observed[7].size() == 0)
+        fail("the wide arc at two places gives different vertex counts");
+      else
+        for (int i = 0; i < observed[7].size() / 2; i++) begin
+          a = observed[7][i];
+          b = observed[7][i + observed[7].size() / 2];
+          if ($signed(b[23:0]) - $signed(a[23:0]) != 2048 * 300 || b[47:24] != a[47:24])
+            fail($sformatf("moved wide arc differs at vertex %0d: %s and %s", i, vertex_text(a), vertex_text(b)));
+        end
+
+      // the far arc stays on its circle: x rises from -1,562,500 to 1,562,500 and y stays within the sag
+      for (int slot = 4; slot <= 5; slot++) begin
+        if (observed[slot].size() < 3)
+          fail("far arc gives too few vertices");
+        for (int i = 0; i < observed[slot].size(); i++) begin
+          x = $signed(observed[slot][i][23:0]);
+          y = $signed(observed[slot][i][47:24]);
+          if (slot == 5) begin
+            x = -x;
+            y = -y;
+          end
+          if (i == 0 && x != -half_span / GRID)
+            fail($sformatf("far arc starts at %0d", x));
+          if (i > 0 && x <= $signed(observed[slot][i-1][23:0]) * (slot == 5 ? -1 : 1))
+            fail($sformatf("far arc x does not rise at vertex %0d", i));
+          if (y < base_y / GRID || y > base_y / GRID + 800)
+            fail($sformatf("far arc vertex %0d off its circle: y %0d", i, y));
+        end
+        x = $signed(observed[slot][observed[slot].size()-1][23:0]);
+        if (x * (slot == 5 ? -1 : 1) != half_span / GRID)
+          fail($sformatf("far arc ends at %0d", x));
+        note($sformatf("far arc on slot %0d: %0d vertices", slot, observed[slot].size()));
+      end
+
+      // arcs of random spans on circles anywhere in the stripe
+      for (int slot = 0; slot < CONTEXTS; slot++)
+        queue_random_arcs(slot, (longint'($urandom_range(0, 3000000)) - 1500000) * GRID,
+                          (longint'($urandom_range(0, 3000000)) - 1500000) * GRID,
+                          longint'($urandom_range(200, 5000)) * GRID);
+      drain();
+      check_counters();
+    endtask
+
+    task automatic run_long();
+      int levels[4];
+      logic [31:0] status;
+      logic [1:0] response;
+      levels = '{6, 6, 6, 6};
+      for (int slot = 1; slot < CONTEXTS; slot++)
+        queue_pillow(slot, (slot - 4) * 15000 * GRID, 0, 12000 * GRID, levels);
+      levels = '{7, 7, 7, 7};
+      queue_pillow(0, -100000 * GRID, -40000 * GRID, 48000 * GRID, levels);
+      drain();
+      note($sformatf("without back-pressure: %0d vertices", vertices_seen));
+
+      // a long stall fills every ring, then the rasterizer takes one vertex in four
+      levels = '{6, 6, 6, 6};
+      for (int slot = 0; slot < CONTEXTS; slot++)
+        queue_pillow(slot, (slot - 4) * 15000 * GRID, 20000 * GRID, 12000 * GRID, levels);
+      stall_from = port.cycle + 100;
+      stall_to = port.cycle + 3000;
+      ready_percent = 25;
+      repeat (2500)
+        @(negedge port.clk_core);
+      if (all_out())
+        fail("the stall did not hold vertices back");
+      cfg_wait();
+      axi_read(ADDRESS_STATUS, status, response);
+      if (status[7:0] != 8'hFF)
+        fail($sformatf("STATUS busy bits %h during the stall, expected ff", status[7:0]));
+      drain();
+      note($sformatf("with back-pressure: %0d vertices in all", vertices_seen));
+      ready_percent = 100;
+      check_counters();
+    endtask
+
+    task automatic run_polygon();
+      longint px[$];
+      longint py[$];
+      ready_percent = 50;
+      set_register(ADDRESS_DEPTH_LIMIT, 0);
+      for (int slot = 0; slot < CONTEXTS; slot++) begin
+        for (int shape = 0; shape < 3; shape++) begin
+          longint base_x;
+          longint base_y;
+          int corners;
+          base_x = (slot * 3000 - 12000) * GRID;
+          base_y = (shape * 3000 - 4500) * GRID;
+          corners = 3 + (slot + shape) % 6;
+          px.delete();
+          py.delete();
+          for (int i = 0; i < corners; i++) begin
+            // star-like outline: every other corner drawn in
+            longint radius;
+            real angle;
+            radius = (i % 2 == 1 && corners > 4) ? 500 : 1200;
+            angle = 6.283185307 * i / corners;
+            px.push_back(base_x + GRID * longint'($rtoi(radius * $cos(angle))));
+            py.push_back(base_y + GRID * longint'($rtoi(radius * $sin(angle))));
+          end
+          queue_polygon(slot, px, py, 1, 1);
+        end
+      end
+      // a two-point contour and an open path
+      px = '{0, 100 * GRID};
+      py = '{0, 0};
+      queue_polygon(0, px, py, 1, 1);
+      // weight 1/128 puts corners beyond the 24-bit grid, so they clamp
+      px = '{0, 16777216 * GRID, 16777216 * GRID, -16777216 * GRID, -16777216 * GRID, -100 * GRID};
+      py = '{0, 100 * GRID, 16777216 * GRID, 16777216 * GRID, -5000 * GRID, -16777216 * GRID};
+      queue_polygon(2, px, py, 1, 0, ONE / 128);
+      px = '{0, 9000000 * GRID, 9000000 * GRID};
+      py = '{-9000000 * GRID, -9000000 * GRID, 0};
+      queue_polygon(3, px, py, 1, 0, ONE / 128);
+      px = '{0, 100 * GRID, 100 * GRID};
+      py = '{0, 0, 100 * GRID};
+      queue_polygon(1, px, py, 0, 1);
+      drain();
+      foreach (chords_of_record[i])
+        if (chords_of_record[i] != 1)
+          fail("a segment at depth limit 0 gave more than one chord");
+      check_counters();
+    endtask
+
+    // Left halves of (X - 1, X, X, X) and (X + 1, X, X, X) repeat themselves for even X at tolerance 0, so
+    // the piece splits to the depth limit and fills the stack. The other sides are straight and exactly flat:
+    // cubics with sides divisible by 3, and an arc whose end points add up to even values.
+    task automatic queue_chain(int slot);
+      longint x;
+      longint y;
+      x = 192128;
+      y = 38400;
+      outbox[slot].push_back(line_record(slot, 0, 0, 0, x + 1, 0));
+      outbox[slot].push_back(cubic_record(slot, 0, '{x + 1, x, x, x}, '{0, 0, 0, 0}, ONE));
+      outbox[slot].push_back(line_record(slot, 0, x, 0, x, y));
+      outbox[slot].push_back(line_record(slot, 0, x, y, 2, y));
+      outbox[slot].push_back(arc_record(slot, 1, 2, y, 1, y / 2, ONE, 0, 0));
+    endtask
+
+    task automatic run_depth();
+      int levels[4];
+      int index;
+
+      levels = '{5, 5, 5, 5};
+      set_register(ADDRESS_DEPTH_LIMIT, 0);
+      index = chords_of_record.size();
+      for (int slot = 0; slot < CONTEXTS; slot++)
+        queue_pillow(slot, (slot - 4) * 6000 * GRID, 0, 4800 * GRID, levels);
+      drain();
+      for (int i = index; i < chords_of_record.size(); i++)
+        if (chords_of_record[i] != 1)
+          fail("depth limit 0 gave more than one chord");
+
+      set_register(ADDRESS_DEPTH_LIMIT, 1);
+      index = chords_of_record.size();
+      for (int slot = 0; slot < CONTEXTS; slot++)
+        queue_pillow(slot, (slot - 4) * 6000 * GRID, 6000 * GRID, 4800 * GRID, levels);
+      queue_circle(0, 0, -6000 * GRID, 2000 * GRID);
+      drain();
+      for (int i = index; i < chords_of_record.size(); i++)
+        if (chords_of_record[i] != 2)
+          fail("depth limit 1 did not give two chords");
+
+      set_register(ADDRESS_DEPTH_LIMIT, 32);
+      set_register(ADDRESS_TOLERANCE, 0);
+      for (int slot = 0; slot < CONTEXTS; slot += 2)
+        queue_chain(slot);
+      drain();
+      for (int slot = 0; slot < CONTEXTS; slot += 2)
+        if (slot_chords[slot][slot_chords[slot].size() - 4] != 33)
+          fail($sformatf("depth limit 32 gave %0d chords, expected 33",
+                         slot_chords[slot][slot_chords[slot].size() - 4]));
+
+      // a write of 40 stores 32
+      set_register(ADDRESS_DEPTH_LIMIT, 40);
+      for (int slot = 1; slot < CONTEXTS; slot += 2)
+        queue_chain(slot);
+      drain();
+      for (int slot = 1; slot < CONTEXTS; slot += 2)
+        if (slot_chords[slot][slot_chords[slot].size() - 4] != 33)
+          fail($sformatf("depth limit written as 40 gave %0d chords, expected 33",
+                         slot_chords[slot][slot_chords[slot].size() - 4]));
+
+      set_register(ADDRESS_TOLERANCE, 64);
+      levels = '{6, 4, 5, 3};
+      for (int slot = 0; slot < CONTEXTS; slot++) begin
+        queue_pillow(slot, (slot - 4) * 15000 * GRID, 15000 * GRID, 12000 * GRID, levels);
+        queue_random_contour(slot, (slot - 4) * 15000 * GRID, 40000 * GRID, 4000 * GRID, 500 * GRID, 4,
+                             ONE - slot * (ONE / 16));
+      end
+      drain();
+      check_counters();
+      expect_read(ADDRESS_ERR_STACK, 0);
+    endtask
+
+    task automatic run_repair();
+      longint px[$];
+      longint py[$];
+      longint tear_x[4];
+      longint tear_y[4];
+      int reference_chords;
+
+      set_register(ADDRESS_DEPTH_LIMIT, 0);
+
+      // V2-V3 crosses S-V1: V1 and V2 go, one loop
+      px = '{0, 10 * GRID, 10 * GRID, 5 * GRID, 0};
+      py = '{0, 0, 10 * GRID, -5 * GRID, -5 * GRID};
+      queue_polygon(0, px, py);
+
+      // open contour: the start point still leaves first, the last vertex carries the closure error
+      px = '{0, 10 * GRID, 10 * GRID, 3 * GRID};
+      py = '{0, 0, 10 * GRID, 12 * GRID};
+      queue_polygon(1, px, py, 0);
+
+      // duplicates
+      px = '{0, 10 * GRID, 10 * GRID, 10 * GRID + 20, 10 * GRID, 0};
+      py = '{0, 0, 0, 0, 10 * GRID, 10 * GRID};
+      queue_polygon(2, px, py);
+
+      // spikes: out and straight back
+      px = '{0, 10 * GRID, 20 * GRID, 10 * GRID, 10 * GRID, 15 * GRID, 10 * GRID, 0};
+      py = '{0, 0, 0, 0, 10 * GRID, 15 * GRID, 10 * GRID, 10 * GRID};
+      queue_polygon(3, px, py);
+
+      // zigzag
+      px = '{0, 10 * GRID, 20 * GRID, 30 * GRID, 30 * GRID, 24 * GRID, 14 * GRID, 4 * GRID};
+      py = '{0, 0, 0, 0, 10 * GRID, -8 * GRID, 8 * GRID, -8 * GRID};
+      queue_polygon(4, px, py);
+
+      // a contour that collapses to its start point, and a spike back onto the start
+      px = '{5 * GRID, 5 * GRID + 10};
+      py = '{5 * GRID, 5 * GRID};
+      queue_polygon(5, px, py);
+      px = '{0, 10 * GRID, 0, 0};
+      py = '{0, 0, 0, 10 * GRID};
+      queue_polygon(6, px, py, 0);
+      drain();
+
+      if (model.loops < 2)
+        fail("the directed shapes removed fewer loops than planned");
+      if (observed[1].size() == 0 || observed[1][0][51] != 1 || observed[1][0][23:0] != 0)
+        fail("the open contour's start point did not leave first");
+      if (observed[1].size() == 0 || observed[1][observed[1].size()-1][55] != 1)
+        fail("the open contour's last vertex has no closure error flag");
+      note($sformatf("repair: %0d loops, %0d closure errors", model.loops, model.closure_errors));
+      check_counters();
+
+      // weight 1/4: the real second difference exceeds the tolerance, so it splits as with weight 1
+      set_register(ADDRESS_DEPTH_LIMIT, 12);
+      set_register(ADDRESS_TOLERANCE, 4096);
+      tear_x = '{0, 131072, 65536, 0};
+      tear_y = '{0, 65536, 131072, 0};
+      outbox[0].push_back(cubic_record(0, 1, tear_x, tear_y, ONE));
+      outbox[1].push_back(cubic_record(1, 1, tear_x, tear_y, ONE / 4));
+      for (int slot = 0; slot < 2; slot++)
+        observed[slot].delete();
+      drain();
+      reference_chords = slot_chords[0][slot_chords[0].size() - 1];
+      if (slot_chords[1][slot_chords[1].size() - 1] != reference_chords || reference_chords < 4)
+        fail($sformatf("weight 1/4 gives %0d chords, weight 1 gives %0d", slot_chords[1][slot_chords[1].size() - 1],
+                       reference_chords));
+      if (observed[0].size() != observed[1].size())
+        fail("weight 1/4 and weight 1 give different vertex counts");
+      else
+        foreach (observed[0][i])
+          if (observed[0][i][47:0] != observed[1][i][47:0])
+            fail($sformatf("weight 1/4 and weight 1 differ at vertex %0d", i));
+      note($sformatf("teardrop: %0d chords at weight 1 and at weight 1/4", reference_chords));
+      check_counters();
+    endtask
+
+    task automatic run_registers();
+      logic [31:0] data;
+      logic [31:0] read_data;
+      logic [1:0] response;
+      logic [1:0] read_response;
+      logic [1:0] write_response;
+      longint px[$];
+      longint py[$];
+      int levels[4];
+      longint waited;
+
+      // reset values
+      expect_read(ADDRESS_ID, ID_VALUE);
+      expect_read(ADDRESS_STATUS, 0);
+      expect_read(ADDRESS_TOLERANCE, 64);
+      expect_read(ADDRESS_DEPTH_LIMIT, 12);
+      expect_read(ADDRESS_ERR_STACK, 0);
+      expect_read(ADDRESS_ERR_CLOSURE, 0);
+      expect_read(ADDRESS_ERR_SLOT, 0);
+      expect_read(ADDRESS_LOOPS, 0);
+
+      // unmapped addresses
+      for (int address = 'h20; address < 'h100; address += 'h24)
+        expect_read(address[7:0], 0, 32'hFFFF_FFFF, SLVERR);
+      expect_read(8'hFC, 0, 32'hFFFF_FFFF, SLVERR);
+      expect_write(8'h20, 32'hFFFF_FFFF, 4'hF, SLVERR);
+      expect_write(8'h88, 32'h0000_0001, 4'hF, SLVERR);
+      expect_read(ADDRESS_TOLERANCE, 64);
+
+      // ID ignores writes, bits [1:0] of an address are ignored
+      expect_write(ADDRESS_ID, 32'h1234_5678);
+      expect_read(ADDRESS_ID, ID_VALUE);
+      expect_read(ADDRESS_ID | 8'h3, ID_VALUE);
+
+      // read and write, byte strobes
+      expect_write(ADDRESS_TOLERANCE, 32'hFABC_DEF1);
+      expect_read(ADDRESS_TOLERANCE, 32'h0ABC_DEF1);
+      expect_write(ADDRESS_TOLERANCE, 32'h1122_3344, 4'b0010);
+      expect_read(ADDRESS_TOLERANCE, 32'h0ABC_33F1);
+      expect_write(ADDRESS_TOLERANCE, 32'h5566_7788, 4'b1001);
+      expect_read(ADDRESS_TOLERANCE, 32'h05BC_3388);
+      expect_write(ADDRESS_TOLERANCE, 32'h0000_0000, 4'b0000);
+      expect_read(ADDRESS_TOLERANCE, 32'h05BC_3388);
+      expect_read(ADDRESS_TOLERANCE | 8'h1, 32'h05BC_3388);
+      expect_write(ADDRESS_TOLERANCE | 8'h2, 32'h0000_0040);
+      expect_read(ADDRESS_TOLERANCE, 64);
+
+      // depth limit clamp
+      expect_write(ADDRESS_DEPTH_LIMIT, 40);
+      expect_read(ADDRESS_DEPTH_LIMIT, 32);
+      expect_write(ADDRESS_DEPTH_LIMIT, 33);
+      expect_read(ADDRESS_DEPTH_LIMIT, 32);
+      expect_write(ADDRESS_DEPTH_LIMIT, 63);
+      expect_read(ADDRESS_DEPTH_LIMIT, 32);
+      expect_write(ADDRESS_DEPTH_LIMIT, 0);
+      expect_read(ADDRESS_DEPTH_LIMIT, 0);
+      expect_write(ADDRESS_DEPTH_LIMIT, 32);
+      expect_read(ADDRESS_DEPTH_LIMIT, 32);
+      expect_write(ADDRESS_DEPTH_LIMIT, 32'hFFFF_FF05, 4'b1110);
+      expect_read(ADDRESS_DEPTH_LIMIT, 32);
+      expect_write(ADDRESS_DEPTH_LIMIT, 32'hFFFF_FF07, 4'b0001);
+      expect_read(ADDRESS_DEPTH_LIMIT, 7);
+      expect_write(ADDRESS_DEPTH_LIMIT, 12);
+      expect_read(ADDRESS_DEPTH_LIMIT, 12);
+
+      // read-only registers ignore writes
+      expect_write(ADDRESS_STATUS, 32'h0000_00FF);
+      expect_read(ADDRESS_STATUS, 0);
+
+      // events: a loop and an open contour, then W1C and clears
+      px = '{0, 12 * GRID, 12 * GRID, 6 * GRID, 0};
+      py = '{0, 0, 12 * GRID, -6 * GRID, -6 * GRID};
+      queue_polygon(0, px, py);
+      queue_polygon(1, px, py, 0);
+      queue_polygon(2, px, py);
+      drain();
+      check_counters();
+      if (model.loops != 3 || model.closure_errors != 1)
+        fail("the event shapes did not give 3 loops and 1 closure error");
+      expect_write(ADDRESS_STATUS, 32'h0000_FDFF);
+      expect_read(ADDRESS_STATUS, 32'h0000_0200);
+      expect_write(ADDRESS_STATUS, 32'h0000_0200, 4'b1101);
+      expect_read(ADDRESS_STATUS, 32'h0000_0200);
+      expect_write(ADDRESS_STATUS, 32'h0000_0200, 4'b0010);
+      expect_read(ADDRESS_STATUS, 0);
+      expect_read(ADDRESS_ERR_CLOSURE, 1);
+      expect_write(ADDRESS_LOOPS, 32'h0000_0003, 4'b0000);
+      expect_read(ADDRESS_LOOPS, 0);
+      expect_write(ADDRESS_ERR_CLOSURE, 32'hFFFF_FFFF);
+      expect_read(ADDRESS_ERR_CLOSURE, 0);
+      expect_write(ADDRESS_ERR_STACK, 32'hFFFF_FFFF);
+      expect_write(ADDRESS_ERR_SLOT, 32'hFFFF_FFFF);
+      model.clear_counts();
+      check_counters();
+
+      // a read and a write of one register accepted together: the read sees the old value
+      expect_write(ADDRESS_TOLERANCE, 100);
+      fork
+        axi_read(ADDRESS_TOLERANCE, read_data, read_response);
+        axi_write(ADDRESS_TOLERANCE, 200, 4'hF, write_response);
+      join
+      if (ar_handshake_cycle != aw_handshake_cycle)
+        note("read and write were not accepted in the same cycle");
+      else if (read_data !== 100)
+        fail($sformatf("read beside a write returned %0d, expected the old value 100", read_data));
+      expect_read(ADDRESS_TOLERANCE, 200);
+      fork
+        axi_read(ADDRESS_LOOPS, read_data, read_response);
+        axi_write(ADDRESS_DEPTH_LIMIT, 9, 4'hF, write_response);
+      join
+      expect_read(ADDRESS_DEPTH_LIMIT, 9);
+
+      // write address and data in different cycles, each way round
+      axi_write(ADDRESS_TOLERANCE, 300, 4'hF, response, 0, 3);
+      expect_read(ADDRESS_TOLERANCE, 300);
+      axi_write(ADDRESS_TOLERANCE, 400, 4'hF, response, 4, 0);
+      expect_read(ADDRESS_TOLERANCE, 400);
+      axi_write(ADDRESS_DEPTH_LIMIT, 10, 4'hF, response, 2, 1);
+      expect_read(ADDRESS_DEPTH_LIMIT, 10);
+
+      // a second read waits while the first response is held
+      port.s_axi_araddr = ADDRESS_ID;
+      port.s_axi_arvalid = 1'b1;
+      do begin
+        data[0] = port.s_axi_arready;
+        cfg_wait();
+      end while (data[0] !== 1'b1);
+      port.s_axi_araddr = ADDRESS_TOLERANCE;
+      for (int i = 0; i < 6; i++) begin
+        if (port.s_axi_arready === 1'b1 && port.s_axi_rvalid === 1'b1)
+          fail("a second read was accepted while a read response waited");
+        cfg_wait();
+      end
+      if (port.s_axi_rvalid !== 1'b1 || port.s_axi_rdata !== ID_VALUE)
+        fail("the held read response changed");
+      port.s_axi_rready = 1'b1;
+      port.s_axi_arvalid = 1'b0;
+      cfg_wait();
+      port.s_axi_rready = 1'b0;
+      cfg_wait_cycles(2);
+      // and a second write while the first response is held
+      port.s_axi_awaddr = ADDRESS_TOLERANCE;
+      port.s_axi_wdata = 500;
+      port.s_axi_wstrb = 4'hF;
+      port.s_axi_awvalid = 1'b1;
+      port.s_axi_wvalid = 1'b1;
+      do begin
+        data[0] = port.s_axi_awready;
+        cfg_wait();
+      end while (data[0] !== 1'b1);
+      port.s_axi_wdata = 600;
+      for (int i = 0; i < 6; i++) begin
+        if (port.s_axi_awready === 1'b1 && port.s_axi_bvalid === 1'b1)
+          fail("a second write was accepted while a write response waited");
+        cfg_wait();
+      end
+      port.s_axi_awvalid = 1'b0;
+      port.s_axi_wvalid = 1'b0;
+      port.s_axi_bready = 1'b1;
+      cfg_wait();
+      port.s_axi_bready = 1'b0;
+      expect_read(ADDRESS_TOLERANCE, 500);
+
+      // back to the defaults, then busy bits while a long segment runs
+      tolerance_now = 64;
+      depth_now = 12;
+      expect_write(ADDRESS_TOLERANCE, 64);
+      expect_write(ADDRESS_DEPTH_LIMIT, 12);
+      levels = '{6, 6, 6, 6};
+      queue_pillow(3, 0, 0, 12000 * GRID, levels);
+      queue_pillow(6, 0, 0, 12000 * GRID, levels);
+      repeat (300)
+        @(negedge port.clk_core);
+      cfg_wait();
+      expect_read(ADDRESS_STATUS, 32'h0000_0048);
+      drain();
+      expect_read(ADDRESS_STATUS, 0);
+      check_counters();
+    endtask
+
+    task automatic run_core_reset();
+      longint px[$];
+      longint py[$];
+      int levels[4];
+      int loops_before;
+      int closure_before;
+      logic [31:0] status;
+      logic [1:0] response;
+      logic [255:0] first_record;
+
+      // counted events before the reset, and register values away from the defaults
+      set_register(ADDRESS_TOLERANCE, 80);
+      set_register(ADDRESS_DEPTH_LIMIT, 10);
+      px = '{0, 12 * GRID, 12 * GRID, 6 * GRID, 0};
+      py = '{0, 0, 12 * GRID, -6 * GRID, -6 * GRID};
+      queue_polygon(0, px, py);
+      queue_polygon(1, px, py, 0);
+      drain();
+      check_counters();
+      loops_before = model.loops;
+      closure_before = model.closure_errors;
+
+      // closed contours on every slot, cut in mid-traffic
+      levels = '{5, 4, 5, 4};
+      for (int contour = 0; contour < 3; contour++)
+        for (int slot = 0; slot < CONTEXTS; slot++)
+          queue_pillow(slot, (slot - 4) * 6000 * GRID, contour * 6000 * GRID, 4800 * GRID, levels);
+      repeat (1500)
+        @(negedge port.clk_core);
+      if (vertices_seen < 50)
+        fail("too little traffic before the core reset");
+
+      // reset the preprocessor and rasterizer with the block
+      ready_exempt = 1;
+      preprocessor_reset = 1;
+      rasterizer_reset = 1;
+      port.rst_core_n = 1'b0;
+      for (int slot = 0; slot < CONTEXTS; slot++)
+        outbox[slot].delete();
+      model.reset_core();
+      note("core reset asserted");
+      repeat (3)
+        @(negedge port.clk_core);
+      fork
+        begin
+          cfg_wait();
+          axi_read(ADDRESS_STATUS, status, response);
+          if (status[7:0] != 0)
+            fail($sformatf("STATUS busy bits %h during the core reset", status[7:0]));
+        end
+        repeat (24) begin
+          if (port.seg_ready !== 1'b0 || port.seg_slot_ready !== 8'h00 || port.vtx_valid !== 1'b0)
+            fail("a segment or vertex port is ready or valid during the core reset");
+          @(negedge port.clk_core);
+        end
+      join
+      // the reset ends two edges after the pin, so the record goes out in the first cycle after it
+      port.rst_core_n = 1'b1;
+      levels = '{4, 4, 4, 4};
+      queue_pillow(5, 0, 0, 4800 * GRID, levels);
+      first_record = outbox[5].pop_front();
+      forced_from = port.cycle + 2;
+      forced.push_back(first_record);
+      preprocessor_reset = 0;
+      rasterizer_reset = 0;
+      note("record offered in the first cycle after the core reset");
+      repeat (6)
+        @(negedge port.clk_core);
+      ready_exempt = 0;
+
+      for (int contour = 0; contour < 2; contour++)
+        for (int slot = 0; slot < CONTEXTS; slot++)
+          queue_pillow(slot, (slot - 4) * 6000 * GRID, (contour + 4) * 6000 * GRID, 4800 * GRID, levels);
+      drain();
+      if (model.loops != loops_before || model.closure_errors != closure_before)
+        fail("the traffic after the reset counted events");
+      expect_read(ADDRESS_TOLERANCE, 80);
+      expect_read(ADDRESS_DEPTH_LIMIT, 10);
+      check_counters();
+    endtask
+
+    task automatic run_cfg_reset();
+      longint px[$];
+      longint py[$];
+      int levels[4];
+      logic [31:0] data;
+      logic [1:0] response;
+
+      set_register(ADDRESS_TOLERANCE, 48);
+      set_register(ADDRESS_DEPTH_LIMIT, 9);
+      px = '{0, 12 * GRID, 12 * GRID, 6 * GRID, 0};
+      py = '{0, 0, 12 * GRID, -6 * GRID, -6 * GRID};
+      queue_polygon(1, px, py, 0);
+      drain();
+      check_counters();
+
+      // traffic runs on through the reset; no record is offered near it, so every record's values are known
+      levels = '{5, 5, 4, 4};
+      for (int contour = 0; contour < 3; contour++)
+        for (int slot = 0; slot < CONTEXTS; slot++)
+          queue_pillow(slot, (slot - 4) * 6000 * GRID, contour * 6000 * GRID, 4800 * GRID, levels);
+      repeat (800)
+        @(negedge port.clk_core);
+      pause++;
+      repeat (16)
+        @(negedge port.clk_core);
+
+      // a read whose response is still owed when the reset comes
+      cfg_wait();
+      port.s_axi_araddr = ADDRESS_ID;
+      port.s_axi_arvalid = 1'b1;
+      do begin
+        data[0] = port.s_axi_arready;
+        cfg_wait();
+      end while (data[0] !== 1'b1);
+      port.s_axi_arvalid = 1'b0;
+      port.s_axi_awvalid = 1'b1;
+      port.s_axi_awaddr = ADDRESS_TOLERANCE;
+      port.s_axi_wvalid = 1'b0;
+      cfg_wait_cycles(2);
+      port.rst_cfg_n = 1'b0;
+      port.s_axi_awvalid = 1'b0;
+      port.s_axi_rready = 1'b0;
+      note("cfg reset asserted");
+      cfg_wait_cycles(3);
+      for (int i = 0; i < 6; i++) begin
+        if (port.s_axi_awready !== 1'b0 || port.s_axi_wready !== 1'b0 || port.s_axi_arready !== 1'b0
+            || port.s_axi_bvalid !== 1'b0 || port.s_axi_rvalid !== 1'b0)
+          fail("a register port handshake is high during the cfg reset");
+        cfg_wait();
+      end
+      port.rst_cfg_n = 1'b1;
+      cfg_wait_cycles(2);
+      // first clk_cfg cycle after the reset ends
+      expect_read(ADDRESS_TOLERANCE, 64);
+      tolerance_now = 64;
+      depth_now = 12;
+      model.clear_counts();
+      expect_read(ADDRESS_DEPTH_LIMIT, 12);
+      expect_read(ADDRESS_ERR_CLOSURE, 0);
+      expect_read(ADDRESS_STATUS, 0, 32'hFFFF_FF00);
+      repeat (10)
+        @(negedge port.clk_core);
+      pause--;
+
+      // the segments loaded reference_chords it keep 48 and 9, the later ones take the defaults
+      for (int slot = 0; slot < CONTEXTS; slot++)
+        queue_pillow(slot, (slot - 4) * 6000 * GRID, 4 * 6000 * GRID, 4800 * GRID, levels);
+      queue_polygon(2, px, py, 0);
+      drain();
+      check_counters();
+      if (model.closure_errors != 1)
+        fail("the open contour after the cfg reset was not counted once");
+      cfg_wait();
+      expect_write(ADDRESS_TOLERANCE, 77);
+      expect_read(ADDRESS_TOLERANCE, 77);
+    endtask
+
+    task automatic pulse_cfg_sync(bit in_phase, int length = 1);
+      // in phase: clk_cfg is low now and rises at the next edge anyway
+      do
+        @(negedge port.clk_core);
+      while (port.cfg_high === in_phase);
+      port.cfg_sync = 1'b1;
+      repeat (length)
+        @(negedge port.clk_core);
+      port.cfg_sync = 1'b0;
+    endtask
+
+    task automatic run_cfg_sync();
+      int levels[4];
+      levels = '{5, 4, 4, 5};
+      for (int contour = 0; contour < 3; contour++)
+        for (int slot = 0; slot < CONTEXTS; slot++) begin
+          queue_pillow(slot, (slot - 4) * 6000 * GRID, contour * 6000 * GRID, 4800 * GRID, levels);
+          queue_random_contour(slot, (slot - 4) * 6000 * GRID, (contour + 4) * 6000 * GRID, 2000 * GRID,
+                               300 * GRID, 3 + (slot + contour) % 4, contour == 1 ? ONE / 2 : ONE);
+        end
+
+      for (int round = 0; round < 6; round++) begin
+        case (round)
+          0: pulse_cfg_sync(1);
+          1: pulse_cfg_sync(0);
+          2: pulse_cfg_sync(1, 2);
+          3: pulse_cfg_sync(0, 3);
+          4: pulse_cfg_sync(0);
+          default: pulse_cfg_sync(1, 4);
+        endcase
+        note($sformatf("cfg_sync round %0d", round));
+        cfg_wait();
+        expect_read(ADDRESS_ID, ID_VALUE);
+        expect_read(ADDRESS_DEPTH_LIMIT, 12);
+        set_register(ADDRESS_TOLERANCE, round % 2 == 0 ? 60 : 64);
+        repeat (100)
+          @(negedge port.clk_core);
+      end
+      drain();
+      check_counters();
+    endtask
+
+    task automatic run_slot();
+      int levels[4];
+      longint sent;
+      longint blocked;
+      longint ready_seen;
+      longint px[$];
+      longint py[$];
+
+      // a record for a slot whose context is idle: the bit may come back in the third cycle
+      levels = '{6, 6, 6, 6};
+      queue_pillow(2, 0, 0, 12000 * GRID, levels);
+      while (transfer_cycle[2].size() < 2)
+        @(negedge port.clk_core);
+      note($sformatf("second record for slot 2 went out %0d cycles after the first",
+                     transfer_cycle[2][1] - transfer_cycle[2][0]));
+      // the pending record is taken, so the bit stays low until the 127-step segment ends
+      sent = transfer_cycle[2][1];
+      while (port.cycle < sent + 3)
+        @(negedge port.clk_core);
+      while (port.seg_slot_ready[2] !== 1'b1) begin
+        @(negedge port.clk_core);
+        if (port.cycle > sent + 5000)
+          break;
+      end
+      if (port.cycle - sent < 127 * CONTEXTS - 40)
+        fail($sformatf("seg_slot_ready[2] rose %0d cycles after a record went to a taken pending record",
+                       port.cycle - sent));
+      drain();
+
+      // a record sent against the rule waits at the port and holds every slot back
+      queue_pillow(4, 0, 0, 12000 * GRID, levels);
+      while (outbox[4].size() > 2)
+        @(negedge port.clk_core);
+      repeat (20)
+        @(negedge port.clk_core);
+      ready_exempt = 1;
+      pause++;
+      while (presenting)
+        @(negedge port.clk_core);
+      if (port.seg_slot_ready[4] !== 1'b0)
+        fail("seg_slot_ready[4] is high while slot 4 holds a segment and a pending record");
+      forced_from = port.cycle;
+      forced.push_back(outbox[4].pop_front());
+      while (forced.size() > 0 || presenting)
+        @(negedge port.clk_core);
+      note("record sent to a taken pending record");
+      px = '{0, 20 * GRID, 20 * GRID};
+      py = '{0, 0, 20 * GRID};
+      queue_polygon(5, px, py);
+      blocked = port.cycle;
+      repeat (3)
+        @(negedge port.clk_core);
+      pause--;
+      ready_seen = -1;
+      while (transfer_cycle[5].size() == 0) begin
+        if (port.seg_ready === 1'b1 && ready_seen < 0)
+          ready_seen = port.cycle;
+        @(negedge port.clk_core);
+      end
+      if (ready_seen >= 0 && ready_seen < transfer_cycle[5][0])
+        fail("seg_ready was high while a record waited for its pending record");
+      note($sformatf("the port was blocked for %0d cycles", port.cycle - blocked));
+      if (port.cycle - blocked < 200)
+        fail("the waiting record did not hold the port");
+      repeat (4)
+        @(negedge port.clk_core);
+      ready_exempt = 0;
+      drain();
+
+      // every slot at once, records sent as soon as the bits allow
+      levels = '{2, 3, 2, 3};
+      for (int contour = 0; contour < 4; contour++)
+        for (int slot = 0; slot < CONTEXTS; slot++)
+          queue_pillow(slot, (slot - 4) * 3000 * GRID, contour * 3000 * GRID, 2400 * GRID, levels);
+      drain();
+      check_counters();
+    endtask
+
+    function new(virtual cfl_tb_if port);
+      this.port = port;
+      errors = 0;
+      phase_known = 0;
+      model = new();
+      ready_percent = 100;
+      stall_from = 0;
+      stall_to = 0;
+      rasterizer_reset = 1;
+      held_valid = 0;
+      vertices_seen = 0;
+      last_vertex_cycle = 0;
+      preprocessor_reset = 1;
+      pause = 0;
+      presenting = 0;
+      taken = 0;
+      next_slot = 0;
+      first_transfer_cycle = -1;
+      forced_from = 0;
+      records_sent = 0;
+      ready_exempt = 1;
+      tolerance_now = 64;
+      depth_now = 12;
+      for (int slot = 0; slot < CONTEXTS; slot++)
+        last_transfer[slot] = -100;
+    endfunction
+
+    // MAIN
+    task automatic run();
+      port.vtx_ready = 1'b0;
+      port.seg_valid = 1'b0;
+      port.seg_data = '0;
+      port.s_axi_awvalid = 1'b0;
+      port.s_axi_awaddr = '0;
+      port.s_axi_wvalid = 1'b0;
+      port.s_axi_wdata = '0;
+      port.s_axi_wstrb = '0;
+      port.s_axi_bready = 1'b0;
+      port.s_axi_arvalid = 1'b0;
+      port.s_axi_araddr = '0;
+      port.s_axi_rready = 1'b0;
+      if (!$value$plusargs("period_ns=%f", period_ns))
+        period_ns = 1.176;
+      if (!$value$plusargs("test=%s", test))
+        test = "workload";
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      void'($urandom(seed));
+      case (test)
+        "long": watchdog_cycles = 60000;
+        default: watchdog_cycles = 40000;
+      endcase
+      $display("test %s, clk_core period %0.3f ns", test, period_ns);
+      fork
+        watchdog();
+        phase_monitor();
+        rasterizer();
+        preprocessor();
+      join_none
+      start_up();
+      case (test)
+        "workload": run_workload();
+        "mixed": run_mixed();
+        "arcs": run_arcs();
+        "long": run_long();
+        "polygon": run_polygon();
+        "depth": run_depth();
+        "repair": run_repair();
+        "registers": run_registers();
+        "core_reset": run_core_reset();
+        "cfg_reset": run_cfg_reset();
+        "cfg_sync": run_cfg_sync();
+        "slot": run_slot();
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+      note($sformatf("%0d records, %0d vertices", records_sent, vertices_seen));
+      finish_bench();
+    endtask
+
+  endclass
+
+endpackage
