@@ -1,0 +1,73 @@
+DESIGN_NAME = cfl
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACRO_MODELS = model/fakeram7_64x256.sv model/fakeram_256x64.sv
+FUNC_SDC = constraints/cfl_func.sdc
+SIGNOFF_CONFIG = signoff/cfl.toml
+
+include tools/tools.mk
+include flow/flow.mk
+
+.DEFAULT_GOAL := ci
+.PHONY: synth equivalence equivalence_placed flow_check early bench signoff ci ci_function ci_flow ci_equivalence ci_early ci_layout
+
+# SYNTHESIS
+synth: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc
+
+$(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc &: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	@echo "synthesis: $(RESULTS_DIR)/synth/synth.log"
+	@$(call synthesize,$(RESULTS_DIR)/synth,$(RTL_FILES))
+	@cp $(RESULTS_DIR)/synth/synth.v $(RESULTS_DIR)/1_synth.v
+	@cp $(FUNC_SDC) $(RESULTS_DIR)/1_synth.sdc
+	@grep -h 'FLOW-040' $(RESULTS_DIR)/synth/synth.log
+
+# EQUIVALENCE
+equivalence: $(RESULTS_DIR)/1_synth.v
+	@$(call equivalence,synth,$(RESULTS_DIR)/1_synth.v,$(RESULTS_DIR)/synth/stages)
+
+equivalence_placed: $(RESULTS_DIR)/8_detail_place.v
+	@$(call equivalence,placed,$(RESULTS_DIR)/8_detail_place.v,$(RESULTS_DIR)/synth/stages)
+
+$(RESULTS_DIR)/8_detail_place.v: $(RESULTS_DIR)/8_detail_place.odb tools/placed_netlist.tcl
+	@$(call placed_netlist,$<,$@)
+
+# PLACED DESIGN
+flow_check: $(RESULTS_DIR)/8_detail_place.odb $(RESULTS_DIR)/1_synth.sdc
+	@$(call flow_check,$(RESULTS_DIR)/8_detail_place.odb,$(RESULTS_DIR)/1_synth.sdc,$(RESULTS_DIR)/reports/flow_check.json)
+
+# SIGN-OFF
+SIGNOFF_CORES = 8
+
+early: $(RESULTS_DIR)/placed.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/placed.def -j $(SIGNOFF_CORES)
+
+signoff: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/placed.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# TESTBENCH
+bench:
+	@$(call simulate,$(RESULTS_DIR)/bench)
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, and the last line counts them.
+CI_STEPS = ci_function ci_flow ci_equivalence ci_early ci_layout
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci_function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/cfl.function
+
+ci_flow: $(RESULTS_DIR)/placed.def flow_check
+
+ci_equivalence: equivalence_placed
+
+ci_early: early
+
+ci_layout: check_layout
