@@ -16,6 +16,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+report_checks -path_delay max -group_path_count 5 > $::env(REPORTS_DIR)/8_detail_place_setup.txt
 report_design_area
 
 save_checkpoint 8_detail_place
