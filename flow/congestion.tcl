@@ -7,7 +7,7 @@ load_checkpoint 6_global_place
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
