@@ -48,9 +48,10 @@ Units
      - ``clk_cfg`` divider and its clock buffer, reset synchronizers
 
 The SRAMs, clock gates and synchronizers sit behind the wrappers ``cfl_sram_stack``, ``cfl_sram_ring``,
-``cfl_clock_gate`` and ``cfl_reset_sync``. N, the context count, is the package parameter ``CONTEXTS``. It is 8,
-which gives four stack and four ring SRAMs with two contexts each (the first synthesis run record gives the
-reason). The RTL also builds at 6 for the cell count, which is not verified further.
+``cfl_clock_gate`` and ``cfl_reset_sync``. N, the context count, is the package parameter ``CONTEXTS``, 6 or 8,
+with two contexts on each stack SRAM and each ring SRAM. The first synthesis gave 58,987 cells at N = 8 and
+52,032 at N = 6, so N = 6 is chosen, with three stack and three ring SRAMs (run record synth-1). The package
+still holds 8, and the layout figures below are for N = 8, until the floorplan for six SRAMs is built.
 
 Data flow
 ---------
@@ -86,7 +87,8 @@ L0 to L5, and the next turn of the same context starts at L0 only after L5 has w
    * - L1
      - second differences of the control polygon
    * - L2
-     - absolute values, largest value, compare with the tolerance, depth and credit checks, verdict registered;
+     - each second difference compared with plus and minus the tolerance (the same as its largest absolute
+       value against the tolerance), depth and credit checks, verdict registered;
        read port B reads the same context into the split registers
    * - L3
      - de Casteljau sums; an emit issues the stack pop and sends the end point to divide and snap, a start step
@@ -104,7 +106,7 @@ the cycles L4 to L7 of that last turn, a context with a pending record loses no 
 
 Besides its 252 bits in the register file, each context keeps in flops of the subdivision unit its level (0 to
 32), kind, last-segment flag, contour-open flag, start-pending flag, scaled tolerance (29 bits), depth limit (6
-bits), arc offset (two 22-bit grid values) and stack pointer (0 to 32).
+bits) and arc offset (two 23-bit grid values). The stack unit keeps each context's stack pointer (0 to 32).
 
 Stack SRAM k holds contexts k and k + N/2, 32 entries each, at addresses ``{half, pointer}``. A pop reads at L3
 and a push writes at L5, so context c uses its macro in the cycles c + 3 and c + 5 modulo N, and context c + N/2
@@ -125,7 +127,7 @@ W, so the tolerance is scaled by the same weight.
 
 For an arc the ingest translates by the rounded midpoint of the two end points, in whole grid units:
 
-- ``Ox = rhe((X0 + X2) / 128)`` and ``Oy = rhe((Y0 + Y2) / 128)`` (22 bits each)
+- ``Ox = rhe((X0 + X2) / 128)`` and ``Oy = rhe((Y0 + Y2) / 128)`` (23 bits each, since the rounded sum reaches 2^21)
 - ``X0' = X0 - 64 Ox`` and ``X2' = X2 - 64 Ox``
 - ``X1' = X1 - rhe(Ox * W1 / 2^20)``, which is ``64 Ox`` times ``W1`` in homogeneous form
 - likewise for y; ``W0`` and ``W2`` are loaded as 1.0 (``0x4000000``), ``W1`` as given
@@ -300,7 +302,8 @@ All signals below are on ``clk_core`` and registered at the sending unit, unless
        (write port 0, L5)
    * - subdivide and stack
      - ``pop_valid``, ``pop_context`` (L3), ``pop_entry[173:0]`` back (L4); ``push_valid``, ``push_context``,
-       ``push_entry[173:0]`` (L5); ``stack_empty[N-1:0]``, ``stack_full[N-1:0]``; ``overflow`` event
+       ``push_entry[173:0]`` (L5); ``stack_empty[N-1:0]``, ``stack_full[N-1:0]``; the subdivide unit gives the ``stack_overflow`` event,
+       because only its verdict knows that a split met a full stack
    * - subdivide to divide and snap
      - ``point_valid``, ``point_context``, ``point_source[1:0]``, ``point_last``, ``point_x[27:0]``,
        ``point_y[27:0]``, ``point_weight[26:0]``, ``point_offset_x[21:0]``, ``point_offset_y[21:0]`` (L3)
@@ -331,3 +334,76 @@ The stages that bind are L2 (largest of four 30-bit absolute values against a 29
 cubic's sums of four 28-bit values and the rounding), the pop path (the SRAM's 218 ps plus wire to L4's
 registers), the register file's 8:1 read multiplexers, and repair's window loop, which has N cycles for two
 51-bit orientations and the window update.
+
+Floorplan
+---------
+
+The outline is sized by the floorplan stage from the synthesized netlist, with every flop counted as its scan
+flop, the SRAMs and an estimate of the taps, at 54% utilization in a core 1.3 times as wide as it is tall. The
+die adds a margin of 3.78 um on each side for the power ring. At N = 8 (run record place-1) this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - standard cells with scan flops
+     - 10,166 um2
+   * - SRAMs (four 64x256, four 256x64)
+     - 9,033 um2
+   * - core
+     - 216.108 x 166.320 um
+   * - die
+     - 223.668 x 173.880 um, 38,891 um2
+   * - register file region
+     - 56 x 50 um, 52.7% full after placement
+
+The data flow runs from west to east. Segments enter on the west edge. The stack SRAMs stand in two pairs, one on
+the north edge and one on the south edge, 36 um in from the west edge of the core, with a 30 um channel between
+the two macros of each pair. The register file region sits in the middle of that channel, between the north and
+south pairs, so both read ports and both write ports of the file are within one channel of the subdivision unit
+and the stack's read data. The ring SRAMs stand in pairs on the north and south edges at the east end, with an
+18 um channel, and 17 um of core east of them for the output arbiter and the vertex port registers. Divide and
+snap and repair fill the middle band between the stack and ring pairs.
+
+- North macros are placed R0 and MY, south macros MX and R180, so every macro's pin edge faces the middle band
+  and no read pin faces the die edge.
+- Each macro has a 2 um halo. Taps stand every 25 um along each row and at both ends of each row segment, and
+  no cell lies beyond the kit's tap distance in place-1.
+- Pins: ``seg_*`` on the west edge (M4 and M6), ``vtx_*`` on the east edge between the ring pairs, ``s_axi_*``
+  on the south edge west of the stack pairs under the register slave, and ``clk_core``, ``cfg_sync``, the resets
+  and the scan ports on the south edge. ``clk_core`` enters in the middle of the south stack channel, under the
+  register file, which holds the largest group of sinks.
+- Signals use M2 to M7, and the clock tree M4 to M7. M8 and M9 carry only the power grid.
+- The largest distance from a register file flop to the subdivision unit's input registers is 33.7 um in
+  place-1, against the specification's limit of 40 um.
+- Scan: eight chains stitched by location after global placement, 2,072 or 2,073 flops on each of chains 0 to 6
+  and 130 on chain 7, and a three-level buffer tree on ``scan_en``.
+
+Power grid
+----------
+
+The static drop budget is 3% of 0.7 V, 21 mV on each rail, with 6 mW in each SRAM. At N = 8 the block draws
+about 97 mW at the typical corner: 48 mW in the SRAMs and 49 mW in the logic at 20% activity (place-1, an
+estimate before the clock tree), 139 mA in all. The chip's grid lands on the block's M9 straps, so the drop
+inside the block is the path from an M9 strap down its via stack to the M1 and M2 rails, and along the rails.
+
+- Rails: the M1 and M2 follow-pin rails (18 nm, about 70 and 46 ohm/um, 28 ohm/um together) feed half a row on
+  each side, 0.27 um. At the mean logic current density of 2.6 uA/um2 a rail carries 0.7 uA per um. Fed from
+  straps P um apart, the middle of a rail drops i r P^2 / 8, which is 0.06 mV at P = 5 um. A cluster of flops
+  and clock gates at ten times the mean stays under 1 mV, so the rails leave the budget to the vias.
+- Vias: each M2 rail takes a stacked via up to M9 under every strap of its net. At a 5 um pitch per net a stack
+  feeds 5 um of rail, 3.5 uA at the mean current, and each SRAM's 8.6 mA enters its M4 supply pins through the
+  165 to 427 stacks of the straps that cross it. A wider pitch raises the current of each stack in proportion.
+- Straps: M9 straps 0.25 um wide, VDD and VSS alternating every 2.5 um, so each net has a strap every 5 um. M8
+  runs along the rails, so M8 straps over the rows would cover the M2 rails below them without a via site:
+  M8 is used only in the ring in the die margin, which ties the ends of all M9 straps together.
+- Cuts are placed at a pitch of 0.114 um in every stacked via, which keeps the V6 and V8 cuts as far apart as
+  the kit's rules ask.
+
+The static drop estimate of place-1, fed over all M9 straps at the typical corner, is 12.7 mV (1.82%) on VDD
+and 14.9 mV (2.13%) on VSS. Both worst points are at clock gates, which drive a context's 252 register file flops or a
+pending record's 256 flops directly until the clock tree is built, so the figure after the tree will be lower. The SRAMs' 6 mW is the specification's
+figure, and the logic's power rests on an assumed activity, so both figures are estimates until the sign-off
+run measures the drop with the workload's activity.
+

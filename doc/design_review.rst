@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by readers who had only the requirements and the
+plan and worked concrete cases through it. The tables keep each finding with its failing case, the fix, and the
+test or run that covers it. Test names are the testbench runs (``test=NAME``) and the project's scripts.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Holding every removable vertex kept v0 at the head of its 128-entry ring, so a contour of 8 cubics of 16
+       chords filled the ring before it closed and every context stopped.
+     - high
+     - The ring never waits for closure. Repair keeps only a window of three open vertices and the start point's
+       coordinates, so nothing is held for closure at all (specification, section Repair).
+     - ``test=long`` with and without back-pressure
+   * - R2
+     - At N = 10, contexts 8 and 9 can never be addressed. At N = 6, slots 6 and 7 stalled the port and the
+       macro count no longer matched the floorplan.
+     - high
+     - N is 6 or 8. At N = 6 a record for slot 6 or 7 is dropped and counted in ``ERR_SLOT``. The first
+       synthesis chose N = 6 (58,987 cells at 8, 52,032 at 6).
+     - run record synth-1. ``ERR_SLOT`` is reached only at N = 6, where the testbench has not run yet
+   * - R3
+     - One skid buffer: an arc of 64 chords on slot 0 blocked slots 1 to 7 and the step rate fell to 34%.
+     - high
+     - One pending record per context and the registered ``seg_slot_ready[7:0]``.
+     - ``test=mixed`` (its own step rate) and ``test=workload`` (``step_rate_pct``)
+   * - R4
+     - A core reset during a contour's third segment made the fourth open a new contour and counted a false
+       closure error.
+     - high
+     - ``rst_core_n`` resets the whole ``clk_core`` domain of the chip, and cut contours are not terminated.
+     - ``test=core_reset``
+   * - R5
+     - A cfg reset with RVALID high and RREADY low left the fabric waiting.
+     - medium
+     - ``rst_cfg_n`` is ARESETn and is asserted on both sides of the port.
+     - ``test=cfg_reset``
+   * - R6
+     - A new contour's start point found no free cycle into divide and snap.
+     - medium
+     - The start point rides in the unused divide and snap slot of the contour's first split, or takes a turn
+       of its own context when the first piece is flat, so it never competes with other contexts.
+     - ``test=polygon`` (depth limit 0, every first piece flat) and ``test=workload``
+   * - R7
+     - Arc flatness grew with the arc's distance from the origin.
+     - medium
+     - Arcs come in standard form and are translated at load (by the end points' midpoint, see S3).
+     - ``test=arcs``
+   * - R8
+     - Port registers near 350 ps with the all-register mean at 282 ps failed the port skew check.
+     - medium
+     - Mean arrival of all registers within 15 ps below the figure, port registers within 30 ps of the mean, no
+       sink more than 30 ps above the figure.
+     - the insertion-delay script on the routed database; not built yet, because the flow ends at detailed
+       placement
+   * - R9
+     - The register file region was 68% full before growth and its corners 47.5 um from the centre.
+     - medium
+     - A bit-sliced file in about 56 x 50 um, under 60% full, with a straight-line distance rule of 40 um.
+     - the register-file distance script, on every placed database (33.7 um in place-1)
+   * - R10
+     - R0 and MY put the south stack pair's read pins at the die edge.
+     - medium
+     - R0, MX, MY and R180 only; the south pairs use MX and R180.
+     - the floorplan target check in CI and the layout picture
+   * - R11
+     - About 6,000 SRAM hold buffers were missing from the budgets.
+     - medium
+     - The budgets and channels carry them.
+     - the clock-tree and routed run records; not run yet, because the flow ends at detailed placement
+
+Lesser points of the first review: a ``clk_cfg`` strobe acts once in the ``clk_core`` domain, ``STATUS`` flags
+are cleared by writing one, the divider flop is ``cfg_sync``'s port register, ``DEPTH_LIMIT`` takes 0 to 32, the
+kind bit is masked before arithmetic, and scan adds about 2,700 hold buffers. All are in the specifications.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The start point never reached repair, so an edge crossing the first edge shipped its loop, and an open
+       contour lost its start corner without a closure error.
+     - high
+     - The start point goes through divide and snap in the first split's unused slot, or in a turn of its own,
+       and is the contour's first vertex. Repair keeps its coordinates for the closure check.
+     - ``test=repair`` (crossing of the first edge, open contour)
+   * - S2
+     - Loop removal could reach back without bound, so either nothing could stream out or a fixed window sent
+       vertices that a later removal needed.
+     - high
+     - The specification bounds the window: a removal drops the two loop vertices, and vertices older than the
+       window are final. A zigzag whose loops overlap further back leaves with its remaining crossings.
+     - ``test=repair`` (the zigzag case)
+   * - S3
+     - Translating an arc to its start point wrapped 28 bits for end points far apart.
+     - high
+     - The translation is the rounded midpoint of the end points in whole grid units, so the translated values
+       stay within half the chord.
+     - ``test=arcs`` (end points at -100,000,000 and +100,000,000)
+   * - S4
+     - ``seg_slot_ready`` was stale for a cycle after a transfer, so a preprocessor could either block the port
+       or wait for a fall that never came.
+     - medium
+     - The interface specification gives the rule: the preprocessor ignores the bit for two cycles after a
+       transfer, after which the bit includes the accepted record.
+     - ``test=slot`` (the bit's return after an idle slot's record, a record sent against the rule), and the
+       testbench's preprocessor model, which follows the rule in every run
+   * - S5
+     - A cubic's flatness test ignored its weight, so a curve sent with W = 1/4 was emitted with four times the
+       chord error; the weight's binary point was not stated.
+     - medium
+     - A cubic's tolerance is scaled by its weight at load; weights have 26 fraction bits.
+     - ``test=repair`` (the weight-1/4 cubic)
+
+Found while writing the specification
+-------------------------------------
+
+- With ``DEPTH_LIMIT`` at most 32, a piece at level L has at most L entries on its stack and splits only below
+  the limit, so the 32-entry stack can never overflow and ``ERR_STACK`` cannot count. No fix: the counter stays
+  as the register map's guard. Covered by ``test=depth`` (depth 32, the counter stays 0).
+- Duplicate and spike collapse need the vertex before last, which only repair's window holds, so they moved
+  from divide and snap into repair. Divide and snap keeps no per-contour state.

@@ -1,0 +1,74 @@
+Beetleweed-CFL integration notes
+================================
+
+The chip carries 12 instances of the ``cfl`` macro, one per stripe channel. Each instance sits between its
+channel's curve preprocessor (west) and rasterizer (east), with the AXI4-Lite fabric and the clock and reset
+pins on the south edge. These notes list what the chip top must provide and what it can rely on.
+
+Clocks
+------
+
+- ``clk_core`` is the 850 MHz clock of the stripe channel. The macro's tree is built for an insertion delay of
+  350 ps at SS from the ``clk_core`` pin to the mean of its registers, and the preprocessor and rasterizer are
+  balanced to that figure, so data cross between them unretimed.
+- ``clk_cfg`` (425 MHz) is made inside the macro. Its registers see it about 420 ps after the ``clk_core``
+  pin. The fabric must be balanced to that figure and must take its phase from the chip's ``cfg_sync``, as every
+  instance does.
+- ``cfg_sync`` is a ``clk_core`` input. The chip asserts it at least once after power-up and before it releases
+  ``rst_cfg_n``. An assertion while the phase is already right changes nothing.
+
+Resets
+------
+
+- ``rst_core_n`` must reset the whole ``clk_core`` domain of the channel, the preprocessor and rasterizer
+  included, because the macro drops every contour in flight and does not terminate contours that were cut.
+- ``rst_cfg_n`` is the register port's ARESETn and must be asserted together with the fabric's side of it.
+- Both are asynchronous to the macro and synchronized inside it. Their paths are bounded by
+  ``set_max_delay`` in the macro's constraints.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input and output delay outside the macro
+     - Counted from
+   * - ``seg_*``
+     - 470 ps of 1,176
+     - mean ``clk_core`` arrival at the macro's registers
+   * - ``vtx_*``, ``cfg_sync``
+     - 590 ps of 1,176
+     - mean ``clk_core`` arrival
+   * - ``s_axi_*``
+     - 1,290 ps of 2,353
+     - mean ``clk_cfg`` arrival
+   * - ``scan_*``
+     - 40% of the shift period (10 ns and 20 ns)
+     - mode ``shift`` only
+
+The preprocessor must keep the ``seg_slot_ready`` rule of the interface specification, or a record for a busy
+slot blocks the port for every slot. Every timed port is registered inside the macro.
+
+Layout
+------
+
+The macro's pins are on M4 and M6 on the west and east edges and on M5 and M7 on the south edge. Signals use M1
+to M7 inside the macro, and M8 and M9 carry only its power grid. The supply pins are the macro's M9 straps
+(``VDD`` and ``VSS``, 0.25 um wide, alternating every 2.5 um), which the chip's bumps or grid must land on. An
+M8 and M9 ring in the die margin ties the straps' ends together. The static drop budget of 3% per rail is shared
+between the chip's grid and the macro's, because their drops add.
+
+Test
+----
+
+Scan has eight chains: chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_cfg``. In mode ``shift``,
+``scan_en`` is held at 1 and the clocks run at 100 MHz and 50 MHz. ``scan_en`` also enables every clock gate.
+
+Views
+-----
+
+The hand-off views are GDS, LEF, Liberty at SS and at FF, the netlist, SPEF and SDC. They are written from the
+routed database, which the flow does not reach yet. Their Liberty figures will rest on the SRAMs' typical-only
+timing, so they will be estimates.
