@@ -92,6 +92,7 @@ package cfl_tb_pkg;
     bit held_valid;
     logic [63:0] held_data;
     logic [63:0] observed[CONTEXTS][$];
+    int slot_order[$];                   // slot of every vertex taken, in port order
     longint vertices_seen;
     longint last_vertex_cycle;
 
@@ -102,6 +103,7 @@ package cfl_tb_pkg;
       vertices_seen++;
       last_vertex_cycle = port.cycle;
       observed[slot].push_back(word);
+      slot_order.push_back(slot);
       if (word[63:56] != 0)
         fail($sformatf("vertex with nonzero bits [63:56]: %h", word));
       if (model.expected[slot].size() == 0) begin
@@ -813,6 +815,8 @@ package cfl_tb_pkg;
       int levels[4];
       logic [31:0] status;
       logic [1:0] response;
+      int first_after_stall;
+      int repeats;
       levels = '{6, 6, 6, 6};
       for (int slot = 1; slot < CONTEXTS; slot++)
         queue_pillow(slot, (slot - 4) * 15000 * GRID, 0, 12000 * GRID, levels);
@@ -836,7 +840,20 @@ package cfl_tb_pkg;
       axi_read(ADDRESS_STATUS, status, response);
       if (status[7:0] != 8'hFF)
         fail($sformatf("STATUS busy bits %h during the stall, expected ff", status[7:0]));
+      while (port.cycle < stall_to)
+        @(negedge port.clk_core);
+      first_after_stall = slot_order.size();
       drain();
+
+      // Every ring is full when the stall ends and gives about 32 of the next 256 vertices. While all rings
+      // hold vertices the arbiter takes them in turn, so no slot sends two vertices in a row.
+      repeats = 0;
+      for (int i = first_after_stall + 1; i < first_after_stall + 256; i++)
+        if (slot_order[i] == slot_order[i-1])
+          repeats++;
+      note($sformatf("after the stall: %0d of 256 vertices from the slot before them", repeats));
+      if (repeats != 0)
+        fail("the rings were not taken in turn while all of them held vertices");
       note($sformatf("with back-pressure: %0d vertices in all", vertices_seen));
       ready_percent = 100;
       check_counters();
@@ -908,6 +925,8 @@ package cfl_tb_pkg;
     task automatic run_depth();
       int levels[4];
       int index;
+      longint px[$];
+      longint py[$];
 
       levels = '{5, 5, 5, 5};
       set_register(ADDRESS_DEPTH_LIMIT, 0);
@@ -928,6 +947,29 @@ package cfl_tb_pkg;
       for (int i = index; i < chords_of_record.size(); i++)
         if (chords_of_record[i] != 2)
           fail("depth limit 1 did not give two chords");
+
+      // Curved sides stop at depth limit 3 while the other slots load a straight side almost every turn, so
+      // loads of other contexts fall between the level update and the test of each curved one.
+      set_register(ADDRESS_DEPTH_LIMIT, 3);
+      for (int i = 0; i < 48; i++) begin
+        px.push_back(longint'($rtoi(3000.0 * GRID * $cos(6.283185307 * i / 48))));
+        py.push_back(longint'($rtoi(3000.0 * GRID * $sin(6.283185307 * i / 48))));
+      end
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int slot = 0; slot < CONTEXTS; slot++)
+          if (slot % 2 == phase) begin
+            queue_pillow(slot, (slot - 4) * 6000 * GRID, -12000 * GRID, 4800 * GRID, levels);
+            queue_pillow(slot, (slot - 4) * 6000 * GRID, -18000 * GRID, 4800 * GRID, levels);
+          end
+          else begin
+            queue_polygon(slot, px, py);
+          end
+        drain();
+        for (int slot = phase; slot < CONTEXTS; slot += 2)
+          for (int i = slot_chords[slot].size() - 8; i < slot_chords[slot].size(); i++)
+            if (slot_chords[slot][i] != 8)
+              fail($sformatf("depth limit 3 gave %0d chords on slot %0d, expected 8", slot_chords[slot][i], slot));
+      end
 
       set_register(ADDRESS_DEPTH_LIMIT, 32);
       set_register(ADDRESS_TOLERANCE, 0);
@@ -961,47 +1003,53 @@ package cfl_tb_pkg;
       expect_read(ADDRESS_ERR_STACK, 0);
     endtask
 
-    task automatic run_repair();
+    // Directed repair shapes on the seven slots from first_slot on
+    task automatic queue_repair_shapes(int first_slot);
       longint px[$];
       longint py[$];
+
+      // V2-V3 crosses S-V1: V1 and V2 go, one loop
+      px = '{0, 10 * GRID, 10 * GRID, 5 * GRID, 0};
+      py = '{0, 0, 10 * GRID, -5 * GRID, -5 * GRID};
+      queue_polygon(first_slot, px, py);
+
+      // open contour: the start point still leaves first, the last vertex carries the closure error
+      px = '{0, 10 * GRID, 10 * GRID, 3 * GRID};
+      py = '{0, 0, 10 * GRID, 12 * GRID};
+      queue_polygon((first_slot + 1) % CONTEXTS, px, py, 0);
+
+      // duplicates
+      px = '{0, 10 * GRID, 10 * GRID, 10 * GRID + 20, 10 * GRID, 0};
+      py = '{0, 0, 0, 0, 10 * GRID, 10 * GRID};
+      queue_polygon((first_slot + 2) % CONTEXTS, px, py);
+
+      // spikes: out and straight back
+      px = '{0, 10 * GRID, 20 * GRID, 10 * GRID, 10 * GRID, 15 * GRID, 10 * GRID, 0};
+      py = '{0, 0, 0, 0, 10 * GRID, 15 * GRID, 10 * GRID, 10 * GRID};
+      queue_polygon((first_slot + 3) % CONTEXTS, px, py);
+
+      // zigzag
+      px = '{0, 10 * GRID, 20 * GRID, 30 * GRID, 30 * GRID, 24 * GRID, 14 * GRID, 4 * GRID};
+      py = '{0, 0, 0, 0, 10 * GRID, -8 * GRID, 8 * GRID, -8 * GRID};
+      queue_polygon((first_slot + 4) % CONTEXTS, px, py);
+
+      // a contour that collapses to its start point, and a spike back onto the start
+      px = '{5 * GRID, 5 * GRID + 10};
+      py = '{5 * GRID, 5 * GRID};
+      queue_polygon((first_slot + 5) % CONTEXTS, px, py);
+      px = '{0, 10 * GRID, 0, 0};
+      py = '{0, 0, 0, 10 * GRID};
+      queue_polygon((first_slot + 6) % CONTEXTS, px, py, 0);
+    endtask
+
+    task automatic run_repair();
       longint tear_x[4];
       longint tear_y[4];
       int reference_chords;
 
       set_register(ADDRESS_DEPTH_LIMIT, 0);
 
-      // V2-V3 crosses S-V1: V1 and V2 go, one loop
-      px = '{0, 10 * GRID, 10 * GRID, 5 * GRID, 0};
-      py = '{0, 0, 10 * GRID, -5 * GRID, -5 * GRID};
-      queue_polygon(0, px, py);
-
-      // open contour: the start point still leaves first, the last vertex carries the closure error
-      px = '{0, 10 * GRID, 10 * GRID, 3 * GRID};
-      py = '{0, 0, 10 * GRID, 12 * GRID};
-      queue_polygon(1, px, py, 0);
-
-      // duplicates
-      px = '{0, 10 * GRID, 10 * GRID, 10 * GRID + 20, 10 * GRID, 0};
-      py = '{0, 0, 0, 0, 10 * GRID, 10 * GRID};
-      queue_polygon(2, px, py);
-
-      // spikes: out and straight back
-      px = '{0, 10 * GRID, 20 * GRID, 10 * GRID, 10 * GRID, 15 * GRID, 10 * GRID, 0};
-      py = '{0, 0, 0, 0, 10 * GRID, 15 * GRID, 10 * GRID, 10 * GRID};
-      queue_polygon(3, px, py);
-
-      // zigzag
-      px = '{0, 10 * GRID, 20 * GRID, 30 * GRID, 30 * GRID, 24 * GRID, 14 * GRID, 4 * GRID};
-      py = '{0, 0, 0, 0, 10 * GRID, -8 * GRID, 8 * GRID, -8 * GRID};
-      queue_polygon(4, px, py);
-
-      // a contour that collapses to its start point, and a spike back onto the start
-      px = '{5 * GRID, 5 * GRID + 10};
-      py = '{5 * GRID, 5 * GRID};
-      queue_polygon(5, px, py);
-      px = '{0, 10 * GRID, 0, 0};
-      py = '{0, 0, 0, 10 * GRID};
-      queue_polygon(6, px, py, 0);
+      queue_repair_shapes(0);
       drain();
 
       if (model.loops < 2)
@@ -1011,6 +1059,14 @@ package cfl_tb_pkg;
       if (observed[1].size() == 0 || observed[1][observed[1].size()-1][55] != 1)
         fail("the open contour's last vertex has no closure error flag");
       note($sformatf("repair: %0d loops, %0d closure errors", model.loops, model.closure_errors));
+      check_counters();
+
+      // the same shapes moved round, so that each slot sees every rule
+      for (int first_slot = 1; first_slot < CONTEXTS; first_slot++) begin
+        queue_repair_shapes(first_slot);
+        drain();
+      end
+      note($sformatf("repair on every slot: %0d loops, %0d closure errors", model.loops, model.closure_errors));
       check_counters();
 
       // weight 1/4: the real second difference exceeds the tolerance, so it splits as with weight 1
