@@ -70,4 +70,4 @@ ci_equivalence: equivalence_placed
 
 ci_early: early
 
-ci_layout: check_layout
+ci_layout: layout_checks check_cases
