@@ -2,6 +2,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_checkpoint 7_scan_stitch
 set_dont_use $::env(DONT_USE_CELLS)
 
+# PORT BUFFERS
+# Each switching port gets a buffer of its own at its pin, so the neighbour's driver and load see one known cell.
+# The clock input is left to the tree, and scan_en already drives the buffers of its tree.
+buffer_ports
+
 # LEGALIZATION
 detailed_placement
 improve_placement

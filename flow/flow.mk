@@ -24,7 +24,8 @@ liberty = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120
           $(LIB_DIR)/fakeram7_64x256.lib \
           $(LIB_DIR)/fakeram_256x64.lib
 export LIB_FILES = $(call liberty,SS)
-LIBRARY_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES
+export FAST_LIB_FILES = $(call liberty,FF)
+LIBRARY_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES
 
 # FLOORPLAN
 # The outline is sized from the synthesized netlist with scan flops, taps and macros. Distances are in um from
@@ -87,6 +88,29 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
+# CLOCK TREE
+# The tree starts from the clk_core pin in the south channel. Its sinks are the flops and the clock gates of the
+# register file contexts, the pending records and the SRAMs, whose gated nets get trees of their own.
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_MAX_SKEW = 30
+export CTS_LATENCY = clk_core 350 clk_cfg 420
+export CTS_LATENCY_BAND = 15
+export CTS_DELAY_BUFFERS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export HOLD_MARGIN = 5
+CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_LATENCY CTS_LATENCY_BAND \
+  CTS_DELAY_BUFFERS CFG_CLOCK_BUFFER HOLD_MARGIN PLACE_SETTINGS
+
+# ROUTING
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_ALLOW_EMPTY = fakeram.*
+export PYTHON_EXE ?= /opt/eda/bin/python3
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT DONT_USE_CELLS \
+  HOLD_MARGIN FILL_CELLS NUM_CORES
+
 # STATIC DROP ESTIMATE
 export IR_LIB_FILES = $(call liberty,TT)
 export IR_SUPPLY = 0.7
@@ -123,6 +147,32 @@ $(eval $(call flow_stage,6_global_place,global_place,$(RESULTS_DIR)/5_scan_swap.
 $(eval $(call flow_stage,7_scan_stitch,scan_stitch,$(RESULTS_DIR)/6_global_place.odb,$(SCAN_STITCH_SETTINGS)))
 $(eval $(call flow_stage,8_detail_place,detail_place,$(RESULTS_DIR)/7_scan_stitch.odb,$(PLACE_SETTINGS), \
   $(RESULTS_DIR)/placed.def))
+$(eval $(call flow_stage,9_1_cts,cts,$(RESULTS_DIR)/8_detail_place.odb,$(CTS_SETTINGS)))
+$(eval $(call flow_stage,10_global_route,global_route,$(RESULTS_DIR)/9_1_cts.odb,$(ROUTE_SETTINGS)))
+$(eval $(call flow_stage,11_detail_route,detail_route,$(RESULTS_DIR)/10_global_route.odb,$(ROUTE_SETTINGS)))
+$(eval $(call flow_stage,12_eco,eco,$(RESULTS_DIR)/11_detail_route.odb,$(ROUTE_SETTINGS) $(CTS_SETTINGS)))
+$(eval $(call flow_stage,13_final,finish,$(RESULTS_DIR)/12_eco.odb,$(ROUTE_SETTINGS), \
+  $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v))
+
+# GDS
+# The open layout viewer streams the final DEF with the cells' layouts. The SRAM models have an abstract only.
+KLAYOUT_TECH = $(RESULTS_DIR)/klayout/klayout.lyt
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF)
+	@mkdir -p $(dir $@)
+	@cp $(TECH_LEF) $(dir $@)klayout_tech.lef
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(dir $@)klayout_tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(RESULTS_DIR) \
+	  > $(LOG_DIR)/klayout_tech.log 2>&1 || { tail -n 20 $(LOG_DIR)/klayout_tech.log; exit 1; }
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(KLAYOUT_TECH)
+	@echo "gds: $(LOG_DIR)/13_gds.log"
+	@klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/final.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/13_gds.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/13_gds.log; exit 1; }
+
+gds: $(RESULTS_DIR)/final.gds
+.PHONY: gds
 
 # LAYOUT REPORTS
 # congestion: a trial global route of the global placement. ir_drop: the static drop of the placed design.
@@ -164,6 +214,14 @@ check_vt_mix: $(LAYOUT_DEF)
 
 layout_checks: check_layout check_rf_distance check_utilization check_vt_mix
 
+# Insertion delay of the routed design, against the figures that the neighbours are balanced to.
+export INSERTION_TARGETS = clk_core 350 clk_cfg 420
+export INSERTION_SDC = constraints/cfl_func.sdc
+export INSERTION_PORTS_clk_core = seg_* vtx_* cfg_sync
+export INSERTION_PORTS_clk_cfg = s_axi_*
+check_insertion_delay: $(RESULTS_DIR)/final.def
+	@$(call layout_check,insertion_delay,$<)
+
 # BAD CASES
 # Each check must fail on its bad input in tests/cases with the named faults (regular expressions, one word each).
 # $(call bad_case,SCRIPT,DEF,FAULTS)
@@ -179,7 +237,7 @@ check_cases:
 	@$(call bad_case,vt_mix,vt_mix_slvt_heavy.def,share.40.0%)
 	@$(call bad_case,floorplan_check,floorplan_turned_macro.def,is.R270 north.edge halo.of ends.on)
 
-.PHONY: check_layout check_rf_distance check_utilization check_vt_mix layout_checks check_cases
+.PHONY: check_layout check_rf_distance check_utilization check_vt_mix layout_checks check_cases check_insertion_delay
 
 # LAYOUT PICTURE
 # Drawn at a width at which cells still show, then reduced in colours for the repository.

@@ -18,6 +18,20 @@ proc load_checkpoint {name} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# From the clock tree on, repairs see the slow and the fast corner together.
+proc load_checkpoint_corners {name} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  read_db $::env(RESULTS_DIR)/$name.odb
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
 proc save_checkpoint {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
 }

@@ -326,9 +326,10 @@ set buffers 0
 while {[llength $loads] > $::env(SCAN_FANOUT)} {
   set drivers {}
   foreach cluster [clusters $loads] {
-    set name "scan_enable_${level}_[llength $drivers]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # Buffers and nets get names of their own, because a netlist can't hold a net and a cell of one name.
+    set name "${level}_[llength $drivers]"
+    set buffer [odb::dbInst_create $block $buffer_master scan_enable_buffer_$name]
+    set net [odb::dbNet_create $block scan_enable_$name]
     set sum_x 0
     set sum_y 0
     set group ""

@@ -1,0 +1,38 @@
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/load.tcl
+load_checkpoint_corners 9_1_cts
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/10_congestion.rpt
+
+# TIMING REPAIR
+# Setup and hold at SS and FF on the global routes. The repairs' cells are placed and their nets routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -verbose
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+foreach clock {clk_core clk_cfg} {
+  puts [format "GRT %s mean register arrival %.1f ps at SS" $clock [mean_clock_arrival $clock slow]]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_checkpoint 10_global_route
