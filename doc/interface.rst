@@ -89,7 +89,7 @@ flop's enable, and an output comes straight from a flop.
      - in, out
      - 8 each
      - mode ``shift``
-     - scan chains 0 to 7 (chain 7 on ``clk_cfg``)
+     - scan chains 0 to 7 (chain 7 on ``clk_cfg``); ``scan_out`` is 0 while ``scan_en`` is 0
 
 The register port has ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[7:0]``, ``s_axi_wvalid``,
 ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
@@ -100,9 +100,10 @@ privilege level.
 Clocks
 ------
 
-``clk_cfg`` is ``clk_core`` divided by 2 inside the block. Its flop toggles on every ``clk_core`` edge, except
-that in a cycle where ``cfg_sync`` is high the flop is set, so ``clk_cfg`` is high after the next ``clk_core``
-edge. If it was in phase already, nothing changes. Otherwise ``clk_cfg`` stays high for one more ``clk_core``
+``clk_cfg`` is ``clk_core`` divided by 2 inside the block. ``cfg_sync`` is registered at the port. The divider
+flop toggles on every ``clk_core`` edge, except that in the cycle after ``cfg_sync`` was high it is set, so when
+``cfg_sync`` is high in cycle t, ``clk_cfg`` is high after the edge that ends cycle t + 1. If it was in phase
+already, nothing changes. Otherwise ``clk_cfg`` stays high for one more ``clk_core``
 cycle, which is never a short pulse. The AXI fabric and all other instances take their 425 MHz phase from the
 same ``cfg_sync``, which the chip asserts at least once after power-up and before it releases ``rst_cfg_n``. The
 divider has no reset and runs through both resets.
@@ -178,7 +179,8 @@ Slots and ``seg_slot_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each slot has one context and one pending record. ``seg_slot_ready[s]`` is high while the pending record of slot
-s is free and no record for s is on its way to it. The preprocessor sends a record for slot s only while the bit
+s is free and no record for s is on its way to it. With 6 contexts, slots 6 and 7 have neither, so
+``seg_slot_ready[7:6]`` stay low. A record sent for them anyway is taken, dropped and counted in ``ERR_SLOT``. The preprocessor sends a record for slot s only while the bit
 is high, and must ignore the bit for the two cycles after a transfer for s, because it is registered on both
 sides. From the third cycle after the transfer the bit includes the accepted record. It can be high again at that
 point, if the context was idle and took the record at once.

@@ -268,7 +268,9 @@ Clocks, resets and modes
 
 - ``clk_core`` is the 850 MHz input (1.176 ns) for everything except the register slave.
 - ``clk_cfg`` is ``clk_core`` divided by 2 (2.352 ns). The generated clock is defined on the clock buffer after
-  the divider flop, never on the flop itself. The divider flop is the port register of ``cfg_sync``.
+  the divider flop, never on the flop itself. ``cfg_sync`` has a port register of its own, and the divider acts
+  on it a cycle later, because the divider flop sits early in the ``clk_core`` tree to give ``clk_cfg`` its
+  insertion delay, 190 ps before the port registers' mean.
 - ``rst_core_n`` and ``rst_cfg_n`` are synchronized into their own clocks. Flops have synchronous resets,
   because the kit's scan flops have no reset pin.
 - Mode ``func`` times both clocks at speed. Mode ``shift`` holds ``scan_en`` at 1, with ``clk_core`` at 10 ns

@@ -10,12 +10,21 @@ module cfl_clock_reset (
   output logic cfg_reset
 );
 
+  // CFG_SYNC PORT REGISTER
+  // The divider flop sits early in the clk_core tree, so that clk_cfg reaches its registers at its own
+  // insertion delay, and can't serve as a port register. cfg_sync gets a flop of its own, and the divider acts
+  // on it one cycle later. Neither flop has a reset, so both run through both resets.
+  logic sync;
+
+  always_ff @(posedge clk_core) begin
+    sync <= cfg_sync;
+  end
+
   // CLOCK DIVIDER
-  // The divider flop is the port register of cfg_sync. It has no reset and runs through both resets.
   logic divider;
   logic divider_next;
 
-  assign divider_next = cfg_sync || !divider;
+  assign divider_next = sync || !divider;
 
   always_ff @(posedge clk_core) begin
     divider <= divider_next;

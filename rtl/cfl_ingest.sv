@@ -369,12 +369,17 @@ module cfl_ingest
                        || (skid_valid && skid_record[RECORD_BITS-2 -: CONTEXT_BITS] == CONTEXT_BITS'(s));
   end
 
-  // Slots without a context stay ready, so their records are taken and dropped.
+  // Slots without a context have no pending record, so their bits stay low. A record sent for one anyway is
+  // taken and dropped.
+  logic [CONTEXTS-1:0] slot_free;
+
+  assign slot_free = ~(occupied_next | queued);
+
   always_ff @(posedge clk_core) begin
     if (reset) begin
       seg_slot_ready <= '0;
     end else begin
-      seg_slot_ready <= ~8'(occupied_next | queued);
+      seg_slot_ready <= 8'(slot_free);
     end
   end
 

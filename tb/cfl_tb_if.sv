@@ -42,6 +42,7 @@ interface cfl_tb_if;
   // CLK_CFG PHASE
   // The bench keeps its own copy of the divider so that its register port master drives and samples in the
   // middle of each clk_cfg cycle, away from both clock edges.
+  logic cfg_sync_copy;
   logic cfg_clock_copy;
   logic cfg_clock_before;
   logic cfg_rose;
@@ -49,8 +50,9 @@ interface cfl_tb_if;
   longint cfg_cycle_count = 0;
 
   always @(posedge clk_core) begin
+    cfg_sync_copy <= cfg_sync;
     cfg_clock_before <= cfg_clock_copy;
-    cfg_clock_copy <= cfg_sync ? 1'b1 : ~cfg_clock_copy;
+    cfg_clock_copy <= cfg_sync_copy ? 1'b1 : ~cfg_clock_copy;
   end
 
   assign cfg_rose = cfg_clock_copy === 1'b1 && cfg_clock_before === 1'b0;
