@@ -20,6 +20,10 @@ package cfl_model;
   localparam longint GRID_MIN = -(longint'(1) <<< (GRID_BITS - 1));
   localparam longint WEIGHT_ONE = longint'(1) <<< WEIGHT_FRACTION;
 
+  // Arrays of queues are sized for the eight slots of the port, also with six contexts, because Verilator
+  // 5.046 mixes up the queues of an array whose size is not a power of two.
+  localparam int SLOTS = 8;
+
   // ARITHMETIC
 
   function automatic longint wrap(longint value);
@@ -114,8 +118,8 @@ package cfl_model;
 
   class flattener;
 
-    logic [VERTEX_BITS-1:0] expected[CONTEXTS][$];  // final vertices, oldest first
-    vertex_t window[CONTEXTS][$];
+    logic [VERTEX_BITS-1:0] expected[SLOTS][$];     // final vertices, oldest first
+    vertex_t window[SLOTS][$];
     vertex_t start_point[CONTEXTS];
     bit contour_open[CONTEXTS];
 

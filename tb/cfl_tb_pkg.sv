@@ -18,6 +18,7 @@ package cfl_tb_pkg;
     localparam logic [1:0] SLVERR = 2'b10;
     localparam longint ONE = longint'(1) <<< WEIGHT_FRACTION;
     localparam longint GRID = 64;
+    localparam logic [7:0] ALL_BUSY = 8'((1 << CONTEXTS) - 1);
 
     virtual cfl_tb_if port;
     string test;
@@ -91,7 +92,7 @@ package cfl_tb_pkg;
     bit rasterizer_reset;
     bit held_valid;
     logic [63:0] held_data;
-    logic [63:0] observed[CONTEXTS][$];
+    logic [63:0] observed[SLOTS][$];
     int slot_order[$];                   // slot of every vertex taken, in port order
     longint vertices_seen;
     longint last_vertex_cycle;
@@ -102,6 +103,10 @@ package cfl_tb_pkg;
       slot = int'(word[50:48]);
       vertices_seen++;
       last_vertex_cycle = port.cycle;
+      if (slot >= CONTEXTS) begin
+        fail($sformatf("vertex for a slot without a context: %s", vertex_text(word)));
+        return;
+      end
       observed[slot].push_back(word);
       slot_order.push_back(slot);
       if (word[63:56] != 0)
@@ -137,7 +142,7 @@ package cfl_tb_pkg;
     endtask
 
     // PREPROCESSOR
-    logic [255:0] outbox[CONTEXTS][$];
+    logic [255:0] outbox[SLOTS][$];
     logic [255:0] forced[$];             // offered regardless of seg_slot_ready
     longint forced_from;                 // not before this cycle
     bit preprocessor_reset;
@@ -146,21 +151,29 @@ package cfl_tb_pkg;
     bit taken;
     int next_slot;
     longint last_transfer[CONTEXTS];
-    longint transfer_cycle[CONTEXTS][$];
-    int unsigned transfer_steps[CONTEXTS][$];
+    longint transfer_cycle[SLOTS][$];
+    int unsigned transfer_steps[SLOTS][$];
     longint first_transfer_cycle;
     longint records_sent;
+    longint dropped_records;             // for slots without a context
     bit ready_exempt;                    // seg_ready may fall (reset, broken slot rule)
     logic [TOLERANCE_BITS-1:0] tolerance_now;
     logic [LEVEL_BITS-1:0] depth_now;
     int unsigned chords_of_record[$];
-    int unsigned slot_chords[CONTEXTS][$];
+    int unsigned slot_chords[SLOTS][$];
 
     task automatic accept_record(logic [255:0] record);
       int slot;
       int unsigned steps;
       slot = int'(record[254:252]);
       steps = model.segment(record, tolerance_now, depth_now);
+      records_sent++;
+      if (first_transfer_cycle < 0)
+        first_transfer_cycle = port.cycle;
+      if (slot >= CONTEXTS) begin
+        dropped_records++;
+        return;
+      end
       chords_of_record.push_back(model.chords);
       slot_chords[slot].push_back(model.chords);
       if (model.stack_errors != 0)
@@ -168,9 +181,6 @@ package cfl_tb_pkg;
       last_transfer[slot] = port.cycle;
       transfer_cycle[slot].push_back(port.cycle);
       transfer_steps[slot].push_back(steps);
-      records_sent++;
-      if (first_transfer_cycle < 0)
-        first_transfer_cycle = port.cycle;
     endtask
 
     task automatic preprocessor();
@@ -376,8 +386,9 @@ package cfl_tb_pkg;
       expect_read(ADDRESS_LOOPS, model.loops, 32'hFFFF_FFFF);
       expect_read(ADDRESS_ERR_CLOSURE, model.closure_errors, 32'hFFFF_FFFF);
       expect_read(ADDRESS_ERR_STACK, 0, 32'hFFFF_FFFF);
-      expect_read(ADDRESS_ERR_SLOT, 0, 32'hFFFF_FFFF);
-      expect_read(ADDRESS_STATUS, {21'd0, 1'b0, model.closure_errors != 0, 1'b0, 8'd0}, 32'hFFFF_FFFF);
+      expect_read(ADDRESS_ERR_SLOT, model.slot_errors, 32'hFFFF_FFFF);
+      expect_read(ADDRESS_STATUS, {21'd0, model.slot_errors != 0, model.closure_errors != 0, 1'b0, 8'd0},
+                  32'hFFFF_FFFF);
     endtask
 
     // SHAPES
@@ -701,6 +712,29 @@ package cfl_tb_pkg;
       check_counters();
     endtask
 
+    // An arc and a cubic in one contour, and a wider arc (W1 = cos 75 degrees) at two places, on the last two slots
+    task automatic queue_arc_and_wide_arc();
+      int mixed_slot;
+      int wide_slot;
+      mixed_slot = CONTEXTS - 2;
+      wide_slot = CONTEXTS - 1;
+      outbox[mixed_slot].push_back(arc_record(mixed_slot, 0, 0, 0, homogeneous(3000 * GRID, W45),
+                                              homogeneous(3000 * GRID, W45), W45, 6000 * GRID, 0));
+      outbox[mixed_slot].push_back(line_record(mixed_slot, 1, 6000 * GRID, 0, 0, 0));
+      for (int place = 0; place < 2; place++) begin
+        longint dx;
+        longint w75;
+        dx = place * 2048 * 300;
+        w75 = 16962 * 1024;
+        outbox[wide_slot].push_back(arc_record(wide_slot, 0, (-1000 + dx) * GRID, 0,
+                                               homogeneous(0, w75) + dx * w75 / (1 << 20),
+                                               homogeneous(3732 * GRID, w75), w75, (1000 + dx) * GRID, 0));
+        outbox[wide_slot].push_back(arc_record(wide_slot, 1, (1000 + dx) * GRID, 0,
+                                               homogeneous(0, w75) + dx * w75 / (1 << 20),
+                                               homogeneous(-3732 * GRID, w75), w75, (-1000 + dx) * GRID, 0));
+      end
+    endtask
+
     task automatic run_arcs();
       longint shift_x;
       longint shift_y;
@@ -731,20 +765,9 @@ package cfl_tb_pkg;
       outbox[5].push_back(arc_record(5, 0, half_span, -base_y, 0, -middle_y, w1, -half_span, -base_y));
       outbox[5].push_back(arc_record(5, 1, -half_span, -base_y, 0, -base_y, ONE, half_span, -base_y));
 
-      // an arc and a cubic in one contour, and a wider arc (W1 = cos 75 degrees) at two places
-      outbox[6].push_back(arc_record(6, 0, 0, 0, homogeneous(3000 * GRID, W45), homogeneous(3000 * GRID, W45), W45,
-                                     6000 * GRID, 0));
-      outbox[6].push_back(line_record(6, 1, 6000 * GRID, 0, 0, 0));
-      for (int place = 0; place < 2; place++) begin
-        longint dx;
-        longint w75;
-        dx = place * 2048 * 300;
-        w75 = 16962 * 1024;
-        outbox[7].push_back(arc_record(7, 0, (-1000 + dx) * GRID, 0, homogeneous(0, w75) + dx * w75 / (1 << 20),
-                                       homogeneous(3732 * GRID, w75), w75, (1000 + dx) * GRID, 0));
-        outbox[7].push_back(arc_record(7, 1, (1000 + dx) * GRID, 0, homogeneous(0, w75) + dx * w75 / (1 << 20),
-                                       homogeneous(-3732 * GRID, w75), w75, (-1000 + dx) * GRID, 0));
-      end
+      // With six contexts the last two shapes wait until the far arcs are out
+      if (CONTEXTS == 8)
+        queue_arc_and_wide_arc();
       ready_percent = 90;
       drain();
 
@@ -768,16 +791,6 @@ package cfl_tb_pkg;
         note($sformatf("circle at two places: %0d and %0d vertices", observed[first].size(),
                        observed[first+1].size()));
       end
-      if (observed[7].size() % 2 != 0 || observed[7].size() == 0)
-        fail("the wide arc at two places gives different vertex counts");
-      else
-        for (int i = 0; i < observed[7].size() / 2; i++) begin
-          a = observed[7][i];
-          b = observed[7][i + observed[7].size() / 2];
-          if ($signed(b[23:0]) - $signed(a[23:0]) != 2048 * 300 || b[47:24] != a[47:24])
-            fail($sformatf("moved wide arc differs at vertex %0d: %s and %s", i, vertex_text(a), vertex_text(b)));
-        end
-
       // the far arc stays on its circle: x rises from -1,562,500 to 1,562,500 and y stays within the sag
       for (int slot = 4; slot <= 5; slot++) begin
         if (observed[slot].size() < 3)
@@ -801,6 +814,21 @@ package cfl_tb_pkg;
           fail($sformatf("far arc ends at %0d", x));
         note($sformatf("far arc on slot %0d: %0d vertices", slot, observed[slot].size()));
       end
+
+      if (CONTEXTS < 8) begin
+        observed[CONTEXTS - 1].delete();
+        queue_arc_and_wide_arc();
+        drain();
+      end
+      if (observed[CONTEXTS - 1].size() % 2 != 0 || observed[CONTEXTS - 1].size() == 0)
+        fail("the wide arc at two places gives different vertex counts");
+      else
+        for (int i = 0; i < observed[CONTEXTS - 1].size() / 2; i++) begin
+          a = observed[CONTEXTS - 1][i];
+          b = observed[CONTEXTS - 1][i + observed[CONTEXTS - 1].size() / 2];
+          if ($signed(b[23:0]) - $signed(a[23:0]) != 2048 * 300 || b[47:24] != a[47:24])
+            fail($sformatf("moved wide arc differs at vertex %0d: %s and %s", i, vertex_text(a), vertex_text(b)));
+        end
 
       // arcs of random spans on circles anywhere in the stripe
       for (int slot = 0; slot < CONTEXTS; slot++)
@@ -838,8 +866,8 @@ package cfl_tb_pkg;
         fail("the stall did not hold vertices back");
       cfg_wait();
       axi_read(ADDRESS_STATUS, status, response);
-      if (status[7:0] != 8'hFF)
-        fail($sformatf("STATUS busy bits %h during the stall, expected ff", status[7:0]));
+      if (status[7:0] != ALL_BUSY)
+        fail($sformatf("STATUS busy bits %h during the stall, expected %h", status[7:0], ALL_BUSY));
       while (port.cycle < stall_to)
         @(negedge port.clk_core);
       first_after_stall = slot_order.size();
@@ -1003,7 +1031,7 @@ package cfl_tb_pkg;
       expect_read(ADDRESS_ERR_STACK, 0);
     endtask
 
-    // Directed repair shapes on the seven slots from first_slot on
+    // Directed repair shapes on seven slots from first_slot on, wrapping round at the last context
     task automatic queue_repair_shapes(int first_slot);
       longint px[$];
       longint py[$];
@@ -1263,11 +1291,11 @@ package cfl_tb_pkg;
       expect_write(ADDRESS_DEPTH_LIMIT, 12);
       levels = '{6, 6, 6, 6};
       queue_pillow(3, 0, 0, 12000 * GRID, levels);
-      queue_pillow(6, 0, 0, 12000 * GRID, levels);
+      queue_pillow(CONTEXTS - 2, 0, 0, 12000 * GRID, levels);
       repeat (300)
         @(negedge port.clk_core);
       cfg_wait();
-      expect_read(ADDRESS_STATUS, 32'h0000_0048);
+      expect_read(ADDRESS_STATUS, 32'h0000_0008 | (32'h1 << (CONTEXTS - 2)));
       drain();
       expect_read(ADDRESS_STATUS, 0);
       check_counters();
@@ -1547,8 +1575,52 @@ package cfl_tb_pkg;
       for (int contour = 0; contour < 4; contour++)
         for (int slot = 0; slot < CONTEXTS; slot++)
           queue_pillow(slot, (slot - 4) * 3000 * GRID, contour * 3000 * GRID, 2400 * GRID, levels);
+
+      // With six contexts, records for slots 6 and 7 go out among the others, alone and back to back. They are
+      // dropped and counted while seg_ready stays high and the other slots go on.
+      if (CONTEXTS < 8) begin
+        sent = records_sent;
+        for (int round = 0; round < 3; round++) begin
+          while (records_sent < sent + 5 + 7 * round)
+            @(negedge port.clk_core);
+          forced_from = port.cycle;
+          if (round != 1)
+            forced.push_back(line_record(6, round == 2, 0, 0, 40 * GRID, 10 * GRID));
+          if (round != 0)
+            forced.push_back(arc_record(7, 1, 0, 0, homogeneous(300 * GRID, W45), homogeneous(300 * GRID, W45), W45,
+                                        600 * GRID, 0));
+        end
+        while (forced.size() > 0 || presenting)
+          @(negedge port.clk_core);
+        note($sformatf("%0d records for slots without a context sent", dropped_records));
+        if (dropped_records != 4)
+          fail($sformatf("%0d records for slots without a context went out, not 4", dropped_records));
+      end
       drain();
       check_counters();
+
+      if (CONTEXTS < 8) begin
+        expect_write(ADDRESS_ERR_SLOT, 32'h0000_0000, 4'b0000);
+        expect_read(ADDRESS_ERR_SLOT, 0);
+        expect_read(ADDRESS_STATUS, 32'h0000_0400, 32'h0000_0400);
+        expect_write(ADDRESS_STATUS, 32'h0000_0400, 4'b0010);
+        model.slot_errors = 0;
+        check_counters();
+      end
+    endtask
+
+    // seg_slot_ready of a slot without a context stays low
+    task automatic missing_slot_monitor();
+      bit reported[8];
+      forever begin
+        @(negedge port.clk_core);
+        for (int slot = CONTEXTS; slot < 8; slot++)
+          if (!preprocessor_reset && !reported[slot] && port.seg_slot_ready[slot] !== 1'b0) begin
+            fail($sformatf("seg_slot_ready[%0d] is %b, but slot %0d has no context", slot, port.seg_slot_ready[slot],
+                           slot));
+            reported[slot] = 1;
+          end
+      end
     endtask
 
     function new(virtual cfl_tb_if port);
@@ -1571,6 +1643,7 @@ package cfl_tb_pkg;
       first_transfer_cycle = -1;
       forced_from = 0;
       records_sent = 0;
+      dropped_records = 0;
       ready_exempt = 1;
       tolerance_now = 64;
       depth_now = 12;
@@ -1623,7 +1696,12 @@ package cfl_tb_pkg;
         "core_reset": run_core_reset();
         "cfg_reset": run_cfg_reset();
         "cfg_sync": run_cfg_sync();
-        "slot": run_slot();
+        "slot": begin
+          fork
+            missing_slot_monitor();
+          join_none
+          run_slot();
+        end
         default: fail($sformatf("unknown test %s", test));
       endcase
       note($sformatf("%0d records, %0d vertices", records_sent, vertices_seen));
