@@ -54,3 +54,8 @@ flow_check = CHECK_DATABASE=$(1) CHECK_SDC=$(2) \
 # SIMULATION
 # $(call simulate,FOLDER): every run of the testbench, each in FOLDER/RUN.log.
 simulate = SIM="$(SIM)" BENCH_SOURCES="$(RTL_FILES) $(MACRO_MODELS)" python3 tools/bench.py $(1)
+
+# $(call netlist_sim,FOLDER,FILE_LIST,TOP,PLUSARGS): a netlist in four states from X, without timing.
+NETLIST_SIM_THREADS = 4
+netlist_sim = $(SIM) sim -nospecify --threads $(NETLIST_SIM_THREADS) --seed 1 --cache $(1)/cache -f $(2) \
+  --top $(3) $(4)
