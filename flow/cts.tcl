@@ -21,62 +21,11 @@ estimate_parasitics -placement
 
 # INSERTION DELAY
 # The neighbours are balanced to a mean register arrival at SS of 350 ps on clk_core and 420 ps on clk_cfg, and
-# the mean must lie within 15 ps below each figure. A tree that comes out early gets buffers at its root: after
-# the clk_core pin for clk_core, after the clk_cfg buffer for clk_cfg. One buffer adds 15 to 20 ps, about the
-# width of the band, so buffers are added while the mean stays under the figure, and then resized one at a time,
-# strongest first, until the mean lies in the band. clk_core goes first, because clk_cfg's arrival includes the
-# way to the divider flop.
-proc root_net {clock} {
-  if {$clock eq "clk_core"} {
-    return [get_nets -of_objects [get_ports clk_core]]
-  }
-  set buffer [get_cells -hierarchical $::env(CFG_CLOCK_BUFFER)]
-  return [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
-}
-
-proc in_band {mean figure} {
-  return [expr {$mean >= $figure - $::env(CTS_LATENCY_BAND) + 1.0 && $mean <= $figure - 1.0}]
-}
-
+# the mean must lie within 15 ps below each figure. Buffers at each clock's root bring it to the middle of that
+# band: after the clk_core pin for clk_core, after the clk_cfg buffer for clk_cfg. clk_core goes first, because
+# clk_cfg's arrival includes the way to the divider flop.
 foreach {clock figure} $::env(CTS_LATENCY) {
-  set mean [mean_clock_arrival $clock slow]
-  set added {}
-  while {![in_band $mean $figure] && $mean < $figure && [llength $added] < 12} {
-    set name ${clock}_delay_[llength $added]
-    begin_trial
-    insert_buffer -net [get_full_name [root_net $clock]] -buffer_cell [lindex $::env(CTS_DELAY_BUFFERS) end] \
-      -buffer_name $name -net_name $name
-    estimate_parasitics -placement
-    set next [mean_clock_arrival $clock slow]
-    if {$next > $figure - 1.0} {
-      end_trial -undo
-      break
-    }
-    end_trial -keep
-    lappend added [get_full_name [get_cells ${name}*]]
-    set mean $next
-  }
-  foreach inst $added {
-    if {[in_band $mean $figure]} {
-      break
-    }
-    foreach cell $::env(CTS_DELAY_BUFFERS) {
-      begin_trial
-      replace_cell $inst $cell
-      estimate_parasitics -placement
-      set next [mean_clock_arrival $clock slow]
-      if {[in_band $next $figure]} {
-        end_trial -keep
-        set mean $next
-        break
-      }
-      end_trial -undo
-    }
-  }
-  estimate_parasitics -placement
-  set cells [lmap inst $added { get_property [get_cells $inst] ref_name }]
-  puts [format "CTS %s mean register arrival %.1f ps at SS, band %.1f to %.1f ps, delay buffers: %s" \
-    $clock $mean [expr {$figure - $::env(CTS_LATENCY_BAND)}] $figure $cells]
+  tune_clock_arrival $clock $figure $::env(CTS_LATENCY_BAND) delay {estimate_parasitics -placement}
 }
 detailed_placement
 

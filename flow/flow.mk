@@ -74,9 +74,10 @@ export SCAN_CHAINS = 8
 export SCAN_BAND = 5
 export SCAN_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
+export SCAN_OUT_GATE = AND2x2_ASAP7_75t_L
 export ASYNC_INPUTS = rst_core_n rst_cfg_n
 SCAN_SWAP_SETTINGS = CFG_CLOCK_BUFFER SCAN_INVERTER
-SCAN_STITCH_SETTINGS = CFG_CLOCK_BUFFER SCAN_CHAINS SCAN_BAND SCAN_FANOUT SCAN_ENABLE_BUFFER ASYNC_INPUTS \
+SCAN_STITCH_SETTINGS = CFG_CLOCK_BUFFER SCAN_CHAINS SCAN_BAND SCAN_FANOUT SCAN_ENABLE_BUFFER SCAN_OUT_GATE ASYNC_INPUTS \
   IO_PLACER_V
 
 # PLACEMENT
@@ -97,11 +98,13 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_MAX_SKEW = 30
 export CTS_LATENCY = clk_core 350 clk_cfg 420
 export CTS_LATENCY_BAND = 15
-export CTS_DELAY_BUFFERS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L \
-  BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export CTS_DELAY_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_RESIZE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export HOLD_MARGIN = 5
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_LATENCY CTS_LATENCY_BAND \
-  CTS_DELAY_BUFFERS CFG_CLOCK_BUFFER HOLD_MARGIN PLACE_SETTINGS
+  CTS_DELAY_BUFFERS CTS_RESIZE_BUFFERS CFG_CLOCK_BUFFER HOLD_MARGIN PLACE_SETTINGS
 
 # ROUTING
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
@@ -173,6 +176,34 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(KLAYOUT_TECH)
 
 gds: $(RESULTS_DIR)/final.gds
 .PHONY: gds
+
+# HAND-OFF VIEWS
+# Liberty at SS and FF, each from a session of its own, from the functional constraints without their driving
+# cells, which a timing model would count into every arc. LEF, netlist, SPEF and the resolved SDC come from the
+# slow session, and the GDS is the merged one.
+VIEWS_DIR = $(RESULTS_DIR)/views
+export VIEWS_DIR
+$(VIEWS_DIR)/cfl_view.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	@grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/cfl_ss.lib $(VIEWS_DIR)/cfl.lef $(VIEWS_DIR)/cfl.v $(VIEWS_DIR)/cfl.spef $(VIEWS_DIR)/cfl.sdc &: \
+    $(RESULTS_DIR)/13_final.odb $(VIEWS_DIR)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
+	@echo "views at SS: $(LOG_DIR)/14_views_ss.log"
+	@VIEW_CORNER=SS VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(VIEWS_DIR)/cfl_view.sdc \
+	  $(PNR) $(SCRIPTS_DIR)/views.tcl > $(LOG_DIR)/14_views_ss.log 2>&1 || { tail -n 30 $(LOG_DIR)/14_views_ss.log; exit 1; }
+
+$(VIEWS_DIR)/cfl_ff.lib: $(RESULTS_DIR)/13_final.odb $(VIEWS_DIR)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
+	@echo "views at FF: $(LOG_DIR)/14_views_ff.log"
+	@VIEW_CORNER=FF VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_SDC=$(VIEWS_DIR)/cfl_view.sdc \
+	  $(PNR) $(SCRIPTS_DIR)/views.tcl > $(LOG_DIR)/14_views_ff.log 2>&1 || { tail -n 30 $(LOG_DIR)/14_views_ff.log; exit 1; }
+
+$(VIEWS_DIR)/cfl.gds: $(RESULTS_DIR)/final.gds
+	@cp $< $@
+
+views: $(VIEWS_DIR)/cfl_ss.lib $(VIEWS_DIR)/cfl_ff.lib $(VIEWS_DIR)/cfl.gds
+	@ls $(VIEWS_DIR)
+.PHONY: views
 
 # LAYOUT REPORTS
 # congestion: a trial global route of the global placement. ir_drop: the static drop of the placed design.

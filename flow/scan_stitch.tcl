@@ -242,6 +242,42 @@ proc remove_if_unread {net} {
   }
 }
 
+# Scan pins go on the south edge below their chain's ends, each moved east until it keeps two pin pitches from
+# every pin already on that edge.
+set pin_pitch 0.192
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    if {[$box yMin] == [[$block getDieArea] yMin] && ![regexp {^scan_(in|out)\[} [$bterm getName]]} {
+      lappend south_pins [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+}
+
+proc free_south_x {x} {
+  global south_pins pin_pitch
+  set x [expr {$pin_pitch * round($x / $pin_pitch)}]
+  while {1} {
+    set near 0
+    foreach other $south_pins {
+      if {abs($other - $x) < 1.5 * $pin_pitch} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      break
+    }
+    set x [expr {$x + $pin_pitch}]
+  }
+  lappend south_pins $x
+  return $x
+}
+
+# The scan enable's net was kept from the placer's repair; from here on it takes the chain ends' gates and its
+# own tree.
+unset_dont_touch [get_nets scan_en]
 set report [open $::env(REPORTS_DIR)/7_scan_chains.txt w]
 set index 0
 foreach chain $chains {
@@ -259,10 +295,20 @@ foreach chain $chains {
     [$flop findITerm SI] connect $net
     set net [output_net $flop]
   }
+  # The chain's end reaches scan_out through an AND with scan_en, so the output is 0 outside shift, as the RTL
+  # ties it, and never shows a data flop that reset leaves unknown.
   set tied [$scan_out getNet]
   $scan_out disconnect
   remove_if_unread $tied
-  $scan_out connect $net
+  set gate [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_GATE)] scan_out_gate_$index]
+  set gated [odb::dbNet_create $block scan_out_gated_$index]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  [$gate findITerm Y] connect $gated
+  $scan_out connect $gated
+  lassign [center [lindex $chain end]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 
   set clock [clock_root [[[lindex $chain 0] findITerm CLK] getNet]]
   set wire 0
@@ -282,10 +328,10 @@ foreach chain $chains {
 
   lassign [center [lindex $chain 0]] x y
   place_pin -pin_name [$scan_in getName] -layer [lindex $::env(IO_PLACER_V) 0] \
-    -location [list [microns $x] 0] -force_to_die_boundary
+    -location [list [free_south_x [microns $x]] 0] -force_to_die_boundary
   lassign [center [lindex $chain end]] x y
   place_pin -pin_name [$scan_out getName] -layer [lindex $::env(IO_PLACER_V) 0] \
-    -location [list [microns $x] 0] -force_to_die_boundary
+    -location [list [free_south_x [microns $x]] 0] -force_to_die_boundary
   incr index
 }
 close $report
@@ -312,7 +358,6 @@ proc clusters {items} {
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
-unset_dont_touch [get_nets [$scan_enable getName]]
 set loads {}
 foreach iterm [$scan_enable getITerms] {
   if {[$iterm isInputSignal]} {
