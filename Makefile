@@ -6,9 +6,10 @@ SIGNOFF_CONFIG = signoff/cfl.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/sim_checks.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: synth equivalence equivalence_placed flow_check early bench signoff ci ci_function ci_flow ci_equivalence ci_early ci_layout
+.PHONY: synth equivalence equivalence_placed flow_check early bench signoff signoff_run final_checks ci ci_function ci_flow ci_equivalence ci_early ci_layout
 
 # SYNTHESIS
 synth: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc
@@ -40,8 +41,26 @@ SIGNOFF_CORES = 8
 early: $(RESULTS_DIR)/placed.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/placed.def -j $(SIGNOFF_CORES)
 
-signoff: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/placed.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# The whole sign-off of the routed design, then the project's own checks. Every step runs, and the last line
+# counts the failures. The sign-off command needs most of the machine's memory, so it runs at 6 jobs.
+SIGNOFF_WHOLE_CORES = 6
+# The outline and utilization are judged on the placed design, the rest on the routed one.
+OWN_CHECKS = check_layout check_utilization final_checks check_insertion_delay check_scan_shift check_reset_state
+
+final_checks: $(RESULTS_DIR)/final.def
+	@$(MAKE) --no-print-directory LAYOUT_DEF=$< check_rf_distance check_vt_mix
+
+signoff_run: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_CORES)
+
+signoff: views
+	@failed=0; \
+	for step in signoff_run $(OWN_CHECKS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step failed"; }; \
+	done; \
+	echo "signoff: $$failed of $(words signoff_run $(OWN_CHECKS)) steps failed"; \
+	test $$failed -eq 0
 
 # TESTBENCH
 bench:

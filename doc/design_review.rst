@@ -140,3 +140,39 @@ Found while writing the specification
   as the register map's guard. Covered by ``test=depth`` (depth 32, the counter stays 0).
 - Duplicate and spike collapse need the vertex before last, which only repair's window holds, so they moved
   from divide and snap into repair. Divide and snap keeps no per-contour state.
+
+Found after layout
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The divider flop was ``cfg_sync``'s port register. It must sit early in the ``clk_core`` tree for
+       ``clk_cfg`` to reach its registers at 420 ps, so it was 195 ps before the mean of the port registers at
+       SS, against the sign-off limit of 59 ps.
+     - medium
+     - ``cfg_sync`` has a port register of its own, and the divider acts on it a cycle later. The interface
+       specification gives the new timing.
+     - sign-off ``clocks`` (port skew) on the routed design; ``test=cfg_sync``
+   * - L2
+     - At N = 6 ``seg_slot_ready[7:6]`` were held high, so a preprocessor that keeps the rule would send records
+       for slots that have no pending record, which are then dropped.
+     - medium
+     - The bits of slots without a context stay low. A record sent for them anyway is still dropped and counted.
+     - ``test=slot`` at N = 6 (a copy of the RTL with the package at 6, run with the sign-off command's bench
+       check)
+   * - L3
+     - Chains 3, 5 and 6 ended on data flops that reset does not clear, so those scan outputs stayed unknown
+       after reset.
+     - low
+     - Each chain's end reaches ``scan_out`` through an AND with ``scan_en``, so the outputs are 0 outside
+       shift, as the RTL ties them.
+     - the reset-state simulation of the routed netlist
+

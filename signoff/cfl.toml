@@ -85,3 +85,8 @@ reason = "in shift the synchronizer flops take scan data, and the resets are hel
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the register port answers only OKAY (00) and SLVERR (10)"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+reason = "each chain's end passes an AND with scan_en, so the scan outputs are 0 outside shift, as the RTL ties them"
