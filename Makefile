@@ -81,7 +81,7 @@ ci:
 	test $$failed -eq 0
 
 ci_function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/cfl.function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/cfl.function
 
 ci_flow: $(RESULTS_DIR)/placed.def flow_check
 

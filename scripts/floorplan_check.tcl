@@ -359,6 +359,16 @@ proc first_stages {} {
   return $stages
 }
 
+# A chain's end may pass an AND2 whose other input scan_en reaches through buffers, which holds scan_out at 0
+# outside shift.
+proc is_scan_out_gate {iterm enable_loads} {
+  set inst [$iterm getInst]
+  if {![string match AND2* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+    return 0
+  }
+  return [expr {[$inst findITerm B] in $enable_loads}]
+}
+
 proc check_chains {} {
   set block [ord::get_db_block]
   set flops [dict create]
@@ -372,6 +382,8 @@ proc check_chains {} {
     return
   }
   set first_stages [first_stages]
+  set enable [$block findBTerm scan_en]
+  set enable_loads [expr {$enable eq "NULL" || [$enable getNet] eq "NULL" ? {} : [through_buffers [$enable getNet]]}]
   set chains $::env(SCAN_CHAINS)
   for {set chain 0} {$chain < $chains} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -391,6 +403,10 @@ proc check_chains {} {
       foreach item $reached {
         if {[string match *dbBTerm* $item]} {
           if {$item eq $scan_out} {
+            set ended 1
+          }
+        } elseif {[is_scan_out_gate $item $enable_loads]} {
+          if {$scan_out in [through_buffers [[[$item getInst] findITerm Y] getNet]]} {
             set ended 1
           }
         } elseif {[[$item getMTerm] getName] eq "SI"} {
