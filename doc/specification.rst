@@ -275,9 +275,11 @@ Clocks, resets and modes
   because the kit's scan flops have no reset pin.
 - Mode ``func`` times both clocks at speed. Mode ``shift`` holds ``scan_en`` at 1, with ``clk_core`` at 10 ns
   and ``clk_cfg`` at 20 ns.
-- Every flop is a scan flop except the divider flop. There are eight chains, 0 to 6 on ``clk_core`` and 7 on
-  ``clk_cfg``, and no chain mixes clocks or ends on a synchronizer's first stage. The clock gates take
-  ``scan_en`` as their test enable.
+- Every flop is a scan flop except the divider flop and ``cfg_sync``'s port register, which steer ``clk_cfg``
+  and stay out of the chains so that ``clk_cfg`` keeps dividing in shift. There are eight chains, 0 to 6 on
+  ``clk_core`` and 7 on ``clk_cfg``, and no chain mixes clocks or ends on a synchronizer's first stage. The
+  clock gates take ``scan_en`` as their test enable, and each chain's end passes an AND with ``scan_en``, so
+  ``scan_out`` is 0 outside shift.
 
 Unit interfaces
 ---------------

@@ -7,6 +7,50 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The clock input is left to the tree, and scan_en already drives the buffers of its tree.
 buffer_ports
 
+# REGISTER FILE DISTANCE
+# The specification keeps every context flop of the register file within 40 um of its bit's input register
+# (port A's, or port B's for bits that port A never reads). A flop that global placement left further than
+# RF_PULL_DISTANCE is moved onto the line to its register at that distance, and legalization finds it a site.
+proc bit_of {inst} {
+  if {![regexp {\[([0-9]+)\][^\[]*$} [string map {\\ {}} [$inst getName]] -> bit]} {
+    error "no bit index in [$inst getName]"
+  }
+  return $bit
+}
+
+proc registers_by_bit {pattern} {
+  set registers [dict create]
+  foreach inst [insts_matching $pattern] {
+    dict set registers [bit_of $inst] $inst
+  }
+  return $registers
+}
+
+proc middle {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set port_a [registers_by_bit $::env(RF_PORT_A)]
+set port_b [registers_by_bit $::env(RF_PORT_B)]
+set reach [dbu $::env(RF_PULL_DISTANCE)]
+set pulled 0
+foreach flop [insts_matching $::env(RF_CONTEXT_FLOPS)] {
+  set bit [bit_of $flop]
+  set register [expr {[dict exists $port_a $bit] ? [dict get $port_a $bit] : [dict get $port_b $bit]}]
+  lassign [middle $flop] x y
+  lassign [middle $register] register_x register_y
+  set distance [expr {hypot($x - $register_x, $y - $register_y)}]
+  if {$distance > $reach} {
+    set scale [expr {$reach / $distance}]
+    set box [$flop getBBox]
+    $flop setLocation [expr {round($register_x + ($x - $register_x) * $scale - [$box getDX] / 2.0)}] \
+      [expr {round($register_y + ($y - $register_y) * $scale - [$box getDY] / 2.0)}]
+    incr pulled
+  }
+}
+puts "PLACE $pulled register file flops pulled within $::env(RF_PULL_DISTANCE) um of their input registers"
+
 # LEGALIZATION
 detailed_placement
 improve_placement

@@ -70,24 +70,30 @@ PDN_SETTINGS = PDN_M9_WIDTH PDN_M9_PITCH PDN_M9_OFFSET PDN_RING_WIDTH PDN_RING_S
 
 # SCAN
 export SCAN_INVERTER = INVx2_ASAP7_75t_L
+export SCAN_EXCLUDE = u_clock_reset?sync*
 export SCAN_CHAINS = 8
 export SCAN_BAND = 5
 export SCAN_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
 export SCAN_OUT_GATE = AND2x2_ASAP7_75t_L
+export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_L
 export ASYNC_INPUTS = rst_core_n rst_cfg_n
-SCAN_SWAP_SETTINGS = CFG_CLOCK_BUFFER SCAN_INVERTER
-SCAN_STITCH_SETTINGS = CFG_CLOCK_BUFFER SCAN_CHAINS SCAN_BAND SCAN_FANOUT SCAN_ENABLE_BUFFER SCAN_OUT_GATE ASYNC_INPUTS \
+SCAN_SWAP_SETTINGS = CFG_CLOCK_BUFFER SCAN_INVERTER SCAN_EXCLUDE
+SCAN_STITCH_SETTINGS = CFG_CLOCK_BUFFER SCAN_CHAINS SCAN_BAND SCAN_FANOUT SCAN_ENABLE_BUFFER SCAN_OUT_GATE SCAN_OUT_BUFFER ASYNC_INPUTS \
   IO_PLACER_V
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+export RF_PULL_DISTANCE = 36
+export RF_CONTEXT_FLOPS = u_context_rf?g_context*stored*
+export RF_PORT_A = u_context_rf?read_a_values*
+export RF_PORT_B = u_context_rf?read_b_values*
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
 export ROUTING_LAYER_ADJUSTMENT = 0.25
-PLACE_SETTINGS = PLACE_DENSITY MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+PLACE_SETTINGS = PLACE_DENSITY RF_PULL_DISTANCE RF_CONTEXT_FLOPS RF_PORT_A RF_PORT_B MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
 # CLOCK TREE
 # The tree starts from the clk_core pin in the south channel. Its sinks are the flops and the clock gates of the
@@ -221,9 +227,6 @@ ir_drop: $(RESULTS_DIR)/8_detail_place.odb
 # Each check prints its figures and ends on a PASS or FAIL line. It passes only with a PASS line and exit status 0,
 # so a missing tool, file or crash fails it.
 LAYOUT_DEF = $(RESULTS_DIR)/placed.def
-export RF_CONTEXT_FLOPS = u_context_rf?g_context*stored*
-export RF_PORT_A = u_context_rf?read_a_values*
-export RF_PORT_B = u_context_rf?read_b_values*
 
 # $(call layout_check,SCRIPT,DEF)
 layout_check = mkdir -p $(REPORTS_DIR) && { LAYOUT_DEF=$(2) $(OPENROAD) scripts/$(1).tcl \
@@ -253,6 +256,15 @@ export INSERTION_PORTS_clk_cfg = s_axi_*
 check_insertion_delay: $(RESULTS_DIR)/final.def
 	@$(call layout_check,insertion_delay,$<)
 
+# The same layout held to figures 50 ps lower must fail on both means.
+check_insertion_case: $(RESULTS_DIR)/final.def
+	@mkdir -p $(REPORTS_DIR)
+	@INSERTION_TARGETS="clk_core 300 clk_cfg 370" LAYOUT_DEF=$< $(OPENROAD) scripts/insertion_delay.tcl \
+	  > $(REPORTS_DIR)/case_insertion_delay.txt 2>&1 && { echo "insertion_delay: passed figures 50 ps low"; exit 1; }; \
+	  for clock in clk_core clk_cfg; do grep -q "^FAULT $$clock: mean" $(REPORTS_DIR)/case_insertion_delay.txt \
+	    || { echo "insertion_delay: no fault on the mean of $$clock"; exit 1; }; done; \
+	  echo "insertion_delay: fails on figures 50 ps low as it must"
+
 # BAD CASES
 # Each check must fail on its bad input in tests/cases with the named faults (regular expressions, one word each).
 # $(call bad_case,SCRIPT,DEF,FAULTS)
@@ -268,7 +280,7 @@ check_cases:
 	@$(call bad_case,vt_mix,vt_mix_slvt_heavy.def,share.40.0%)
 	@$(call bad_case,floorplan_check,floorplan_turned_macro.def,is.R270 north.edge halo.of ends.on)
 
-.PHONY: check_layout check_rf_distance check_utilization check_vt_mix layout_checks check_cases check_insertion_delay
+.PHONY: check_layout check_rf_distance check_utilization check_vt_mix layout_checks check_cases check_insertion_delay check_insertion_case
 
 # LAYOUT PICTURE
 # Drawn at a width at which cells still show, then reduced in colours for the repository.

@@ -300,15 +300,23 @@ foreach chain $chains {
   set tied [$scan_out getNet]
   $scan_out disconnect
   remove_if_unread $tied
+  # A buffer drives the port, because the port buffering of detailed placement leaves out outputs that are
+  # constant in the functional mode.
   set gate [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_GATE)] scan_out_gate_$index]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_OUT_BUFFER)] scan_out_buffer_$index]
   set gated [odb::dbNet_create $block scan_out_gated_$index]
+  set driven [odb::dbNet_create $block scan_out_driven_$index]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
   [$gate findITerm Y] connect $gated
-  $scan_out connect $gated
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $driven
+  $scan_out connect $driven
   lassign [center [lindex $chain end]] x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
 
   set clock [clock_root [[[lindex $chain 0] findITerm CLK] getNet]]
   set wire 0

@@ -7,13 +7,18 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set divider [divider_flop]
 
 # SCAN FLOPS
-# Each flop but the clk_cfg divider is rebuilt as its scan twin under the same name, in the same region group.
+# Each flop but the clk_cfg divider and the flops that steer it is rebuilt as its scan twin under the same name,
+# in the same region group. The steering flops stay out of the chains so that clk_cfg keeps dividing in shift.
 # The kit's scan flops have only QN. A flop with Q gets an inverter behind QN, so every net keeps its polarity.
 # Scan inputs stay open until the chains are stitched after placement.
 set swapped 0
 set inverted 0
 foreach inst [$block getInsts] {
   if {![is_flop $inst] || $inst eq $divider || [string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[lsearch -exact [lmap pattern $::env(SCAN_EXCLUDE) { string match $pattern [$inst getName] }] 1] >= 0} {
+    puts "SCAN [$inst getName] stays out of the chains"
     continue
   }
   set twin [$db findMaster [scan_twin [[$inst getMaster] getName]]]

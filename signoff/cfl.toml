@@ -73,12 +73,6 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each synchronized by two flops into its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take scan data, and the resets are held by the tester"
-
 # CONSTANT OUTPUTS
 
 [[allow]]
@@ -86,7 +80,9 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the register port answers only OKAY (00) and SLVERR (10)"
 
+# UNREAD INPUTS
+
 [[allow]]
-what = "constant_output"
-names = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
-reason = "each chain's end passes an AND with scan_en, so the scan outputs are 0 outside shift, as the RTL ties them"
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are whole words, so address bits 1 and 0 are ignored, and no register has bits 31 to 28"

@@ -97,8 +97,8 @@ def read_chains(path):
 
 
 # POLARITY
-# The trace runs from scan_out back to scan_in through buffers, inverters and the flops' QN to SI. Every flop
-# and every inverter on the way inverts the shift data.
+# The trace runs from scan_out back to scan_in through buffers, inverters, the scan_out gate and the flops' QN
+# to SI. Every flop and every inverter on the way inverts the shift data.
 def trace_chain(index, instances, aliases, drivers):
     net = f"scan_out[{index}]"
     flops = []
@@ -124,6 +124,9 @@ def trace_chain(index, instances, aliases, drivers):
             inverters += 1
             net = pins.get("A", "")
         elif re.match(r"(BUF|HB)", master):
+            net = pins.get("A", "")
+        elif master.startswith("AND2") and name.startswith("scan_out_gate_"):
+            # the chain's end is gated with scan_en, which is 1 in shift
             net = pins.get("A", "")
         else:
             fail(f"chain {index}: {master} {name} on the shift path")
