@@ -61,10 +61,11 @@ module cfl_divide_snap
   logic [1:0]                stage_source [DIVIDE_STAGES];
   logic                      stage_last [DIVIDE_STAGES];
   logic [WEIGHT_BITS-1:0]    stage_weight [DIVIDE_STAGES-1];
-  logic [OFFSET_BITS-1:0]    stage_offset [DIVIDE_STAGES][2];
-  logic                      stage_negative [DIVIDE_STAGES][2];
-  logic                      stage_overflow [DIVIDE_STAGES][2];
-  logic [REMAINDER_BITS-1:0] stage_remainder [DIVIDE_STAGES-1][2];
+  // The x and y halves are packed, index 0 for x, so that every tool names each stage register alike.
+  logic [1:0][OFFSET_BITS-1:0]    stage_offset [DIVIDE_STAGES];
+  logic [1:0]                     stage_negative [DIVIDE_STAGES];
+  logic [1:0]                     stage_overflow [DIVIDE_STAGES];
+  logic [1:0][REMAINDER_BITS-1:0] stage_remainder [DIVIDE_STAGES-1];
   logic [LOW_BITS-2:0]       stage_low [2];                        // numerator bits for stage 1
 
   always_ff @(posedge clk_core) begin
