@@ -15,7 +15,9 @@ Clocks
   pin. The fabric must be balanced to that figure and must take its phase from the chip's ``cfg_sync``, as every
   instance does.
 - ``cfg_sync`` is a ``clk_core`` input. The chip asserts it at least once after power-up and before it releases
-  ``rst_cfg_n``. An assertion while the phase is already right changes nothing.
+  ``rst_cfg_n``. An assertion while the phase is already right changes nothing. The macro registers
+  ``cfg_sync`` before its divider, so when ``cfg_sync`` is high in cycle t, ``clk_cfg`` is high from the edge
+  that ends cycle t + 1. The fabric's divider must take its phase with the same delay.
 
 Resets
 ------

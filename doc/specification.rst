@@ -344,7 +344,7 @@ Floorplan
 
 The outline is sized by the floorplan stage from the synthesized netlist, with every flop counted as its scan
 flop, the SRAMs and an estimate of the taps, at 54% utilization in a core 1.3 times as wide as it is tall. The
-die adds a margin of 3.78 um on each side for the power ring. At N = 8 (run record place-1) this gives:
+die adds a margin of 3.78 um on each side for the power ring. At N = 8 (run record route-3) this gives:
 
 .. list-table::
    :header-rows: 1
@@ -352,15 +352,15 @@ die adds a margin of 3.78 um on each side for the power ring. At N = 8 (run reco
    * - Item
      - Size
    * - standard cells with scan flops
-     - 10,166 um2
+     - 10,153 um2
    * - SRAMs (four 64x256, four 256x64)
      - 9,033 um2
    * - core
-     - 216.108 x 166.320 um
+     - 216.000 x 166.320 um
    * - die
-     - 223.668 x 173.880 um, 38,891 um2
+     - 223.560 x 173.880 um, 38,873 um2
    * - register file region
-     - 56 x 50 um, 52.7% full after placement
+     - 56 x 50 um, 51.3% full at the floorplan
 
 The data flow runs from west to east. Segments enter on the west edge. The stack SRAMs stand in two pairs, one on
 the north edge and one on the south edge, 36 um in from the west edge of the core, with a 30 um channel between
@@ -373,14 +373,15 @@ snap and repair fill the middle band between the stack and ring pairs.
 - North macros are placed R0 and MY, south macros MX and R180, so every macro's pin edge faces the middle band
   and no read pin faces the die edge.
 - Each macro has a 2 um halo. Taps stand every 25 um along each row and at both ends of each row segment, and
-  no cell lies beyond the kit's tap distance in place-1.
+  no cell lies beyond the kit's tap distance in route-3.
 - Pins: ``seg_*`` on the west edge (M4 and M6), ``vtx_*`` on the east edge between the ring pairs, ``s_axi_*``
   on the south edge west of the stack pairs under the register slave, and ``clk_core``, ``cfg_sync``, the resets
   and the scan ports on the south edge. ``clk_core`` enters in the middle of the south stack channel, under the
   register file, which holds the largest group of sinks.
 - Signals use M2 to M7, and the clock tree M4 to M7. M8 and M9 carry only the power grid.
-- The largest distance from a register file flop to the subdivision unit's input registers is 33.7 um in
-  place-1, against the specification's limit of 40 um.
+- The largest distance from a register file flop to the subdivision unit's input registers is 35.9 um in
+  route-3, against the specification's limit of 40 um. Detailed placement moves any that global placement
+  leaves beyond 36 um onto the line to its register.
 - Scan: eight chains stitched by location after global placement, 2,072 or 2,073 flops on each of chains 0 to 6
   and 130 on chain 7, and a three-level buffer tree on ``scan_en``.
 
@@ -405,9 +406,9 @@ inside the block is the path from an M9 strap down its via stack to the M1 and M
 - Cuts are placed at a pitch of 0.114 um in every stacked via, which keeps the V6 and V8 cuts as far apart as
   the kit's rules ask.
 
-The static drop estimate of place-1, fed over all M9 straps at the typical corner, is 12.7 mV (1.82%) on VDD
-and 14.9 mV (2.13%) on VSS. Both worst points are at clock gates, which drive a context's 252 register file flops or a
-pending record's 256 flops directly until the clock tree is built, so the figure after the tree will be lower. The SRAMs' 6 mW is the specification's
-figure, and the logic's power rests on an assumed activity, so both figures are estimates until the sign-off
-run measures the drop with the workload's activity.
-
+The static drop estimate of place-1, fed over all M9 straps at the typical corner with 20% activity, was
+12.7 mV (1.82%) on VDD and 14.9 mV (2.13%) on VSS, both at clock gates that drove 252 or 256 flops directly
+before the tree was built. The sign-off run signoff-4, with the sustained workload's activity (76.2 mW in all)
+and the tree in place, reads 4.2 mV (0.60%) on the worse rail. The SRAMs' 6 mW is the specification's figure
+and their views are typical only, so both figures are estimates. The chip's grid adds its own drop to the
+block's, within the same 3%.

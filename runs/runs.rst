@@ -47,3 +47,74 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 
      - 19,694
      - place-1
+   * - route-1
+     - ``d984834``
+     - routed, ECO, GDS
+     - +41.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 20,934
+     - route-1
+   * - signoff-1
+     - ``be6895b`` before its last two changes
+     - whole sign-off
+     - +51.1 (sign-off, SS)
+     - 0
+     - +2.7 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 20,838
+     - signoff-1
+   * - signoff-2
+     - ``d984834``
+     - whole sign-off, stopped
+     - met
+     - 0
+     - met
+     - 
+     - not reached
+     - 
+     - signoff-2
+   * - route-2
+     - ``5f32982``
+     - routed, ECO, GDS, views
+     - +30.0
+     - 0
+     - +2.5
+     - 1 track before detailed route
+     - 0
+     - 21,026
+     - route-2
+   * - signoff-3
+     - ``5f32982``
+     - whole sign-off, stopped
+     - met
+     - 0
+     - met
+     - 
+     - not reached
+     - 
+     - signoff-3
+   * - route-3
+     - ``c21bf56``
+     - routed, ECO, GDS, views
+     - +35.2
+     - 0
+     - +6.2
+     - 1 track before detailed route
+     - 0
+     - 20,851
+     - route-3
+   * - signoff-4
+     - ``c21bf56``
+     - whole sign-off
+     - +46.2 (sign-off, SS)
+     - 0
+     - +7.0 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 20,693 (cells and SRAMs)
+     - signoff-4
+
