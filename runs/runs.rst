@@ -117,4 +117,14 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0 beyond stock
      - 20,693 (cells and SRAMs)
      - signoff-4
+   * - signoff-5
+     - ``ce91b2d``, clean checkout
+     - make signoff: GDS, views, whole sign-off, own checks
+     - +46.2 (sign-off, SS)
+     - 0
+     - +7.0 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 20,693 (cells and SRAMs)
+     - signoff-5
 
