@@ -78,10 +78,11 @@ puts [format "FLOORPLAN core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2
   [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]]
 
 # MACROS
-# Each pair sits on the north or south edge with its pin edges facing across its channel, the stack pairs west of
-# the ring pairs. North macros are R0 and MY, with read data at the bottom. South macros are MX and R180, so their
-# read data faces the centre band and their clock pins face the clock root in the south channel.
-proc place_pair {master_name west_x channel} {
+# Each kind has two columns, one on either side of its channel, the stack SRAMs west of the ring SRAMs. STACK_PLACES
+# and RING_PLACES give each bank its corner in bank order. North macros are R0 and MY, with read data at the bottom.
+# South macros are MX and R180, so their read data faces the centre band and their clock pins face the clock root
+# in the south channel. Every macro's pin edge faces its channel.
+proc place_banks {master_name west_x channel corners} {
   global block margin core_height
   set macros {}
   foreach inst [$block getInsts] {
@@ -92,8 +93,8 @@ proc place_pair {master_name west_x channel} {
       lappend macros [list $bank $inst]
     }
   }
-  if {[llength $macros] != 4} {
-    error "expected four $master_name macros, found [llength $macros]"
+  if {[llength $macros] != $::env(BANKS) || [llength $corners] != $::env(BANKS)} {
+    error "expected $::env(BANKS) $master_name macros and corners, found [llength $macros] and [llength $corners]"
   }
   set master [[lindex $macros 0 1] getMaster]
   set width [microns [$master getWidth]]
@@ -101,13 +102,13 @@ proc place_pair {master_name west_x channel} {
   set east_x [expr {$west_x + $width + $channel}]
   set north_y [expr {$margin + $core_height - $height}]
   set south_y $margin
-  set places [list \
-    [list $west_x $north_y MY] [list $east_x $north_y R0] \
-    [list $west_x $south_y R180] [list $east_x $south_y MX]]
+  set places [dict create \
+    north-west [list $west_x $north_y MY] north-east [list $east_x $north_y R0] \
+    south-west [list $west_x $south_y R180] south-east [list $east_x $south_y MX]]
   set halo [dbu $::env(MACRO_PLACE_HALO)]
-  foreach macro [lsort -integer -index 0 $macros] place $places {
+  foreach macro [lsort -integer -index 0 $macros] corner $corners {
     set inst [lindex $macro 1]
-    lassign $place x y orientation
+    lassign [dict get $places $corner] x y orientation
     # place_macro moves the pins onto M4 tracks, which can push a macro past the core edge by a few nanometres.
     set core [$block getCoreArea]
     for {set try 0} {$try < 4} {incr try} {
@@ -123,23 +124,39 @@ proc place_pair {master_name west_x channel} {
     }
     odb::dbBox_create $inst $halo $halo $halo $halo
     set box [$inst getBBox]
-    puts [format "FLOORPLAN macro %s %s at %.3f %.3f to %.3f %.3f" [$inst getName] $orientation \
+    puts [format "FLOORPLAN macro %s %s %s at %.3f %.3f to %.3f %.3f" [$inst getName] $corner $orientation \
       [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
   }
   return [list $width $height]
 }
 
 set stack_west [expr {$margin + $::env(STACK_PAIR_X)}]
-lassign [place_pair $::env(STACK_MACRO) $stack_west $::env(STACK_CHANNEL)] stack_width stack_height
+lassign [place_banks $::env(STACK_MACRO) $stack_west $::env(STACK_CHANNEL) $::env(STACK_PLACES)] \
+  stack_width stack_height
 set ring_master [$db findMaster $::env(RING_MACRO)]
 set ring_width [microns [$ring_master getWidth]]
 set ring_height [microns [$ring_master getHeight]]
 set ring_west [expr {$margin + $core_width - $::env(OUTPUT_BAND) - 2 * $ring_width - $::env(RING_CHANNEL)}]
-set stack_east [expr {$stack_west + 2 * $stack_width + $::env(STACK_CHANNEL)}]
-if {$ring_west < $stack_east + 2 * $::env(MACRO_PLACE_HALO)} {
-  error "ring macros overlap the stack macros: core too narrow"
+place_banks $::env(RING_MACRO) $ring_west $::env(RING_CHANNEL) $::env(RING_PLACES)
+
+# Macros of the two kinds may share columns, never a place.
+set placed_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend placed_macros $inst
+  }
 }
-place_pair $::env(RING_MACRO) $ring_west $::env(RING_CHANNEL)
+set gap [dbu [expr {2 * $::env(MACRO_PLACE_HALO)}]]
+foreach first $placed_macros {
+  foreach second $placed_macros {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {$first ne $second && [$a xMin] < [$b xMax] + $gap && [$b xMin] < [$a xMax] + $gap
+        && [$a yMin] < [$b yMax] + $gap && [$b yMin] < [$a yMax] + $gap} {
+      error "[$first getName] and [$second getName] overlap with their halos: core too narrow"
+    }
+  }
+}
 
 # REGISTER FILE REGION
 # The region holds the context flops, their gates, the subdivision unit's input registers, the read multiplexers

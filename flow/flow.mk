@@ -35,9 +35,23 @@ export CORE_ASPECT_RATIO = 0.76923
 export CORE_MARGIN = 3.78
 export PLACE_SITE = asap7sc7p5t
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export CONTEXTS := $(shell sed -n 's/^ *parameter int CONTEXTS = \([0-9]*\);.*/\1/p' rtl/cfl_pkg.sv)
+ifeq ($(filter 6 8,$(CONTEXTS)),)
+$(error no context count of 6 or 8 in rtl/cfl_pkg.sv)
+endif
+export BANKS := $(shell echo $$(($(CONTEXTS) / 2)))
 export STACK_MACRO = fakeram7_64x256
 export RING_MACRO = fakeram_256x64
 export MACRO_PLACE_HALO = 2
+# With three banks the north edge holds one stack SRAM and both north ring SRAMs, and the south edge two stack
+# SRAMs and one ring SRAM, because the north edge is too short for four columns of macros and two bands.
+ifeq ($(BANKS),3)
+export STACK_PLACES = north-west south-west south-east
+export RING_PLACES = north-west north-east south-east
+else
+export STACK_PLACES = north-west north-east south-west south-east
+export RING_PLACES = north-west north-east south-west south-east
+endif
 export STACK_PAIR_X = 36
 export STACK_CHANNEL = 30
 export RING_CHANNEL = 18
@@ -48,9 +62,9 @@ export RF_INPUT_REGISTERS = u_context_rf?read_a_values* u_context_rf?read_b_valu
 export CFG_CLOCK_BUFFER = u_clock_reset?u_cfg_clock_buffer
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MAKE_TRACKS STACK_MACRO RING_MACRO \
-  MACRO_PLACE_HALO STACK_PAIR_X STACK_CHANNEL RING_CHANNEL OUTPUT_BAND RF_REGION_SIZE RF_CELLS RF_INPUT_REGISTERS \
-  CFG_CLOCK_BUFFER IO_PLACER_H IO_PLACER_V TAP_CELL_NAME TAPCELL_DISTANCE
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MAKE_TRACKS BANKS STACK_PLACES \
+  RING_PLACES STACK_MACRO RING_MACRO MACRO_PLACE_HALO STACK_PAIR_X STACK_CHANNEL RING_CHANNEL OUTPUT_BAND \
+  RF_REGION_SIZE RF_CELLS RF_INPUT_REGISTERS CFG_CLOCK_BUFFER IO_PLACER_H IO_PLACER_V TAP_CELL_NAME TAPCELL_DISTANCE
 
 # TAPCELL
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L

@@ -2,7 +2,7 @@
 package cfl_pkg;
 
   // CONTEXTS
-  parameter int CONTEXTS = 8;                  // 6 or 8
+  parameter int CONTEXTS = 6;                  // 6 or 8
   parameter int CONTEXT_BITS = 3;
   parameter int BANKS = CONTEXTS / 2;          // stack and ring SRAMs of each kind
   parameter int BANK_BITS = $clog2(BANKS);

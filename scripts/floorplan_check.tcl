@@ -69,8 +69,9 @@ proc check_macros {} {
       lappend macros $inst
     }
   }
-  if {[llength $macros] != 8} {
-    fault "[llength $macros] macros, expected 8"
+  set expected [expr {2 * $::env(BANKS)}]
+  if {[llength $macros] != $expected} {
+    fault "[llength $macros] macros, expected $expected"
   }
   foreach inst $macros {
     set name [$inst getName]
@@ -81,23 +82,21 @@ proc check_macros {} {
     if {$orientation ni $allowed} {
       fault "$name is $orientation, allowed on the [expr {$north ? "north" : "south"}] edge: $allowed"
     }
-    set partner ""
+    # The pin edge faces the middle of the macros of its kind, which lies in their channel.
+    set kind_x {}
     foreach other $macros {
-      if {$other ne $inst && [[$other getMaster] getName] eq [[$inst getMaster] getName]} {
-        lassign [center $other] other_x other_y
-        if {($other_y > $middle_y) == $north} {
-          set partner $other
-        }
+      if {[[$other getMaster] getName] eq [[$inst getMaster] getName]} {
+        lappend kind_x [lindex [center $other] 0]
       }
     }
-    if {$partner eq ""} {
-      fault "$name has no partner on its edge"
+    if {[llength $kind_x] < 2} {
+      fault "$name is the only macro of its kind"
       continue
     }
-    lassign [center $partner] partner_x partner_y
+    set channel_x [expr {[tcl::mathop::+ {*}$kind_x] / [llength $kind_x]}]
     lassign [pin_center $inst addr_in*] pins_x pins_y
-    if {($pins_x - $x) * ($partner_x - $x) <= 0} {
-      fault "$name does not face its pins to [$partner getName]"
+    if {($pins_x - $x) * ($channel_x - $x) <= 0} {
+      fault "$name does not face its pins to its channel at x = [format %.1f $channel_x] um"
     }
     lassign [pin_center $inst rd_out*] read_x read_y
     if {($read_y - $y) * ($middle_y - $y) <= 0} {
