@@ -270,13 +270,15 @@ export INSERTION_PORTS_clk_cfg = s_axi_*
 check_insertion_delay: $(RESULTS_DIR)/final.def
 	@$(call layout_check,insertion_delay,$<)
 
-# The same layout held to figures 50 ps lower must fail on both means.
+# The same layout held to figures 50 ps lower must fail on both means and on the SRAM clock pins.
 check_insertion_case: $(RESULTS_DIR)/final.def
 	@mkdir -p $(REPORTS_DIR)
 	@INSERTION_TARGETS="clk_core 300 clk_cfg 370" LAYOUT_DEF=$< $(OPENROAD) scripts/insertion_delay.tcl \
 	  > $(REPORTS_DIR)/case_insertion_delay.txt 2>&1 && { echo "insertion_delay: passed figures 50 ps low"; exit 1; }; \
 	  for clock in clk_core clk_cfg; do grep -q "^FAULT $$clock: mean" $(REPORTS_DIR)/case_insertion_delay.txt \
 	    || { echo "insertion_delay: no fault on the mean of $$clock"; exit 1; }; done; \
+	  grep -q "^FAULT clk_core: latest SRAM clock pin" $(REPORTS_DIR)/case_insertion_delay.txt \
+	    || { echo "insertion_delay: no fault on the SRAM clock pins"; exit 1; }; \
 	  echo "insertion_delay: fails on figures 50 ps low as it must"
 
 # BAD CASES

@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] layout_common.tcl]
 # INSERTION DELAY
 # At SS on extracted wires, with the functional constraints: the mean arrival of each clock's registers lies
 # within 15 ps below its figure, every register on a port path lies within 30 ps of that mean, and no register
-# lies more than 30 ps above the figure. A register's arrival is taken midway between its early and late arrival.
-# Clock gates, dividers and macros are no registers here.
+# lies more than 30 ps above the figure, nor any SRAM clock pin. A pin's arrival is taken midway between its early
+# and late arrival. Clock gates, dividers and SRAMs are no registers here.
 proc arrival {pin} {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
@@ -14,11 +14,24 @@ proc arrival {pin} {
   return [expr {($late + $early) / 2.0}]
 }
 
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/clk"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      fault "no clock pin on [$inst getName]"
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
 proc is_register {pin} {
   set inst [$pin instance]
-  if {[get_property $inst is_macro]} {
-    return 0
-  }
   foreach out [get_pins -of_objects $inst -filter "direction == output"] {
     if {[sta::is_clock $out]} {
       return 0
@@ -64,6 +77,11 @@ run_check insertion_delay {
   set band 15.0
   set port_limit 30.0
   set above_limit 30.0
+  set sram_pins [sram_clock_pins]
+  set sram_clocked 0
+  if {[llength $sram_pins] != 2 * $::env(BANKS)} {
+    fault "[llength $sram_pins] SRAM clock pins, expected [expr {2 * $::env(BANKS)}]"
+  }
 
   foreach {clock figure} $::env(INSERTION_TARGETS) {
     set times [dict create]
@@ -78,6 +96,23 @@ run_check insertion_delay {
       }
       dict set times [get_full_name [$pin instance]] $time
     }
+    set srams [dict create]
+    foreach pin $sram_pins {
+      set names {}
+      foreach pin_clock [get_property $pin clocks] {
+        lappend names [get_name $pin_clock]
+      }
+      if {$clock ni $names} {
+        continue
+      }
+      set time [arrival $pin]
+      if {$time eq ""} {
+        fault "$clock: no arrival at [get_full_name $pin]"
+        continue
+      }
+      dict set srams [get_full_name $pin] $time
+      incr sram_clocked
+    }
     if {[dict size $times] == 0} {
       fail "$clock: no registers"
     }
@@ -91,6 +126,16 @@ run_check insertion_delay {
     }
     if {$latest > $figure + $above_limit} {
       fault [format "%s: latest register at %.1f ps, over %.1f ps" $clock $latest [expr {$figure + $above_limit}]]
+    }
+
+    if {[dict size $srams] > 0} {
+      set sram_latest [tcl::mathfunc::max {*}[dict values $srams]]
+      puts [format "insertion_delay: %s %d SRAM clock pins, earliest %.1f, latest %.1f" $clock [dict size $srams] \
+        [tcl::mathfunc::min {*}[dict values $srams]] $sram_latest]
+      if {$sram_latest > $figure + $above_limit} {
+        fault [format "%s: latest SRAM clock pin at %.1f ps, over %.1f ps" $clock $sram_latest \
+          [expr {$figure + $above_limit}]]
+      }
     }
 
     set registers [port_registers $clock]
@@ -112,5 +157,8 @@ run_check insertion_delay {
     }
     puts [format "insertion_delay: %s %d port registers, the farthest %.1f ps from the mean (limit %.1f)" \
       $clock [llength $registers] $worst $port_limit]
+  }
+  if {$sram_clocked != [llength $sram_pins]} {
+    fault "$sram_clocked of [llength $sram_pins] SRAM clock pins are on a clock with a figure"
   }
 }
