@@ -44,6 +44,8 @@ early: $(RESULTS_DIR)/placed.def
 # The whole sign-off of the routed design, then the project's own checks. Every step runs, and the last line
 # counts the failures. The sign-off command needs most of the machine's memory, so it runs at 6 jobs.
 SIGNOFF_WHOLE_CORES = 6
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS =
 # The outline and utilization are judged on the placed design, the rest on the routed one.
 OWN_CHECKS = check_layout check_utilization final_checks check_insertion_delay check_scan_shift check_reset_state
 
@@ -51,7 +53,7 @@ final_checks: $(RESULTS_DIR)/final.def
 	@$(MAKE) --no-print-directory LAYOUT_DEF=$< check_rf_distance check_vt_mix
 
 signoff_run: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS)
 
 signoff: views
 	@failed=0; \

@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by readers who had only the requirements and the
-plan and worked concrete cases through it. The tables keep each finding with its failing case, the fix, and the
+The plan was reviewed twice before design work, and a third time when the context count was set to six, each
+time by readers who had only the requirements and the plan and worked concrete cases through it. The tables keep each finding with its failing case, the fix, and the
 test or run that covers it. Test names are the testbench runs (``test=NAME``) and the project's scripts.
 
 First review
@@ -30,7 +30,8 @@ First review
      - high
      - N is 6 or 8. At N = 6 a record for slot 6 or 7 is dropped and counted in ``ERR_SLOT``. The first
        synthesis chose N = 6 (58,987 cells at 8, 52,032 at 6).
-     - run record synth-1. ``ERR_SLOT`` is reached only at N = 6, where the testbench has not run yet
+     - run record synth-1; ``test=slot`` at N = 6 sends records for slots 6 and 7 and checks ``ERR_SLOT``; the
+       six-SRAM floorplan is in the third review below
    * - R3
      - One skid buffer: an arc of 64 chords on slot 0 blocked slots 1 to 7 and the step rate fell to 34%.
      - high
@@ -132,6 +133,61 @@ Second review
      - A cubic's tolerance is scaled by its weight at load; weights have 26 fraction bits.
      - ``test=repair`` (the weight-1/4 cubic)
 
+Third review: six contexts
+-------------------------
+
+The review read the specification with N = 6, its six-SRAM floorplan, the loop of six stages and the closure
+write that waits a turn. It worked the area and places of the six macros, the pin counts against the edges, the
+stack and ring SRAM cycles of each pair of contexts, the register file's read after write, the pop path, the
+port budgets, the rail and via budgets and the SRAM via stacks, and found them to hold. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - As written, the verdict at L2 tested the context's live state. A record loaded at L1 of a turn whose L0
+       read the old, flat piece would then be emitted from stale values and the new segment lost.
+     - high
+     - None in the RTL, which samples a step's valid bit with the L0 read and carries it down the loop. The
+       specification now says so.
+     - no directed test; every bench run checks each vertex against the model
+   * - T2
+     - As written, a split that sends the start point took no ring credit, so 128 emits after it could overfill a
+       128-entry ring held by ``vtx_ready``.
+     - medium
+     - None in the RTL, which takes a credit for every point sent, that split included. The specification and the
+       unit interface table now say so.
+     - ``test=long``, in which every ring fills behind a stall and every vertex is checked against the model
+   * - T3
+     - The block took the whole 3% static drop, although the chip's grid adds its own drop to the block's.
+     - medium
+     - The block's share is 1.5% per rail (10.5 mV), the chip's grid keeps the other 1.5%. The integration
+       notes state the split.
+     - sign-off ``ir`` (limit 3%), with the measured figure held to 1.5% in the README's targets
+   * - T4
+     - The unit interface table gave the arc offset 22 bits, but a rounded offset reaches 2^21, which wraps to
+       -2^21 (end points at X0 = X2 = 2^27 - 1).
+     - low
+     - The table now gives 23 bits, as the RTL has had since the arcs test found it.
+     - ``test=arcs`` (end points at -100,000,000 and +100,000,000)
+   * - T5
+     - The load window, the power estimate and the drop figures still quoted N = 8.
+     - low
+     - Restated for N = 6.
+     - the specification's sections Subdivide loop and Power grid
+   * - T6
+     - The plan named no clock gate in front of the SRAM clock pins.
+     - low
+     - Each SRAM wrapper has had its own gate since the first RTL. The specification's section Clock tree now
+       names it and counts the six SRAM clock pins in the insertion cap.
+     - sign-off ``structure`` and ``clocks`` on the routed design
+
 Found while writing the specification
 -------------------------------------
 
@@ -166,8 +222,7 @@ Found after layout
        for slots that have no pending record, which are then dropped.
      - medium
      - The bits of slots without a context stay low. A record sent for them anyway is still dropped and counted.
-     - ``test=slot`` at N = 6 (a copy of the RTL with the package at 6, run with the sign-off command's bench
-       check)
+     - ``test=slot`` at N = 6
    * - L3
      - Chains 3, 5 and 6 ended on data flops that reset does not clear, so those scan outputs stayed unknown
        after reset.

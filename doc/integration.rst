@@ -56,11 +56,14 @@ slot blocks the port for every slot. Every timed port is registered inside the m
 Layout
 ------
 
-The macro's pins are on M4 and M6 on the west and east edges and on M5 and M7 on the south edge. Signals use M1
+The macro's outline is 202.986 x 157.680 um (32,007 um2), fixed at RTL freeze. Its pins are on M4 and M6 on
+the west and east edges and on M5 and M7 on the south edge. Signals use M1
 to M7 inside the macro, and M8 and M9 carry only its power grid. The supply pins are the macro's M9 straps
 (``VDD`` and ``VSS``, 0.25 um wide, alternating every 2.5 um), which the chip's bumps or grid must land on. An
 M8 and M9 ring in the die margin ties the straps' ends together. The static drop budget of 3% per rail is shared
-between the chip's grid and the macro's, because their drops add.
+between the chip's grid and the macro's, because their drops add: the macro takes 1.5% (10.5 mV) and the chip's
+grid must keep its own drop to the macro's straps within the other 1.5%. The macro draws about 62 mW on the
+sustained workload at the typical corner (an estimate, since the SRAMs have a typical view only).
 
 Test
 ----
@@ -71,6 +74,7 @@ Scan has eight chains: chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_cfg``.
 Views
 -----
 
-The hand-off views are GDS, LEF, Liberty at SS and at FF, the netlist, SPEF and SDC. They are written from the
-routed database, which the flow does not reach yet. Their Liberty figures will rest on the SRAMs' typical-only
-timing, so they will be estimates.
+The hand-off views are GDS, LEF, Liberty at SS and at FF, the netlist, SPEF and SDC. ``make views`` writes them
+from the routed database into ``build/cfl/views``, each Liberty view in a session of its own with only its corner
+loaded, from an SDC without a driving cell on the ports. Their Liberty figures rest on the SRAMs' typical-only
+timing, so they are estimates.

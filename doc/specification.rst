@@ -51,7 +51,7 @@ The SRAMs, clock gates and synchronizers sit behind the wrappers ``cfl_sram_stac
 ``cfl_clock_gate`` and ``cfl_reset_sync``. N, the context count, is the package parameter ``CONTEXTS``, 6 or 8,
 with two contexts on each stack SRAM and each ring SRAM. The first synthesis gave 58,987 cells at N = 8 and
 52,032 at N = 6, so N = 6 is chosen, with three stack and three ring SRAMs (run record synth-1). The package
-still holds 8, and the layout figures below are for N = 8, until the floorplan for six SRAMs is built.
+holds 6, and every layout figure below is for N = 6.
 
 Data flow
 ---------
@@ -98,11 +98,14 @@ L0 to L5, and the next turn of the same context starts at L0 only after L5 has w
    * - L5
      - write port 0 writes the left half or the popped piece, a split pushes its right half
    * - L6, L7
-     - empty at N = 8, so the next turn of the context reads at L0 what L5 wrote
+     - only at N = 8, and empty; at N = 6 the next turn's L0 follows L5 directly and reads what L5 wrote
 
 Write port 1 belongs to the ingest, which loads a record into an idle context in any cycle. A context is idle from
 the L3 of the emit that finds its stack empty until its next record is loaded. Because a load can take place in
-the cycles L4 to L7 of that last turn, a context with a pending record loses no turn between segments.
+the cycles from L4 to the end of that last turn (L5 at N = 6, L7 at N = 8), a context with a pending record loses
+no turn between segments. Whether a step is valid is sampled at L0 together with port A's read and travels down
+the loop with it, so a record loaded at L0 or L1 of a turn waits for the next turn and never meets the old
+piece's values.
 
 Besides its 252 bits in the register file, each context keeps in flops of the subdivision unit its level (0 to
 32), kind, last-segment flag, contour-open flag, start-pending flag, scaled tolerance (29 bits), depth limit (6
@@ -150,7 +153,7 @@ Verdict
 
 At L2 a step takes the first of these that applies:
 
-#. The context has no segment: nothing.
+#. The context had no segment at L0: nothing.
 #. The start-pending flag is set and the piece would be emitted (flat or at the depth limit): a start step, if
    the ring has a free entry, else the step is cancelled.
 #. The piece's level equals the depth limit, or the piece is flat: an emit, if the ring has a free entry, else
@@ -243,14 +246,17 @@ Rings and output
 
 Ring SRAM k holds the rings of contexts k and k + N/2, 128 entries each, in order. A ring entry is the 64-bit
 vertex word of the interface specification. Each context has a credit counter, 128 after reset. The subdivision
-unit takes a credit for each emit and start step at L2, repair returns the credits of the vertices it drops, and
+unit takes a credit at L2 for each point that it sends (an emit, a start step, or a split that sends the start
+point), repair returns the credits of the vertices it drops, and
 the ring returns one as each vertex leaves the ring for the output. A step without a credit is cancelled. The
 ring therefore never overflows, and it never waits for a contour to close.
 
 Repair writes a final vertex into the ring in one of the write cycles of its context. Context c owns the write
 cycles ``c + j`` modulo N of its macro, j = 0 to N/2 - 1, relative to its arrival phase at repair. A closure
-writes up to four vertices (the one leaving on the last arrival and the three in the window), which fit in the
-four write cycles of one turn at N = 8. Reads for the output use the cycles without a write. The output arbiter
+writes up to four vertices (the one leaving on the last arrival and the three in the window). At N = 8 they fit
+in the four write cycles of one turn. At N = 6 a closure of three window vertices without a drop writes its
+newest one in the first write cycle of the context's next turn, whose step is a start step and writes nothing.
+Reads for the output use the cycles without a write. The output arbiter
 takes the rings in turn and keeps the vertex skid buffer from overflowing under ``vtx_ready`` back-pressure.
 
 Registers and the crossing between clocks
@@ -281,6 +287,24 @@ Clocks, resets and modes
   clock gates take ``scan_en`` as their test enable, and each chain's end passes an AND with ``scan_en``, so
   ``scan_out`` is 0 outside shift.
 
+Clock tree
+----------
+
+The tree is built from the ``clk_core`` pin in the south stack channel, under the register file, which holds the
+largest group of sinks. Its sinks are the flops, the clock gate of each register file context, the gates of the
+pending records, and one gate in each SRAM wrapper, which opens for that macro's accesses and takes ``scan_en``
+as its test enable. The SRAM clock pins are driven by these gates, so the tree builder hangs them on the register
+tree and balances them with the flops, and no SRAM is clocked by a macro tree of its own. At N = 6 the insertion
+cap covers six SRAM clock pins and the register file's 6 x 252 context flops behind their gates.
+
+The neighbours are balanced to a mean register arrival at SS of 350 ps on ``clk_core`` and 420 ps on
+``clk_cfg``. We hold each mean within 15 ps below its figure, every port register within 30 ps of its clock's
+mean, and no sink, SRAM clock pins included, more than 30 ps above the figure. After the tree is built, delay
+buffers at each root move the mean into the middle of that band, ``clk_core`` first, because ``clk_cfg``'s
+arrival includes the way to the divider flop. The constraints are then read again, so that the port budgets
+count from the built tree's mean, and setup and hold are repaired at SS and FF together. Clock wires are
+estimated on M5 and routed on M4 to M7.
+
 Unit interfaces
 ---------------
 
@@ -295,7 +319,7 @@ All signals below are on ``clk_core`` and registered at the sending unit, unless
      - ``load_valid``, ``load_context``, ``load_values[251:0]`` (write port 1)
    * - ingest to subdivide
      - ``load_valid``, ``load_context``, ``load_kind``, ``load_last``, ``load_tolerance[28:0]``,
-       ``load_depth_limit[5:0]``, ``load_offset_x[21:0]``, ``load_offset_y[21:0]``
+       ``load_depth_limit[5:0]``, ``load_offset_x[22:0]``, ``load_offset_y[22:0]``
    * - subdivide to ingest
      - ``context_idle[N-1:0]``: high while the context can be loaded
    * - register file to subdivide
@@ -310,7 +334,7 @@ All signals below are on ``clk_core`` and registered at the sending unit, unless
        because only its verdict knows that a split met a full stack
    * - subdivide to divide and snap
      - ``point_valid``, ``point_context``, ``point_source[1:0]``, ``point_last``, ``point_x[27:0]``,
-       ``point_y[27:0]``, ``point_weight[26:0]``, ``point_offset_x[21:0]``, ``point_offset_y[21:0]`` (L3)
+       ``point_y[27:0]``, ``point_weight[26:0]``, ``point_offset_x[22:0]``, ``point_offset_y[22:0]`` (L3)
    * - divide and snap to repair
      - ``vertex_valid``, ``vertex_context``, ``vertex_source``, ``vertex_last``, ``vertex_x[23:0]``,
        ``vertex_y[23:0]``
@@ -336,7 +360,7 @@ at most a few gates.
 
 The stages that bind are L2 (largest of four 30-bit absolute values against a 29-bit tolerance), L3 and L4 (a
 cubic's sums of four 28-bit values and the rounding), the pop path (the SRAM's 218 ps plus wire to L4's
-registers), the register file's 8:1 read multiplexers, and repair's window loop, which has N cycles for two
+registers), the register file's 6:1 read multiplexers, and repair's window loop, which has N cycles for two
 51-bit orientations and the window update.
 
 Floorplan
@@ -344,7 +368,7 @@ Floorplan
 
 The outline is sized by the floorplan stage from the synthesized netlist, with every flop counted as its scan
 flop, the SRAMs and an estimate of the taps, at 54% utilization in a core 1.3 times as wide as it is tall. The
-die adds a margin of 3.78 um on each side for the power ring. At N = 8 (run record route-3) this gives:
+die adds a margin of 3.78 um on each side for the power ring. The frozen netlist at N = 6 gives:
 
 .. list-table::
    :header-rows: 1
@@ -352,46 +376,85 @@ die adds a margin of 3.78 um on each side for the power ring. At N = 8 (run reco
    * - Item
      - Size
    * - standard cells with scan flops
-     - 10,153 um2
-   * - SRAMs (four 64x256, four 256x64)
-     - 9,033 um2
+     - 8,932 um2
+   * - SRAMs (three 64x256, three 256x64)
+     - 6,775 um2
    * - core
-     - 216.000 x 166.320 um
+     - 195.426 x 150.120 um (1.302 to 1)
    * - die
-     - 223.560 x 173.880 um, 38,873 um2
+     - 202.986 x 157.680 um, 32,007 um2
    * - register file region
-     - 56 x 50 um, 51.3% full at the floorplan
+     - 56 x 50 um, 40.2% full at the floorplan
 
-The data flow runs from west to east. Segments enter on the west edge. The stack SRAMs stand in two pairs, one on
-the north edge and one on the south edge, 36 um in from the west edge of the core, with a 30 um channel between
-the two macros of each pair. The register file region sits in the middle of that channel, between the north and
-south pairs, so both read ports and both write ports of the file are within one channel of the subdivision unit
-and the stack's read data. The ring SRAMs stand in pairs on the north and south edges at the east end, with an
-18 um channel, and 17 um of core east of them for the output arbiter and the vertex port registers. Divide and
-snap and repair fill the middle band between the stack and ring pairs.
+The data flow runs from west to east. Each kind of SRAM stands in two columns, one on either side of its channel,
+with the stack columns west of the ring columns. Six macros do not fit as four pairs. Four columns of macros on
+one edge, with the 36 um ingest band, the two channels and the 17 um output band, need 205 um against the core's
+195 um. The north edge therefore holds one stack SRAM (north-west) and both north ring SRAMs, and the south edge
+holds two stack SRAMs and one ring SRAM (south-east). The north-east stack place and the south-west ring place
+are left to logic.
 
-- North macros are placed R0 and MY, south macros MX and R180, so every macro's pin edge faces the middle band
-  and no read pin faces the die edge.
-- Each macro has a 2 um halo. Taps stand every 25 um along each row and at both ends of each row segment, and
-  no cell lies beyond the kit's tap distance in route-3.
-- Pins: ``seg_*`` on the west edge (M4 and M6), ``vtx_*`` on the east edge between the ring pairs, ``s_axi_*``
-  on the south edge west of the stack pairs under the register slave, and ``clk_core``, ``cfg_sync``, the resets
-  and the scan ports on the south edge. ``clk_core`` enters in the middle of the south stack channel, under the
-  register file, which holds the largest group of sinks.
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+     - Lower left (um)
+   * - stack bank 0 (contexts 0 and 3)
+     - north-west
+     - MY
+     - 39.780, 107.088
+   * - stack bank 1 (contexts 1 and 4)
+     - south-west
+     - R180
+     - 39.780, 3.816
+   * - stack bank 2 (contexts 2 and 5)
+     - south-east
+     - MX
+     - 103.030, 3.816
+   * - ring bank 0
+     - north-west
+     - MY
+     - 130.766, 111.888
+   * - ring bank 1
+     - north-east
+     - R0
+     - 165.486, 111.888
+   * - ring bank 2
+     - south-east
+     - MX
+     - 165.486, 3.816
+
+Segments enter on the west edge, and the ingest fills the 36 um band west of the stack columns. The stack columns
+are 30 um apart. The register file region sits in the middle of that channel, between the north and south stack
+SRAMs, so both read ports and both write ports of the file are within one channel of the subdivision unit and of
+the stack's read data. The ring columns are 18 um apart, with 17 um of core east of them for the output arbiter
+and the vertex port registers. Divide and snap and repair fill the middle band between the stack and ring
+columns, and the free north-east stack place above it. The ring bank 0 column overlaps the south-east stack SRAM
+in x, on the other edge.
+
+- North macros are placed R0 and MY, south macros MX and R180, so every macro's pin edge faces its channel, the
+  read data faces the middle band, and no read pin faces the die edge.
+- Each macro has a 2 um halo. Taps stand every 25 um along each row and at both ends of each row segment.
+- Pins: ``seg_*`` on the west edge (M4 and M6), ``vtx_*`` on the east edge between the north and south ring
+  SRAMs, ``s_axi_*`` on the south edge west of the stack columns under the register slave, and ``clk_core``,
+  ``cfg_sync``, the resets and the scan ports on the south edge. ``clk_core`` enters in the middle of the south
+  stack channel, between stack banks 1 and 2 and under the register file, which holds the largest group of sinks.
 - Signals use M2 to M7, and the clock tree M4 to M7. M8 and M9 carry only the power grid.
-- The largest distance from a register file flop to the subdivision unit's input registers is 35.9 um in
-  route-3, against the specification's limit of 40 um. Detailed placement moves any that global placement
-  leaves beyond 36 um onto the line to its register.
-- Scan: eight chains stitched by location after global placement, 2,072 or 2,073 flops on each of chains 0 to 6
-  and 130 on chain 7, and a three-level buffer tree on ``scan_en``.
+- No register file flop may be more than 40 um from the subdivision unit's input register of its bit. Detailed
+  placement moves any that global placement leaves beyond 36 um onto the line to its register.
+- Scan: eight chains stitched by location after global placement, 1,780 to 1,782 flops on each of chains 0 to 6
+  and 130 on chain 7, and a buffer tree on ``scan_en`` with at most 24 loads a net.
 
 Power grid
 ----------
 
-The static drop budget is 3% of 0.7 V, 21 mV on each rail, with 6 mW in each SRAM. At N = 8 the block draws
-about 97 mW at the typical corner: 48 mW in the SRAMs and 49 mW in the logic at 20% activity (place-1, an
-estimate before the clock tree), 139 mA in all. The chip's grid lands on the block's M9 straps, so the drop
-inside the block is the path from an M9 strap down its via stack to the M1 and M2 rails, and along the rails.
+The static drop limit is 3% of 0.7 V on each rail, with 6 mW in each SRAM. The chip's grid adds its own drop to
+the block's, so the block takes half, 1.5% (10.5 mV) a rail, and leaves the other half to the chip. At N = 6 the
+block draws about 62 mW on the sustained workload at the typical corner (signoff-6): 41 mW in the six SRAMs, 4 mW
+in the clock tree and 17 mW in the other logic, about 90 mA in all. The chip's grid lands on the block's M9
+straps, so the drop inside the block is the path from an M9 strap down its via stack to the M1 and M2 rails,
+and along the rails.
 
 - Rails: the M1 and M2 follow-pin rails (18 nm, about 70 and 46 ohm/um, 28 ohm/um together) feed half a row on
   each side, 0.27 um. At the mean logic current density of 2.6 uA/um2 a rail carries 0.7 uA per um. Fed from
@@ -406,9 +469,7 @@ inside the block is the path from an M9 strap down its via stack to the M1 and M
 - Cuts are placed at a pitch of 0.114 um in every stacked via, which keeps the V6 and V8 cuts as far apart as
   the kit's rules ask.
 
-The static drop estimate of place-1, fed over all M9 straps at the typical corner with 20% activity, was
-12.7 mV (1.82%) on VDD and 14.9 mV (2.13%) on VSS, both at clock gates that drove 252 or 256 flops directly
-before the tree was built. The sign-off run signoff-4, with the sustained workload's activity (76.2 mW in all)
-and the tree in place, reads 4.2 mV (0.60%) on the worse rail. The SRAMs' 6 mW is the specification's figure
-and their views are typical only, so both figures are estimates. The chip's grid adds its own drop to the
-block's, within the same 3%.
+The sign-off run signoff-6 feeds the grid over the block's 41 M9 pin shapes of each net, with the sustained
+workload's activity and the tree in place, and reads 3.23 mV (0.46%) on VDD and 3.06 mV (0.44%) on VSS, well
+within the block's 1.5%. The SRAMs' 6 mW is the specification's figure and their views are typical only, so
+these figures are estimates.
