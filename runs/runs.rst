@@ -127,4 +127,23 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0 beyond stock
      - 20,693 (cells and SRAMs)
      - signoff-5
-
+   * - route-4
+     - ``eab8d4a``
+     - routed, ECO, GDS, views; N = 6
+     - +16.7
+     - 0
+     - +5.1
+     - 1 track over the adjusted capacity before detailed route
+     - 0
+     - 17,058
+     - route-4
+   * - signoff-6
+     - ``eab8d4a``, own checks ``ff16541``
+     - make signoff: views, whole sign-off, own checks; N = 6
+     - +30.9 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 16,929 (cells and SRAMs)
+     - signoff-6

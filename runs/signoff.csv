@@ -1,17 +1,17 @@
 name,figure,value
-cfl,bench_cycles,4022
+cfl,bench_cycles,3023
 cfl,bench_mixed_step_rate_pct,100
 cfl,bench_step_rate_pct,100
-cfl,cell_area_um2,11659.6
-cfl,core_area_um2,35925.1
-cfl,die_area_um2,38872.6
+cfl,cell_area_um2,10153.5
+cfl,core_area_um2,29337.4
+cfl,die_area_um2,32006.8
 cfl,excepted_endpoints,8
 cfl,exceptions,6
-cfl,hold_slack_ns,0.006983
+cfl,hold_slack_ns,0.003323
 cfl,max_delays_ns,0.6
 cfl,period_ns,1.176
-cfl,power_mw,76.2224
-cfl,setup_slack_ns,0.046201
-cfl,synth_cells,58567
-cfl,timed_endpoints,60862
-cfl,wire_length_um,469954
+cfl,power_mw,62.3829
+cfl,setup_slack_ns,0.030853
+cfl,synth_cells,52002
+cfl,timed_endpoints,52176
+cfl,wire_length_um,403623
