@@ -63,6 +63,16 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 set core_height [expr {2 * $row_height * round($core_height / (2 * $row_height))}]
 set core_width [expr {$site_width * round($core_width / $site_width)}]
+
+# FIXED OUTLINE
+# The outline was fixed at RTL freeze, so a later netlist changes the utilization and never the outline.
+puts [format "FLOORPLAN the netlist alone gives a core of %.3f x %.3f um" $core_width $core_height]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / (2 * $row_height) - round($core_height / (2 * $row_height))) > 1e-6} {
+  error "the fixed core $core_width x $core_height um is not a whole number of sites and row pairs"
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

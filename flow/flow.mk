@@ -28,10 +28,13 @@ export FAST_LIB_FILES = $(call liberty,FF)
 LIBRARY_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES
 
 # FLOORPLAN
-# The outline is sized from the synthesized netlist with scan flops, taps and macros. Distances are in um from
-# the core's west edge (stack pairs) and east edge (ring pairs).
+# The outline was sized from the frozen netlist with scan flops, taps and macros at CORE_UTILIZATION and
+# CORE_ASPECT_RATIO, and is fixed since the RTL freeze. Distances are in um from the core's west edge (stack
+# columns) and east edge (ring columns).
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.76923
+export CORE_WIDTH = 195.426
+export CORE_HEIGHT = 150.120
 export CORE_MARGIN = 3.78
 export PLACE_SITE = asap7sc7p5t
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -62,7 +65,7 @@ export RF_INPUT_REGISTERS = u_context_rf?read_a_values* u_context_rf?read_b_valu
 export CFG_CLOCK_BUFFER = u_clock_reset?u_cfg_clock_buffer
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE MAKE_TRACKS BANKS STACK_PLACES \
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGIN PLACE_SITE MAKE_TRACKS BANKS STACK_PLACES \
   RING_PLACES STACK_MACRO RING_MACRO MACRO_PLACE_HALO STACK_PAIR_X STACK_CHANNEL RING_CHANNEL OUTPUT_BAND \
   RF_REGION_SIZE RF_CELLS RF_INPUT_REGISTERS CFG_CLOCK_BUFFER IO_PLACER_H IO_PLACER_V TAP_CELL_NAME TAPCELL_DISTANCE
 
