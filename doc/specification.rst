@@ -366,9 +366,10 @@ registers), the register file's 6:1 read multiplexers, and repair's window loop,
 Floorplan
 ---------
 
-The outline is sized by the floorplan stage from the synthesized netlist, with every flop counted as its scan
-flop, the SRAMs and an estimate of the taps, at 54% utilization in a core 1.3 times as wide as it is tall. The
-die adds a margin of 3.78 um on each side for the power ring. The frozen netlist at N = 6 gives:
+The outline was sized from the frozen netlist, with every flop counted as its scan flop, the SRAMs and an
+estimate of the taps, at 54% utilization in a core 1.3 times as wide as it is tall, and is fixed since the RTL
+freeze. The floorplan stage still reports the size that the netlist alone would give. The die adds a margin of
+3.78 um on each side for the power ring.
 
 .. list-table::
    :header-rows: 1
