@@ -156,7 +156,8 @@ port budgets, the rail and via budgets and the SRAM via stacks, and found them t
      - high
      - None in the RTL, which samples a step's valid bit with the L0 read and carries it down the loop. The
        specification now says so.
-     - no directed test; every bench run checks each vertex against the model
+     - ``test=slot``, whose last part sweeps the delay of a contour's second segment over 42 cycles, so its load
+       meets every stage of the turn; a copy of the RTL that tests the live state at L1 fails it
    * - T2
      - As written, a split that sends the start point took no ring credit, so 128 emits after it could overfill a
        128-entry ring held by ``vtx_ready``.

@@ -1609,6 +1609,77 @@ package cfl_tb_pkg;
       end
     endtask
 
+    // A continuing segment that reaches its idle context at L0 or L1 must wait a turn, because that turn's L0
+    // has already read the piece just emitted. The turn is not seen at the ports, but its counter runs freely
+    // from the core reset. Each contour therefore starts in a cycle that is a multiple of N, and its second
+    // segment follows a swept delay later. Once the delay passes the end of the first segment, each added
+    // cycle moves the load one stage on. The third and last segments follow at a whole number of turns, so
+    // they load in the same stage as the second.
+    task automatic run_load_phase();
+      int slot;
+      int levels[4];
+      int first_delay;
+      int last_delay;
+      longint gap;
+      longint sent;
+      longint return_cycles[$];
+      longint fastest;
+      int at_once;
+      int count;
+
+      slot = 1;
+      levels = '{2, 2, 2, 2};
+      first_delay = 5 * CONTEXTS;
+      last_delay = 12 * CONTEXTS - 1;
+      gap = 9 * CONTEXTS;
+      pause++;
+      for (int delay = first_delay; delay <= last_delay; delay++) begin
+        queue_pillow(slot, (delay - 8 * CONTEXTS) * 3000 * GRID, 0, 1200 * GRID, levels);
+        while (port.cycle % CONTEXTS != 0)
+          @(negedge port.clk_core);
+
+        for (int side = 0; side < 4; side++) begin
+          if (side > 0) begin
+            sent = transfer_cycle[slot][transfer_cycle[slot].size() - 1];
+            while (port.cycle < sent + (side == 1 ? delay : gap))
+              @(negedge port.clk_core);
+          end
+          count = transfer_cycle[slot].size();
+          pause--;
+          while (transfer_cycle[slot].size() == count)
+            @(negedge port.clk_core);
+          pause++;
+
+          // seg_slot_ready comes back soonest when the record goes straight into an idle context
+          if (side == 1) begin
+            sent = transfer_cycle[slot][count];
+            while (port.cycle < sent + 3 || port.seg_slot_ready[slot] !== 1'b1)
+              @(negedge port.clk_core);
+            return_cycles.push_back(port.cycle - sent);
+          end
+        end
+        drain();
+      end
+      pause--;
+
+      // the sweep spans the end of the first segment and reaches every stage at least twice beyond it
+      fastest = return_cycles[0];
+      foreach (return_cycles[i])
+        if (return_cycles[i] < fastest)
+          fastest = return_cycles[i];
+      at_once = 0;
+      foreach (return_cycles[i])
+        if (return_cycles[i] == fastest)
+          at_once++;
+      note($sformatf("second segments loaded at once for %0d of %0d delays (%0d to %0d cycles)", at_once,
+                     return_cycles.size(), first_delay, last_delay));
+      if (return_cycles[0] == fastest)
+        fail("the shortest delay did not make the second segment wait for the first");
+      if (at_once < 2 * CONTEXTS)
+        fail($sformatf("only %0d delays reached an idle context, fewer than two turns", at_once));
+      check_counters();
+    endtask
+
     // seg_slot_ready of a slot without a context stays low
     task automatic missing_slot_monitor();
       bit reported[8];
@@ -1701,6 +1772,7 @@ package cfl_tb_pkg;
             missing_slot_monitor();
           join_none
           run_slot();
+          run_load_phase();
         end
         default: fail($sformatf("unknown test %s", test));
       endcase
