@@ -147,3 +147,13 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0 beyond stock
      - 16,929 (cells and SRAMs)
      - signoff-6
+   * - signoff-7
+     - ``f752b73``, clean checkout
+     - make signoff: GDS, views, whole sign-off, own checks; N = 6, fixed outline
+     - +30.9 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 16,929 (cells and SRAMs)
+     - signoff-7
