@@ -298,6 +298,7 @@ check_cases:
 	@$(call bad_case,utilization,utilization_crowded_region.def,region.78.7%.full)
 	@$(call bad_case,vt_mix,vt_mix_slvt_heavy.def,share.40.0%)
 	@$(call bad_case,floorplan_check,floorplan_turned_macro.def,is.R270 north.edge halo.of ends.on)
+	@$(call bad_case,floorplan_check,floorplan_macro_facing_out.def,2.macros,.expected.6 face.its.pins.to.its.channel)
 
 .PHONY: check_layout check_rf_distance check_utilization check_vt_mix layout_checks check_cases check_insertion_delay check_insertion_case
 

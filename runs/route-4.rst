@@ -17,7 +17,16 @@ At 54% the smaller netlist gives a core 195 um wide, and one edge with two stack
 each kind, one place of each kind is free, so the north edge now holds one stack SRAM and two ring SRAMs and the
 south edge two stack SRAMs and one ring SRAM. The ring columns then overlap the south-east stack SRAM in x,
 on the other edge. The flow's settings give each bank its corner, and the floorplan stage stops on any two
-macros whose halos meet.
+macros whose halos meet. With the stack columns moved 28 um east (``STACK_PAIR_X=64``) it stopped as it must:
+
+.. code-block:: text
+
+   u_ring.g_bank\[2\].u_sram.u_macro and u_stack.g_bank\[2\].u_sram.u_macro overlap with their halos: core too narrow
+
+The floorplan check's rule that every macro faces its pins to its channel now takes the middle of the macros of
+its kind as the channel, which holds for three macros as for four. Its new bad case, two stack SRAMs in MY of
+which the eastern one faces away, fails with ``2 macros, expected 6`` and ``does not face its pins to its
+channel``.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +72,10 @@ The core is 195.426 x 150.120 um (1.302 to 1) in a die of 202.986 x 157.680 um, 
 55.05% after placement. The register file region holds 5,610 cells at 40.9%, and its farthest flop lies 38.1 um
 from its input register. Hold repair added 8,630 buffers: 6,450 after the tree, 992 at global route and 1,188 in
 the ECO stage on the routed database. Global routing ends with one gcell edge a track over the capacity that
-the layer adjustment leaves, with free tracks on it, and the detailed router finishes with no violation.
+the layer adjustment leaves, with free tracks on it (capacity 13, usage 14, in the south stack channel between
+the stack SRAMs' pin edges), and the detailed router finishes with no violation. A trial at an adjustment of
+0.20 instead of 0.25 (global route only, not kept) left one such edge too, at the north-west stack SRAM's pin
+edge: the router stops its extra passes once every edge over the adjusted capacity has free tracks.
 
 Own checks on this layout (signoff-6), all passing:
 
