@@ -65,3 +65,10 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_step_rate_pct" # FIGURE step_rate_pct of the sustained workload
 min = 99.0
+
+# OUTLINE, FIXED AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"        # die 202.986 x 157.680 um: 54% utilization in 1.3:1, wider than tall
+min = 32006.0
+max = 32008.0
