@@ -59,3 +59,31 @@ simulate = SIM="$(SIM)" BENCH_SOURCES="$(RTL_FILES) $(MACRO_MODELS)" python3 too
 NETLIST_SIM_THREADS = 4
 netlist_sim = $(SIM) sim -nospecify --threads $(NETLIST_SIM_THREADS) --seed 1 --cache $(1)/cache -f $(2) \
   --top $(3) $(4)
+
+# SURVIVING MUTANT
+# The mutants check leaves one survivor: bit 0 of size_after held at 1 in 'size_after > 2'd1' of the repair
+# unit. mutant_proof proves that the mutated module equals the original. mutant_proof_case holds bit 1 at 0
+# instead, which keeps a closed contour's repeated start point and counts a closure error, so its proof must end
+# as not equivalent.
+MUTANT_PROOF_DIR = build/mutant_proof
+MUTANT_FILE = rtl/cfl_repair.sv
+MUTANT_LINE = 247
+MUTANT_ORIGINAL = size_after > 2'd1
+MUTANT_THREADS = 4
+mutant_proof_env = SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" MUTANT_LIBERTY="$(SYNTH_LIBERTY)" \
+  MUTANT_SOURCES=rtl/cfl_pkg.sv MUTANT_PERIOD_PS=1176 MUTANT_THREADS=$(MUTANT_THREADS) MUTANT_WALL_S=1200
+
+mutant_proof:
+	@$(mutant_proof_env) tools/mutant_proof.sh $(MUTANT_PROOF_DIR) size_after_bit0_high $(MUTANT_FILE) \
+	  $(MUTANT_LINE) "$(MUTANT_ORIGINAL)" "{size_after[1], 1'b1} > 2'd1"
+
+mutant_proof_case:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@$(mutant_proof_env) tools/mutant_proof.sh $(MUTANT_PROOF_DIR) size_after_bit1_low $(MUTANT_FILE) \
+	  $(MUTANT_LINE) "$(MUTANT_ORIGINAL)" "{1'b0, size_after[0]} > 2'd1" > $(MUTANT_PROOF_DIR)/case.txt 2>&1; \
+	  status=$$?; cat $(MUTANT_PROOF_DIR)/case.txt; \
+	  if test $$status -eq 1 && grep -q 'against the original text: exit 1 ' $(MUTANT_PROOF_DIR)/case.txt; then \
+	    echo "mutant_proof: fails on bit 1 of size_after held at 0 as it must"; \
+	  else echo "mutant_proof: no failing proof on bit 1 of size_after held at 0"; exit 1; fi
+
+.PHONY: mutant_proof mutant_proof_case
