@@ -26,10 +26,6 @@ set srams [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
-# SCAN ENABLE
-# Shift mode holds the scan enable high, so every flop takes its chain input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -37,6 +33,13 @@ set_load 4 [all_outputs]
 # CLK_CORE PORTS
 # Every port is timed at 40% of its clock's shift period.
 set core_outside [at_mean_arrival clk_core]
+
+# scan enable
+# The enable is left free, so this mode times the shift paths through the chain inputs and the capture paths
+# through the data inputs, both at the shift clock, as well as the enable's own tree to every scan flop and
+# clock gate. The tester changes it with the same budget as the other ports.
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # scan chains 0 to 6
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -58,10 +61,13 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 set cfg_outside [at_mean_arrival clk_cfg]
 
 # scan chain 7
+# The tester strobes every scan output once in each shift cycle of clk_core, chain 7's too. Timed against clk_cfg,
+# the path from scan_en through chain 7's output gate would get only one clk_core period for two budgets of
+# clk_cfg.
 set_input_delay {*}$cfg_outside -max 8000 [get_ports {scan_in[7]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cfg_outside -max 8000 [get_ports {scan_out[7]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[7]}]
 
 # register port
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]

@@ -279,8 +279,12 @@ Clocks, resets and modes
   insertion delay, 190 ps before the port registers' mean.
 - ``rst_core_n`` and ``rst_cfg_n`` are synchronized into their own clocks. Flops have synchronous resets,
   because the kit's scan flops have no reset pin.
-- Mode ``func`` times both clocks at speed. Mode ``shift`` holds ``scan_en`` at 1, with ``clk_core`` at 10 ns
-  and ``clk_cfg`` at 20 ns.
+- Mode ``func`` times both clocks at speed, with ``scan_en`` held at 0. Mode ``shift`` runs ``clk_core`` at
+  10 ns and ``clk_cfg`` at 20 ns and leaves ``scan_en`` free, with the budget of the other scan ports (40% of
+  the shift period). It therefore times the shift paths into the chain inputs, the capture paths into the data
+  inputs, the ``scan_en`` tree to every scan flop and clock gate, and the output gates from ``scan_en`` to
+  ``scan_out``. Capture is covered by mode ``shift``: one capture edge at the shift clocks, between ``scan_en``
+  falling and rising again. The tester strobes every ``scan_out`` once in each 10 ns cycle, chain 7's too.
 - Every flop is a scan flop except the divider flop and ``cfg_sync``'s port register, which steer ``clk_cfg``
   and stay out of the chains so that ``clk_cfg`` keeps dividing in shift. There are eight chains, 0 to 6 on
   ``clk_core`` and 7 on ``clk_cfg``, and no chain mixes clocks or ends on a synchronizer's first stage. The

@@ -70,8 +70,8 @@ reason = "the flow swaps the flops for scan flops and stitches the chains after 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
-modes = ["func"]
-reason = "both resets are asynchronous pins, each synchronized by two flops into its own clock"
+modes = ["func", "shift"]
+reason = "both resets are asynchronous pins, each synchronized by two flops into its own clock; mode shift leaves scan_en free, so the first stages take them there too"
 
 # CONSTANT OUTPUTS
 
