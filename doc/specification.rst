@@ -449,7 +449,10 @@ in x, on the other edge.
 - No register file flop may be more than 40 um from the subdivision unit's input register of its bit. Detailed
   placement moves any that global placement leaves beyond 36 um onto the line to its register.
 - Scan: eight chains stitched by location after global placement, 1,780 to 1,782 flops on each of chains 0 to 6
-  and 130 on chain 7, and a buffer tree on ``scan_en`` with at most 24 loads a net.
+  and 130 on chain 7, and a buffer tree on ``scan_en`` with at most 24 loads a net. Once the clock tree is
+  built, each chain keeps its order of leaf clusters, and the flops within a cluster are put in order of falling
+  clock arrival, so that a shift path inside a cluster never runs to a later clock. Only the steps between
+  clusters can then need hold buffers.
 
 Power grid
 ----------

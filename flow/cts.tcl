@@ -28,26 +28,6 @@ foreach {clock figure} $::env(CTS_LATENCY) {
   tune_clock_arrival $clock $figure $::env(CTS_LATENCY_BAND) delay {estimate_parasitics -placement}
 }
 detailed_placement
-
-# TIMING REPAIR
-# Setup and hold at SS and FF together. The hold margin covers the wires to come.
-estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
 check_placement -verbose
-global_connect
-
-# REPORTS
-estimate_parasitics -placement
-foreach clock {clk_core clk_cfg} {
-  puts [format "CTS %s mean register arrival %.1f ps at SS" $clock [mean_clock_arrival $clock slow]]
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 1 -format end
-report_checks -path_delay min -group_path_count 1 -format end
-report_design_area
 
 save_checkpoint 9_1_cts

@@ -33,28 +33,41 @@ proc middle {inst} {
 
 set port_a [registers_by_bit $::env(RF_PORT_A)]
 set port_b [registers_by_bit $::env(RF_PORT_B)]
-set reach [dbu $::env(RF_PULL_DISTANCE)]
-set pulled 0
-foreach flop [insts_matching $::env(RF_CONTEXT_FLOPS)] {
-  set bit [bit_of $flop]
-  set register [expr {[dict exists $port_a $bit] ? [dict get $port_a $bit] : [dict get $port_b $bit]}]
-  lassign [middle $flop] x y
-  lassign [middle $register] register_x register_y
-  set distance [expr {hypot($x - $register_x, $y - $register_y)}]
-  if {$distance > $reach} {
-    set scale [expr {$reach / $distance}]
-    set box [$flop getBBox]
-    $flop setLocation [expr {round($register_x + ($x - $register_x) * $scale - [$box getDX] / 2.0)}] \
-      [expr {round($register_y + ($y - $register_y) * $scale - [$box getDY] / 2.0)}]
-    incr pulled
+
+proc pull_flops {} {
+  global port_a port_b
+  set reach [dbu $::env(RF_PULL_DISTANCE)]
+  set pulled 0
+  foreach flop [insts_matching $::env(RF_CONTEXT_FLOPS)] {
+    set bit [bit_of $flop]
+    set register [expr {[dict exists $port_a $bit] ? [dict get $port_a $bit] : [dict get $port_b $bit]}]
+    lassign [middle $flop] x y
+    lassign [middle $register] register_x register_y
+    set distance [expr {hypot($x - $register_x, $y - $register_y)}]
+    if {$distance > $reach} {
+      set scale [expr {$reach / $distance}]
+      set box [$flop getBBox]
+      $flop setLocation [expr {round($register_x + ($x - $register_x) * $scale - [$box getDX] / 2.0)}] \
+        [expr {round($register_y + ($y - $register_y) * $scale - [$box getDY] / 2.0)}]
+      incr pulled
+    }
   }
+  return $pulled
 }
-puts "PLACE $pulled register file flops pulled within $::env(RF_PULL_DISTANCE) um of their input registers"
+
+puts "PLACE [pull_flops] register file flops pulled within $::env(RF_PULL_DISTANCE) um of their input registers"
 
 # LEGALIZATION
+# Legalization and the improvement after it move the input registers too, so the flops are pulled once more
+# from where their registers end up, and legalized again.
 detailed_placement
 improve_placement
 optimize_mirroring
+set pulled [pull_flops]
+if {$pulled > 0} {
+  detailed_placement
+}
+puts "PLACE $pulled register file flops pulled again after legalization"
 check_placement -verbose
 
 # SUPPLY PINS

@@ -19,7 +19,11 @@ foreach {clock figure} $::env(CTS_LATENCY) {
 # HOLD AND SETUP
 # The last misses at SS and FF, on extracted wires for the routed nets.
 repair_timing -setup
+# The kit's hold buffers stay on the don't-use list for every other repair and are freed for hold repair alone.
+# One gives about twice the delay of a fast buffer of the same area.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 
 # PLACEMENT AND ROUTING OF THE CHANGES
 detailed_placement

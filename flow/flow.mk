@@ -82,8 +82,9 @@ export PDN_RING_WIDTH = 0.8
 export PDN_RING_SPACING = 0.6
 export PDN_RING_OFFSET = 1.0
 export PDN_CUT_PITCH = 0.114
+export PDN_PIN_EDGE_CLEARANCE = 1.5
 PDN_SETTINGS = PDN_M9_WIDTH PDN_M9_PITCH PDN_M9_OFFSET PDN_RING_WIDTH PDN_RING_SPACING PDN_RING_OFFSET \
-  PDN_CUT_PITCH STACK_MACRO RING_MACRO MACRO_PLACE_HALO
+  PDN_CUT_PITCH PDN_PIN_EDGE_CLEARANCE STACK_MACRO RING_MACRO MACRO_PLACE_HALO
 
 # SCAN
 export SCAN_INVERTER = INVx2_ASAP7_75t_L
@@ -110,7 +111,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
 export ROUTING_LAYER_ADJUSTMENT = 0.25
-PLACE_SETTINGS = PLACE_DENSITY RF_PULL_DISTANCE RF_CONTEXT_FLOPS RF_PORT_A RF_PORT_B MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+PLACE_SETTINGS = PLACE_DENSITY ROUTING_LAYER_ADJUSTMENT RF_PULL_DISTANCE RF_CONTEXT_FLOPS RF_PORT_A RF_PORT_B MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
 # CLOCK TREE
 # The tree starts from the clk_core pin in the south channel. Its sinks are the flops and the clock gates of the
@@ -126,8 +127,10 @@ export CTS_RESIZE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export HOLD_MARGIN = 5
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_LATENCY CTS_LATENCY_BAND \
-  CTS_DELAY_BUFFERS CTS_RESIZE_BUFFERS CFG_CLOCK_BUFFER HOLD_MARGIN PLACE_SETTINGS
+  CTS_DELAY_BUFFERS CTS_RESIZE_BUFFERS CFG_CLOCK_BUFFER HOLD_MARGIN HOLD_CELLS PLACE_SETTINGS
+SCAN_ORDER_SETTINGS = SCAN_CHAINS ASYNC_INPUTS
 
 # ROUTING
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
@@ -135,7 +138,7 @@ export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DI
 export GDS_ALLOW_EMPTY = fakeram.*
 export PYTHON_EXE ?= /opt/eda/bin/python3
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT DONT_USE_CELLS \
-  HOLD_MARGIN FILL_CELLS NUM_CORES
+  HOLD_MARGIN HOLD_CELLS FILL_CELLS NUM_CORES
 
 # STATIC DROP ESTIMATE
 export IR_LIB_FILES = $(call liberty,TT)
@@ -170,11 +173,15 @@ $(eval $(call flow_stage,3_tapcell,tapcell,$(RESULTS_DIR)/2_floorplan.odb,$(TAPC
 $(eval $(call flow_stage,4_pdn,pdn,$(RESULTS_DIR)/3_tapcell.odb,$(PDN_SETTINGS)))
 $(eval $(call flow_stage,5_scan_swap,scan_swap,$(RESULTS_DIR)/4_pdn.odb,$(SCAN_SWAP_SETTINGS)))
 $(eval $(call flow_stage,6_global_place,global_place,$(RESULTS_DIR)/5_scan_swap.odb,$(PLACE_SETTINGS)))
-$(eval $(call flow_stage,7_scan_stitch,scan_stitch,$(RESULTS_DIR)/6_global_place.odb,$(SCAN_STITCH_SETTINGS)))
+$(eval $(call flow_stage,7_scan_stitch,scan_stitch,$(RESULTS_DIR)/6_global_place.odb,$(SCAN_STITCH_SETTINGS), \
+  $(REPORTS_DIR)/7_scan_chains.txt))
 $(eval $(call flow_stage,8_detail_place,detail_place,$(RESULTS_DIR)/7_scan_stitch.odb,$(PLACE_SETTINGS), \
   $(RESULTS_DIR)/placed.def))
 $(eval $(call flow_stage,9_1_cts,cts,$(RESULTS_DIR)/8_detail_place.odb,$(CTS_SETTINGS)))
-$(eval $(call flow_stage,10_global_route,global_route,$(RESULTS_DIR)/9_1_cts.odb,$(ROUTE_SETTINGS)))
+$(eval $(call flow_stage,9_2_scan_order,scan_order,$(RESULTS_DIR)/9_1_cts.odb $(REPORTS_DIR)/7_scan_chains.txt,$(SCAN_ORDER_SETTINGS), \
+  $(REPORTS_DIR)/9_scan_chains.txt))
+$(eval $(call flow_stage,9_3_cts_repair,cts_repair,$(RESULTS_DIR)/9_2_scan_order.odb,$(CTS_SETTINGS)))
+$(eval $(call flow_stage,10_global_route,global_route,$(RESULTS_DIR)/9_3_cts_repair.odb,$(ROUTE_SETTINGS)))
 $(eval $(call flow_stage,11_detail_route,detail_route,$(RESULTS_DIR)/10_global_route.odb,$(ROUTE_SETTINGS)))
 $(eval $(call flow_stage,12_eco,eco,$(RESULTS_DIR)/11_detail_route.odb,$(ROUTE_SETTINGS) $(CTS_SETTINGS)))
 $(eval $(call flow_stage,13_final,finish,$(RESULTS_DIR)/12_eco.odb,$(ROUTE_SETTINGS), \
@@ -238,7 +245,13 @@ ir_drop: $(RESULTS_DIR)/8_detail_place.odb
 	@$(PNR) $(SCRIPTS_DIR)/ir_drop.tcl > $(LOG_DIR)/8_ir_drop.log 2>&1 || { tail -n 30 $(LOG_DIR)/8_ir_drop.log; exit 1; }
 	@grep -E '^(Total  |Net  |Worstcase IR|Percentage)' $(LOG_DIR)/8_ir_drop.log
 
-.PHONY: congestion ir_drop
+# hold_report: where the hold buffers of the routed design end, and the clock skew at FF between chain neighbours.
+export HOLD_REPORT_SDC = constraints/cfl_func.sdc
+export HOLD_REPORT_CHAINS = $(REPORTS_DIR)/9_scan_chains.txt
+hold_report: $(RESULTS_DIR)/final.def
+	@$(call layout_check,hold_report,$<)
+
+.PHONY: congestion ir_drop hold_report
 
 # LAYOUT CHECKS
 # Each check prints its figures and ends on a PASS or FAIL line. It passes only with a PASS line and exit status 0,

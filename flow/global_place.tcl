@@ -8,6 +8,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # The register file group stays inside its region, and the pins keep their floorplan places. The placer's repair
 # leaves scan_en alone, because its tree is built by location once the chains are stitched.
 set_dont_touch [get_nets scan_en]
+
+# The routability mode judges congestion from its own global routes. It gets the capacity that global routing
+# will have, with the same share of each layer kept for the detailed router, so that it spreads the cells of
+# the spots that would pass only without that share.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # SUPPLY PINS

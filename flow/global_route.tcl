@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
-load_checkpoint_corners 9_1_cts
+load_checkpoint_corners 9_3_cts_repair
 set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
 
@@ -16,7 +16,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
+# The kit's hold buffers stay on the don't-use list for every other repair and are freed for hold repair alone.
+# One gives about twice the delay of a fast buffer of the same area.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental -verbose
 check_placement -verbose

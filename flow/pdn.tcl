@@ -40,12 +40,59 @@ add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $::env(PDN_CUT_PITCH)
 
 pdngen -failed_via_report $::env(REPORTS_DIR)/4_pdn_failed_vias.rpt
 
+# SRAM PIN EDGES
+# Every strap over an SRAM drops a via stack onto each of its M4 supply pins, 0.768 um apart, and the stacks take
+# the horizontal tracks of M5 to M8 in their gcell column. Next to the signal pin edge that column carries the
+# wires of more than 500 pins, so the stacks within PDN_PIN_EDGE_CLEARANCE of that edge are removed. The other
+# straps over the macro feed it.
+set block [ord::get_db_block]
+set clearance [dbu $::env(PDN_PIN_EDGE_CLEARANCE)]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      set sum [expr {$sum + ([$pin xMin] + [$pin xMax]) / 2.0}]
+      incr count
+    }
+  }
+  set box [$inst getBBox]
+  if {$sum / $count > ([$box xMin] + [$box xMax]) / 2.0} {
+    set low [expr {[$box xMax] - $clearance}]
+    set high [$box xMax]
+  } else {
+    set low [$box xMin]
+    set high [expr {[$box xMin] + $clearance}]
+  }
+  set removed 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] ni {M5 M6 M7 M8}} {
+          continue
+        }
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {$x >= $low && $x <= $high && $y >= [$box yMin] && $y <= [$box yMax]} {
+          odb::dbSBox_destroy $shape
+          incr removed
+        }
+      }
+    }
+  }
+  puts [format "PDN %s: %d via and pad shapes removed within %.2f um of its pin edge" [$inst getName] $removed \
+    $::env(PDN_PIN_EDGE_CLEARANCE)]
+}
+
 # GRID CHECKS
 # Every rail and strap reaches the M9 pins, and every SRAM takes vias on the supply pins of both nets.
 check_power_grid -net VDD -floorplanning -error_file $::env(REPORTS_DIR)/4_pdn_VDD.rpt
 check_power_grid -net VSS -floorplanning -error_file $::env(REPORTS_DIR)/4_pdn_VSS.rpt
 
-set block [ord::get_db_block]
 foreach net {VDD VSS} {
   set landings($net) {}
   foreach swire [[$block findNet $net] getSWires] {

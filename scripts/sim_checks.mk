@@ -3,7 +3,7 @@
 # the check like a crash or a missing PASS line.
 SIM_CHECKS_DIR = build/simchecks
 SIM_NETLIST = $(RESULTS_DIR)/final.v
-SCAN_REPORT = $(RESULTS_DIR)/reports/7_scan_chains.txt
+SCAN_REPORT = $(RESULTS_DIR)/reports/9_scan_chains.txt
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
 # $(call netlist_check,NAME,FOLDER,NETLIST,BENCH,PREPARE_OPTIONS,PLUSARGS)
