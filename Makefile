@@ -47,7 +47,8 @@ SIGNOFF_WHOLE_CORES = 6
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS =
 # The outline and utilization are judged on the placed design, the rest on the routed one.
-OWN_CHECKS = check_layout check_utilization final_checks check_insertion_delay check_scan_shift check_reset_state
+OWN_CHECKS = check_layout check_utilization final_checks check_insertion_delay check_scan_shift check_scan_capture \
+  check_reset_state check_sim_cases
 
 final_checks: $(RESULTS_DIR)/final.def
 	@$(MAKE) --no-print-directory LAYOUT_DEF=$< check_rf_distance check_vt_mix

@@ -41,8 +41,9 @@ def write_cell_models(model_dir, suffixes, folder):
 
 
 # NETLIST
-# Cells without connections (fillers, taps) have no function and are left out of the copy.
-def read_netlist(source, target_path):
+# Cells without connections (fillers, taps) have no function and are left out of the copy. Flop cells can be
+# written as another model, which leaves the names that are read back unchanged.
+def read_netlist(source, target_path, module_suffix="", flop_model=""):
     instances = {}
     aliases = {}
     physical = {}
@@ -53,7 +54,12 @@ def read_netlist(source, target_path):
                 master = line.split()[0]
                 physical[master] = physical.get(master, 0) + 1
                 continue
-            target.write(line)
+            if module_suffix:
+                line = re.sub(r"^(\s*module\s+\w+)", r"\g<1>" + module_suffix, line)
+            if flop_model:
+                target.write(re.sub(r"^(\s*)DFFHQN\w+", r"\g<1>" + flop_model, line))
+            else:
+                target.write(line)
             if not statement and not line.strip():
                 continue
             statement.append(line)
@@ -98,15 +104,17 @@ def read_chains(path):
 
 # POLARITY
 # The trace runs from scan_out back to scan_in through buffers, inverters, the scan_out gate and the flops' QN
-# to SI. Every flop and every inverter on the way inverts the shift data.
+# to SI. Every flop and every inverter on the way inverts the shift data. For each flop it also counts the
+# inverters between its QN and scan_out.
 def trace_chain(index, instances, aliases, drivers):
     net = f"scan_out[{index}]"
     flops = []
+    inverters_after = []
     inverters = 0
     seen = set()
     while True:
         if re.fullmatch(r"scan_in\[\d+\]", net):
-            return net, list(reversed(flops)), inverters
+            return net, list(reversed(flops)), inverters, list(reversed(inverters_after))
         if net in aliases:
             net = aliases.pop(net)
             continue
@@ -119,6 +127,7 @@ def trace_chain(index, instances, aliases, drivers):
         master, pins = instances[name]
         if master.startswith("SDF") and pin == "QN":
             flops.append(name)
+            inverters_after.append(inverters)
             net = pins.get("SI", "")
         elif re.match(r"(INV|CKINV)", master):
             inverters += 1
@@ -132,6 +141,180 @@ def trace_chain(index, instances, aliases, drivers):
             fail(f"chain {index}: {master} {name} on the shift path")
 
 
+def output_drivers(instances, outputs):
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        base = re.sub(r"_ASAP7_75t_\w+$", "", master)
+        for pin, net in pins.items():
+            if pin in outputs.get(base, ()):
+                drivers[net] = (name, pin)
+    return drivers
+
+
+# CAPTURE REFERENCE
+# Registers are matched by instance name. Every chain flop must be a register of the synthesized netlist, and
+# every register of that netlist a flop of the routed one, in a chain or held out of the chains. Clock gates
+# hold no state across the capture, because their latches are open while the clock is low.
+FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)")
+KIT_CELL = re.compile(r"_ASAP7_75t_\w+$")
+
+
+def match_registers(chains, instances, reference):
+    chain_flops = set()
+    for chain in chains:
+        index = chain["index"]
+        if chain["length"] != len(chain["flops"]):
+            fail(f"chain {index}: the report gives {chain['length']} flops and lists {len(chain['flops'])}")
+        if chain["traced"] != chain["flops"]:
+            position = next((place for place, (traced, listed) in enumerate(zip(chain["traced"], chain["flops"]))
+                             if traced != listed), min(len(chain["traced"]), len(chain["flops"])))
+            fail(f"chain {index}: the netlist leaves the report's order at position {position}")
+        for name in chain["flops"]:
+            master = reference.get(name, ("", {}))[0]
+            if not master.startswith("DFFHQN"):
+                fail(f"chain {index}: flop {name} has no register in the synthesized netlist")
+        chain_flops.update(chain["flops"])
+
+    held = []
+    for name, (master, _) in sorted(reference.items()):
+        if not FLOP.match(master):
+            continue
+        if not master.startswith("DFFHQN"):
+            fail(f"register {name} of the synthesized netlist is a {master}, which the capture can't load")
+        if name in chain_flops:
+            continue
+        if not instances.get(name, ("", {}))[0].startswith("DFFHQN"):
+            fail(f"register {name} of the synthesized netlist has no flop in the routed netlist")
+        held.append(name)
+    for name, (master, _) in instances.items():
+        if FLOP.match(master) and name not in chain_flops and name not in held:
+            fail(f"flop {name} of the routed netlist is in no chain and not in the synthesized netlist")
+
+    macros = sorted((name, master) for name, (master, _) in instances.items() if not KIT_CELL.search(master))
+    reference_macros = sorted((name, master) for name, (master, _) in reference.items()
+                              if not KIT_CELL.search(master))
+    if macros != reference_macros:
+        fail(f"the macros differ: {len(macros)} in the routed netlist, {len(reference_macros)} in the synthesized")
+    return held, [name for name, _ in macros]
+
+
+# A chain's clock is watched at its first flop whose clock in the synthesized netlist comes from no clock gate.
+def ungated_flop(chain, reference, reference_drivers):
+    for name in chain["flops"]:
+        net = reference[name][1].get("CLK", "")
+        while net in reference_drivers:
+            driver, _ = reference_drivers[net]
+            master, pins = reference[driver]
+            if master.startswith("ICG"):
+                break
+            if not re.match(r"(BUF|HB|INV|CKINV)", master):
+                return name
+            net = pins.get("A", "")
+        else:
+            return name
+    fail(f"chain {chain['index']}: every flop is behind a clock gate")
+
+
+def escaped(name):
+    return "\\" + name + " "
+
+
+def bit_list(values):
+    rows = [", ".join(map(str, values[start:start + 64])) for start in range(0, len(values), 64)]
+    return "'{\n      " + ",\n      ".join(rows) + "}"
+
+
+def string_list(names):
+    return "'{\n      " + ",\n      ".join(f'"{name}"' for name in names) + "}"
+
+
+def write_capture_files(folder, note, chains, held, macros, clock_flops):
+    flops = [name for chain in chains for name in chain["flops"]]
+    first, load_invert, unload_invert = [], [], []
+    for chain in chains:
+        first.append(len(load_invert))
+        length = len(chain["flops"])
+        for position, after in enumerate(chain["inverters_after"]):
+            before = chain["inverters"] - after
+            load_invert.append((before + position + 1) % 2)
+            unload_invert.append((after + length - 1 - position) % 2)
+
+    package = os.path.join(folder, "scan_capture_pkg.sv")
+    with open(package, "w") as target:
+        target.write(f"// Written by tests/netlist_sim.py from {note}.\n")
+        target.write("package scan_capture_pkg;\n")
+        target.write(f"  localparam int FLOPS = {len(flops)};\n")
+        target.write(f"  localparam int HELD = {len(held)};\n")
+        target.write(f"  localparam int FIRST [{len(chains)}] = '{{{', '.join(map(str, first))}}};\n")
+        target.write(f"  localparam bit LOAD_INVERT [FLOPS] = {bit_list(load_invert)};\n")
+        target.write(f"  localparam bit UNLOAD_INVERT [FLOPS] = {bit_list(unload_invert)};\n")
+        target.write(f"  localparam string FLOP_NAME [FLOPS] = {string_list(flops)};\n")
+        target.write(f"  localparam string HELD_NAME [HELD] = {string_list(held)};\n")
+        target.write(f"  localparam int MACROS = {len(macros)};\n")
+        target.write(f"  localparam string MACRO_NAME [MACROS] = {string_list(macros)};\n")
+        target.write("endpackage\n")
+
+    # The synthesized netlist's flops are a plain model, whose state the bench writes. Forcing the kit model's
+    # nets instead also clocked SRAMs at the load and changed their read data.
+    model = os.path.join(folder, "reference_flop.sv")
+    with open(model, "w") as target:
+        target.write(f"// Written by tests/netlist_sim.py from {note}.\n")
+        target.write("module reference_flop (output logic QN, input logic D, input logic CLK);\n")
+        target.write("  always @(posedge CLK) QN <= !D;\n")
+        target.write("endmodule\n")
+
+    # Each netlist runs on its own and has its own access tasks under the same names.
+    registers = flops + held
+    for scope in ("dut", "reference"):
+        with open(os.path.join(folder, f"scan_capture_{scope}.svh"), "w") as target:
+            target.write(f"// Written by tests/netlist_sim.py from {note}.\n")
+            target.write(f"wire [{len(chains) - 1}:0] chain_clock;\n")
+            for chain, name in zip(chains, clock_flops):
+                target.write(f"assign chain_clock[{chain['index']}] = {scope}.{escaped(name)}.CLK;\n")
+
+            target.write("\ntask automatic read_flops(ref logic state [FLOPS]);\n")
+            for index, name in enumerate(flops):
+                target.write(f"  state[{index}] = {scope}.{escaped(name)}.QN;\n")
+            target.write("endtask\n")
+
+            # The read data is drawn afresh or is the inverse of the last.
+            target.write("\ntask automatic fill_memories(bit invert);\n")
+            for index, name in enumerate(macros):
+                memory = f"{scope}.{escaped(name)}"
+                target.write(f"  for (int address = 0; address < $size({memory}.memory); address++) begin\n")
+                target.write(f"    {memory}.memory[address] = random_memory_word();\n")
+                target.write("  end\n")
+                target.write(f"  read_word[{index}] = invert ? ~read_word[{index}] : random_memory_word();\n")
+                target.write(f"  {memory}.rd_out = read_word[{index}];\n")
+            target.write("endtask\n")
+
+            if scope == "dut":
+                target.write("\ntask automatic read_held(ref logic state [HELD]);\n")
+                for index, name in enumerate(held):
+                    target.write(f"  state[{index}] = {scope}.{escaped(name)}.QN;\n")
+                target.write("endtask\n")
+                continue
+
+            target.write("\ntask automatic read_data(ref logic state [FLOPS]);\n")
+            for index, name in enumerate(flops):
+                target.write(f"  state[{index}] = {scope}.{escaped(name)}.D;\n")
+            target.write("endtask\n")
+
+            target.write("\ntask automatic load(const ref logic state [FLOPS + HELD]);\n")
+            for index, name in enumerate(registers):
+                target.write(f"  {scope}.{escaped(name)}.QN = state[{index}];\n")
+            target.write("endtask\n")
+
+            target.write("\ntask automatic invert_read_data(int macro);\n")
+            target.write("  case (macro)\n")
+            for index, name in enumerate(macros):
+                memory = f"{scope}.{escaped(name)}"
+                target.write(f"    {index}: {memory}.rd_out = ~{memory}.rd_out;\n")
+            target.write("  endcase\n")
+            target.write("endtask\n")
+    return package, model
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
@@ -139,33 +322,45 @@ def main():
     parser.add_argument("--cell-models", required=True)
     parser.add_argument("--sources", nargs="*", default=[])
     parser.add_argument("--chains")
+    parser.add_argument("--reference", help="synthesized netlist without scan, for the capture test")
     arguments = parser.parse_args()
+    if arguments.reference and not arguments.chains:
+        parser.error("--reference needs --chains")
 
     os.makedirs(arguments.folder, exist_ok=True)
     netlist_copy = os.path.join(arguments.folder, "netlist.v")
     if not os.path.isfile(arguments.netlist):
         fail(f"no netlist {arguments.netlist}")
     instances, aliases, physical = read_netlist(arguments.netlist, netlist_copy)
-    suffixes = {re.search(r"_ASAP7_75t_\w+$", master).group(0) for master, _ in instances.values()
-                if re.search(r"_ASAP7_75t_\w+$", master)}
-    cell_files, outputs = write_cell_models(arguments.cell_models, suffixes, arguments.folder)
+    masters = [master for master, _ in instances.values()]
     print(f"netlist: {arguments.netlist}, {len(instances)} cells, "
           f"{sum(physical.values())} without function left out ({', '.join(sorted(physical))})")
 
+    # The synthesized netlist's module is renamed, so that one bench can hold either netlist.
+    if arguments.reference:
+        reference_copy = os.path.join(arguments.folder, "reference.v")
+        if not os.path.isfile(arguments.reference):
+            fail(f"no netlist {arguments.reference}")
+        reference, _, _ = read_netlist(arguments.reference, reference_copy, module_suffix="_reference",
+                                       flop_model="reference_flop")
+        masters += [master for master, _ in reference.values()]
+        print(f"reference: {arguments.reference}, {len(reference)} cells")
+
+    suffixes = {KIT_CELL.search(master).group(0) for master in masters if KIT_CELL.search(master)}
+    cell_files, outputs = write_cell_models(arguments.cell_models, suffixes, arguments.folder)
+
     sources = list(arguments.sources)
     if arguments.chains:
-        drivers = {}
-        for name, (master, pins) in instances.items():
-            base = re.sub(r"_ASAP7_75t_\w+$", "", master)
-            for pin, net in pins.items():
-                if pin in outputs.get(base, ()):
-                    drivers[net] = (name, pin)
-
+        drivers = output_drivers(instances, outputs)
         chains = read_chains(arguments.chains)
         package = os.path.join(arguments.folder, "scan_chains_pkg.sv")
         lengths, divides, inverting = [], [], []
         for chain in chains:
-            start, flops, inverters = trace_chain(chain["index"], instances, dict(aliases), drivers)
+            start, flops, inverters, inverters_after = trace_chain(chain["index"], instances, dict(aliases),
+                                                                   drivers)
+            chain["traced"] = flops
+            chain["inverters"] = inverters
+            chain["inverters_after"] = inverters_after
             if chain["clock"] not in ("clk_core", "clk_cfg"):
                 fail(f"chain {chain['index']} on clock {chain['clock']}")
             if chain["length"] != len(chain["flops"]):
@@ -187,9 +382,33 @@ def main():
             target.write("endpackage\n")
         sources.insert(0, package)
 
-    with open(os.path.join(arguments.folder, "files.f"), "w") as target:
-        for path in cell_files + [netlist_copy] + sources:
-            target.write(os.path.abspath(path) + "\n")
+    # FILE LISTS
+    # With a reference, files.f runs the routed netlist and reference.f the synthesized one afterwards, from the
+    # record that the first run writes.
+    lists = {"files.f": ([], [netlist_copy], sources)}
+    if arguments.reference:
+        held, macros = match_registers(chains, instances, reference)
+        reference_drivers = output_drivers(reference, outputs)
+        clock_flops = [ungated_flop(chain, reference, reference_drivers) for chain in chains]
+        note = f"{arguments.chains}, {arguments.netlist} and {arguments.reference}"
+        package, model = write_capture_files(arguments.folder, note, chains, held, macros, clock_flops)
+        folder = os.path.abspath(arguments.folder)
+        record = os.path.join(folder, "capture_record.txt")
+        if os.path.exists(record):
+            os.remove(record)
+        options = [f"+incdir+{folder}", f"+capture_record={record}"]
+        lists["files.f"] = (options, [netlist_copy], sources[:1] + [package] + sources[1:])
+        lists["reference.f"] = (options + ["+define+REFERENCE_NETLIST"], [reference_copy],
+                                sources[:1] + [package, model] + sources[1:])
+        print(f"reference: {sum(len(chain['flops']) for chain in chains)} chain flops and {len(held)} held "
+              f"registers ({', '.join(held)}) matched by name, {len(macros)} macros")
+    elif os.path.exists(os.path.join(arguments.folder, "reference.f")):
+        os.remove(os.path.join(arguments.folder, "reference.f"))
+
+    for name, (options, netlists, files) in lists.items():
+        with open(os.path.join(arguments.folder, name), "w") as target:
+            for line in options + [os.path.abspath(path) for path in cell_files + netlists + files]:
+                target.write(line + "\n")
 
 
 if __name__ == "__main__":

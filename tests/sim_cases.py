@@ -73,17 +73,35 @@ def swap(arguments):
     print(f"scan inputs of {flops[0]} ({nets[0]}) and {flops[1]} ({nets[1]}) swapped")
 
 
-def cut(arguments):
+def one_instance(netlist, pattern):
     names = set()
-    for line in open(arguments.netlist):
+    for line in open(netlist):
         name = instance_name(line)
-        if name and fnmatch.fnmatchcase(name, arguments.instance):
+        if name and fnmatch.fnmatchcase(name, pattern):
             names.add(name)
     if len(names) != 1:
-        fail(f"{arguments.instance} matches {len(names)} instances")
-    name = names.pop()
+        fail(f"{pattern} matches {len(names)} instances")
+    return names.pop()
+
+
+def cut(arguments):
+    name = one_instance(arguments.netlist, arguments.instance)
     rewrite_pins(arguments.netlist, arguments.target, {(name, arguments.pin): ""})
     print(f"pin {arguments.pin} of {name} left open")
+
+
+def tie(arguments):
+    name = one_instance(arguments.netlist, arguments.instance)
+    rewrite_pins(arguments.netlist, arguments.target, {(name, arguments.pin): f"1'b{arguments.value}"})
+    print(f"pin {arguments.pin} of {name} tied to {arguments.value}")
+
+
+def chain_of(arguments):
+    places = [(index, name) for index, flops in enumerate(chain_flops(arguments.report)) for name in flops
+              if fnmatch.fnmatchcase(name, arguments.instance)]
+    if len(places) != 1:
+        fail(f"{arguments.instance} matches {len(places)} flops in {arguments.report}")
+    print(places[0][0])
 
 
 def length(arguments):
@@ -115,6 +133,19 @@ def main():
     command.add_argument("instance")
     command.add_argument("pin")
     command.set_defaults(run=cut)
+
+    command = commands.add_parser("tie", help="tie one pin of one instance to a constant")
+    command.add_argument("netlist")
+    command.add_argument("target")
+    command.add_argument("instance")
+    command.add_argument("pin")
+    command.add_argument("value", choices=("0", "1"))
+    command.set_defaults(run=tie)
+
+    command = commands.add_parser("chain", help="print the chain of one flop of the report")
+    command.add_argument("report")
+    command.add_argument("instance")
+    command.set_defaults(run=chain_of)
 
     command = commands.add_parser("length", help="give one chain a wrong length in a copy of the report")
     command.add_argument("report")
