@@ -692,6 +692,7 @@ package cfl_tb_pkg;
       int levels[4];
       int smallest;
       int largest;
+      real rate;
       for (int contour = 0; contour < 2; contour++)
         for (int slot = 0; slot < CONTEXTS; slot++) begin
           for (int side = 0; side < 4; side++)
@@ -708,7 +709,11 @@ package cfl_tb_pkg;
       note($sformatf("chords per segment from %0d to %0d", smallest, largest));
       if (smallest != 4 || largest != 64)
         fail("mixed workload does not span 4 to 64 chords");
-      $display("FIGURE mixed_step_rate_pct %0.2f", step_rate());
+      // A long segment on one slot must not hold back the other slots' records.
+      rate = step_rate();
+      $display("FIGURE mixed_step_rate_pct %0.2f", rate);
+      if (rate < 99.0)
+        fail($sformatf("mixed step rate %0.2f%% is below 99%%", rate));
       check_counters();
     endtask
 
