@@ -7,6 +7,8 @@ SIGNOFF_CONFIG = signoff/cfl.toml
 include tools/tools.mk
 include flow/flow.mk
 include scripts/sim_checks.mk
+include scripts/handoff.mk
+include scripts/dropin.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: synth equivalence equivalence_placed flow_check early bench signoff signoff_run final_checks ci ci_function ci_flow ci_equivalence ci_early ci_layout
@@ -48,7 +50,7 @@ SIGNOFF_WHOLE_CORES = 6
 SIGNOFF_FLAGS =
 # The outline and utilization are judged on the placed design, the rest on the routed one.
 OWN_CHECKS = check_layout check_utilization final_checks check_insertion_delay check_scan_shift check_scan_capture \
-  check_reset_state check_sim_cases
+  check_reset_state check_sim_cases check_dropin
 
 final_checks: $(RESULTS_DIR)/final.def
 	@$(MAKE) --no-print-directory LAYOUT_DEF=$< check_rf_distance check_vt_mix
@@ -64,6 +66,17 @@ signoff: views
 	done; \
 	echo "signoff: $$failed of $(words signoff_run $(OWN_CHECKS)) steps failed"; \
 	test $$failed -eq 0
+
+# HAND-OFF VIEWS
+# The LEF, both Liberty views and their SDC are committed in handoff/ from the signed-off layout, and the sign-off's
+# rebuilt check compares them with the ones that each run builds. The GDS, netlist and SPEF stay build results.
+HANDOFF_VIEWS = cfl.lef cfl_ss.lib cfl_ff.lib cfl.sdc
+handoff_views: views
+	@for view in $(HANDOFF_VIEWS); do cp $(VIEWS_DIR)/$$view handoff/$$view; done
+	@cd $(VIEWS_DIR) && for view in cfl.gds cfl.v cfl.spef; do \
+	  echo "$$(sha256sum $$view | cut -c1-64) $$(stat -c %s $$view) $$view"; done
+
+.PHONY: handoff_views
 
 # TESTBENCH
 bench:
@@ -92,4 +105,4 @@ ci_equivalence: equivalence_placed
 
 ci_early: early
 
-ci_layout: layout_checks check_cases
+ci_layout: layout_checks check_cases check_dropin check_dropin_cases

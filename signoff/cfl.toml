@@ -87,6 +87,25 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are whole words, so address bits 1 and 0 are ignored, and no register has bits 31 to 28"
 
+# HAND-OFF VIEWS
+# The committed views must equal the ones that this run's layout gives.
+
+[[rebuilt]]
+committed = "handoff/cfl.lef"
+built = "build/cfl/views/cfl.lef"
+
+[[rebuilt]]
+committed = "handoff/cfl_ss.lib"
+built = "build/cfl/views/cfl_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/cfl_ff.lib"
+built = "build/cfl/views/cfl_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/cfl.sdc"
+built = "build/cfl/views/cfl.sdc"
+
 # PLANTED FAULTS
 # Each brings back the failing case of a high-severity review finding, and the run that the review names must
 # catch it.

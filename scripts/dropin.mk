@@ -1,0 +1,58 @@
+# DROP-IN CHECK
+# The committed hand-off views in a chip-side top of kit flops: one session reads the LEF alone, and one for each
+# corner times the top with that corner's Liberty view. The views are not prerequisites, so a missing one fails
+# the check like a crash or a missing PASS line.
+DROPIN_DIR = build/dropin
+DROPIN_LEF = handoff/cfl.lef
+DROPIN_LIB_SS = handoff/cfl_ss.lib
+DROPIN_LIB_FF = handoff/cfl_ff.lib
+DROPIN_FLOP = DFFHQNx1_ASAP7_75t_L
+DROPIN_CELL_LIB_SS = $(strip $(foreach lib,$(LIB_FILES),$(if $(findstring _SEQ_LVT_,$(lib)),$(lib))))
+DROPIN_CELL_LIB_FF = $(strip $(foreach lib,$(FAST_LIB_FILES),$(if $(findstring _SEQ_LVT_,$(lib)),$(lib))))
+
+# The neighbours' clock arrival at SS, and how much later than that they are clocked.
+DROPIN_ARRIVALS = $(INSERTION_TARGETS)
+DROPIN_LATE = 0
+
+# Bits that the interface leaves without effect, so the views have no arc on them: address bits [1:0], write
+# data above bit 27, which no register holds, and bit 0 of both responses, which are OKAY or SLVERR only.
+DROPIN_UNUSED = s_axi_awaddr[0] s_axi_awaddr[1] s_axi_araddr[0] s_axi_araddr[1] \
+  s_axi_wdata[28] s_axi_wdata[29] s_axi_wdata[30] s_axi_wdata[31] s_axi_bresp[0] s_axi_rresp[0]
+
+# $(call dropin_session,REPORT,CORNER,LEF,LATE)
+dropin_session = mkdir -p $(DROPIN_DIR) && { DROPIN_CORNER=$(2) DROPIN_LEF=$(3) DROPIN_LATE=$(4) \
+  DROPIN_LIB="$(DROPIN_LIB_$(2))" DROPIN_CELL_LIB="$(DROPIN_CELL_LIB_$(2))" DROPIN_SS_LIB=$(DROPIN_LIB_SS) \
+  DROPIN_FLOP=$(DROPIN_FLOP) DROPIN_ARRIVALS="$(DROPIN_ARRIVALS)" DROPIN_UNUSED="$(DROPIN_UNUSED)" \
+  DROPIN_DIR=$(DROPIN_DIR) $(OPENROAD) scripts/dropin_check.tcl > $(DROPIN_DIR)/$(1).txt 2>&1; status=$$?; \
+  grep -E '^(FAULT|FAIL|PASS)|^[a-z_-]+:' $(DROPIN_DIR)/$(1).txt; \
+  test $$status -eq 0 && grep -q '^PASS' $(DROPIN_DIR)/$(1).txt; }
+
+check_dropin:
+	@failed=0; \
+	$(foreach corner,layout SS FF, \
+	  $(call dropin_session,dropin_$(corner),$(corner),$(DROPIN_LEF),$(DROPIN_LATE)) || failed=$$((failed + 1));) \
+	if test $$failed -eq 0; then echo 'PASS check_dropin'; else echo "FAIL check_dropin: $$failed of 3 sessions"; exit 1; fi
+
+# BAD CASES
+# A LEF with vtx_valid moved to the west edge, made from the committed one, and the neighbours clocked 50 ps
+# late. Each must fail with its named fault.
+DROPIN_CASES_DIR = $(DROPIN_DIR)/cases
+DROPIN_MOVED_LEF = $(DROPIN_CASES_DIR)/cfl_vtx_valid_west.lef
+
+# $(call dropin_case,CASE,CORNERS,LEF,LATE,FAULT)
+dropin_case = mkdir -p $(DROPIN_CASES_DIR) && failed=0; \
+  $(foreach corner,$(2), \
+    ( $(call dropin_session,cases/$(1)_$(corner),$(corner),$(3),$(4)) ) > /dev/null || failed=$$((failed + 1));) \
+  test $$failed -gt 0 || { echo "check_dropin: passed $(1)"; exit 1; }; \
+  grep -h '^FAULT' $(foreach corner,$(2),$(DROPIN_CASES_DIR)/$(1)_$(corner).txt) | head -n 4; \
+  grep -Eqh '^FAULT .*$(5)' $(foreach corner,$(2),$(DROPIN_CASES_DIR)/$(1)_$(corner).txt) \
+    || { echo "check_dropin: no fault '$(5)' on $(1)"; exit 1; }; \
+  echo "check_dropin: fails on $(1) as it must"
+
+check_dropin_cases:
+	@mkdir -p $(DROPIN_CASES_DIR)
+	@python3 tests/dropin_case.py $(DROPIN_LEF) $(DROPIN_MOVED_LEF) vtx_valid
+	@$(call dropin_case,pin_moved,layout,$(DROPIN_MOVED_LEF),0,pin vtx_valid on the west edge)
+	@$(call dropin_case,neighbours_late,SS FF,$(DROPIN_LEF),50,hold slack -)
+
+.PHONY: check_dropin check_dropin_cases
