@@ -23,7 +23,8 @@ First review
      - high
      - The ring never waits for closure. Repair keeps only a window of three open vertices and the start point's
        coordinates, so nothing is held for closure at all (specification, section Repair).
-     - ``test=long`` with and without back-pressure
+     - ``test=long`` with and without back-pressure; planted fault ``ring_waits_for_closure`` (the ring holds a
+       contour's vertices until its last one is written) stops it at the watchdog
    * - R2
      - At N = 10, contexts 8 and 9 can never be addressed. At N = 6, slots 6 and 7 stalled the port and the
        macro count no longer matched the floorplan.
@@ -31,18 +32,22 @@ First review
      - N is 6 or 8. At N = 6 a record for slot 6 or 7 is dropped and counted in ``ERR_SLOT``. The first
        synthesis chose N = 6 (58,987 cells at 8, 52,032 at 6).
      - run record synth-1; ``test=slot`` at N = 6 sends records for slots 6 and 7 and checks ``ERR_SLOT``; the
-       six-SRAM floorplan is in the third review below
+       six-SRAM floorplan is in the third review below; planted fault ``missing_slot_stalls_port`` brings back
+       the N = 6 half (the slot field cannot address a tenth context) and fails ``test=slot``
    * - R3
      - One skid buffer: an arc of 64 chords on slot 0 blocked slots 1 to 7 and the step rate fell to 34%.
      - high
      - One pending record per context and the registered ``seg_slot_ready[7:0]``.
-     - ``test=mixed`` (its own step rate) and ``test=workload`` (``step_rate_pct``)
+     - ``test=mixed``, which fails below a step rate of 99%; planted fault ``one_pending_record`` gives 45.7%
+       there. ``test=workload`` does not catch it (99.99%), because equal segments on every slot keep the loop
+       full
    * - R4
      - A core reset during a contour's third segment made the fourth open a new contour and counted a false
        closure error.
      - high
      - ``rst_core_n`` resets the whole ``clk_core`` domain of the chip, and cut contours are not terminated.
-     - ``test=core_reset``
+     - ``test=core_reset``; planted fault ``ingest_runs_through_core_reset`` keeps the ingest running through a
+       core reset, as a preprocessor left out of the reset would
    * - R5
      - A cfg reset with RVALID high and RREADY low left the fabric waiting.
      - medium
@@ -104,20 +109,22 @@ Second review
      - high
      - The start point goes through divide and snap in the first split's unused slot, or in a turn of its own,
        and is the contour's first vertex. Repair keeps its coordinates for the closure check.
-     - ``test=repair`` (crossing of the first edge, open contour)
+     - ``test=repair`` (crossing of the first edge, open contour); planted fault ``start_point_withheld``
    * - S2
      - Loop removal could reach back without bound, so either nothing could stream out or a fixed window sent
        vertices that a later removal needed.
      - high
      - The specification bounds the window: a removal drops the two loop vertices, and vertices older than the
        window are final. A zigzag whose loops overlap further back leaves with its remaining crossings.
-     - ``test=repair`` (the zigzag case)
+     - ``test=repair`` (the zigzag case); planted fault ``loop_removal_reaches_back``, in which a removal also
+       drops the window's oldest vertex
    * - S3
      - Translating an arc to its start point wrapped 28 bits for end points far apart.
      - high
      - The translation is the rounded midpoint of the end points in whole grid units, so the translated values
        stay within half the chord.
-     - ``test=arcs`` (end points at -100,000,000 and +100,000,000)
+     - ``test=arcs`` (end points at -100,000,000 and +100,000,000); planted fault
+       ``arc_offset_at_start_point``
    * - S4
      - ``seg_slot_ready`` was stale for a cycle after a transfer, so a preprocessor could either block the port
        or wait for a fall that never came.
@@ -157,7 +164,8 @@ port budgets, the rail and via budgets and the SRAM via stacks, and found them t
      - None in the RTL, which samples a step's valid bit with the L0 read and carries it down the loop. The
        specification now says so.
      - ``test=slot``, whose last part sweeps the delay of a contour's second segment over 42 cycles, so its load
-       meets every stage of the turn; a copy of the RTL that tests the live state at L1 fails it
+       meets every stage of the turn; planted fault ``verdict_reads_live_state`` tests the live state at L1
+       and fails it
    * - T2
      - As written, a split that sends the start point took no ring credit, so 128 emits after it could overfill a
        128-entry ring held by ``vtx_ready``.
@@ -188,6 +196,9 @@ port budgets, the rail and via budgets and the SRAM via stacks, and found them t
      - Each SRAM wrapper has had its own gate since the first RTL. The specification's section Clock tree now
        names it and counts the six SRAM clock pins in the insertion cap.
      - sign-off ``structure`` and ``clocks`` on the routed design
+
+Each planted fault is a patch in ``tests/faults`` that the sign-off's ``faults`` check applies to a copy of the
+project, and the named run must then fail.
 
 Found while writing the specification
 -------------------------------------
@@ -232,3 +243,46 @@ Found after layout
        shift, as the RTL ties them.
      - the reset-state simulation of the routed netlist
 
+Closure
+-------
+
+Findings from the sign-off reports of the six-context layout and from the flow's own reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Both sign-off modes held ``scan_en`` by case analysis, so neither timed the ``scan_en`` tree (12,600
+       scan flop enables and every clock gate's test enable) nor any capture cycle.
+     - medium
+     - Mode ``shift`` leaves ``scan_en`` free with 40% of the shift period, and times shift and capture paths.
+       Timed so, chain 7's output gate left one 10 ns period for two budgets of the 20 ns ``clk_cfg``, so every
+       ``scan_out`` is strobed in the 10 ns tester cycle. The reset crossings are listed for both modes.
+     - sign-off ``slack`` and ``crossings`` in mode ``shift`` (signoff-8); the scan capture simulation of the
+       routed netlist, which fails on a copy with one flop's D tied off
+   * - C2
+     - Hold repair added 8,630 buffers, 13% of the placed cells and two thirds of them on shift paths, and the
+       worst hold slack at FF was +3.3 ps.
+     - medium
+     - The kit's hold buffers are free for hold repair alone, and the chains are put in order of falling clock
+       arrival within each leaf cluster once the tree is built.
+     - ``make hold_report`` and run record route-5 (3,979 buffers); sign-off ``slack`` at FF (signoff-8)
+   * - C3
+     - Global routing left a gcell edge a track over the adjusted capacity, and detailed routing started from
+       it.
+     - low
+     - No strap via stacks within 1.5 um of an SRAM's pin edge, and the placer judges congestion with the
+       router's layer adjustment.
+     - run record route-5 (no overflow after repair, 0 routing violations)
+   * - C4
+     - The surviving mutant (bit 0 of ``size_after`` held at 1 in the repair unit) was said to change no output
+       without a proof.
+     - low
+     - None in the design. The equivalence checker proves the mutated module equal to the original.
+     - ``make mutant_proof``, and ``make mutant_proof_case``, which must fail

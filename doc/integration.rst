@@ -11,6 +11,9 @@ Clocks
 - ``clk_core`` is the 850 MHz clock of the stripe channel. The macro's tree is built for an insertion delay of
   350 ps at SS from the ``clk_core`` pin to the mean of its registers, and the preprocessor and rasterizer are
   balanced to that figure, so data cross between them unretimed.
+- At FF the neighbours' registers must be clocked where a tree built for these figures at SS lands. The
+  drop-in check takes the figures to scale with the macro's own clock path between its SS and FF views, which
+  gives about 204 ps and 245 ps. The hold margins of the outputs at FF rest on this (see the hand-off notes).
 - ``clk_cfg`` (425 MHz) is made inside the macro. Its registers see it about 420 ps after the ``clk_core``
   pin. The fabric must be balanced to that figure and must take its phase from the chip's ``cfg_sync``, as every
   instance does.
@@ -46,9 +49,12 @@ Port timing
    * - ``s_axi_*``
      - 1,290 ps of 2,353
      - mean ``clk_cfg`` arrival
-   * - ``scan_*``
-     - 40% of the shift period (10 ns and 20 ns)
-     - mode ``shift`` only
+   * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[7:0]``
+     - 40% of the 10 ns shift cycle
+     - mean ``clk_core`` arrival, mode ``shift`` only
+   * - ``scan_in[7]``
+     - 40% of the 20 ns ``clk_cfg`` shift period
+     - mean ``clk_cfg`` arrival, mode ``shift`` only
 
 The preprocessor must keep the ``seg_slot_ready`` rule of the interface specification, or a record for a busy
 slot blocks the port for every slot. Every timed port is registered inside the macro.
@@ -68,8 +74,11 @@ sustained workload at the typical corner (an estimate, since the SRAMs have a ty
 Test
 ----
 
-Scan has eight chains: chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_cfg``. In mode ``shift``,
-``scan_en`` is held at 1 and the clocks run at 100 MHz and 50 MHz. ``scan_en`` also enables every clock gate.
+Scan has eight chains: chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_cfg``. The tester runs ``clk_core``
+at 100 MHz, so ``clk_cfg`` runs at 50 MHz, and strobes every ``scan_out`` once in each 10 ns cycle, chain 7's
+too. ``scan_en`` is timed like the other scan ports, so it may change in any cycle, and a capture is one
+``clk_core`` edge with ``scan_en`` low between two shifts. ``scan_en`` also enables every clock gate, and each
+``scan_out`` is 0 while ``scan_en`` is low. Chain lengths and order are in the build's chain report.
 
 Views
 -----

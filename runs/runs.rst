@@ -157,3 +157,24 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0 beyond stock
      - 16,929 (cells and SRAMs)
      - signoff-7
+   * - route-5
+     - ``ce4da2f``
+     - routed, ECO, GDS, views; hold buffers and chain order, grid clearance at SRAM pin edges
+     - +55.4
+     - 0
+     - +8.9
+     - 1 track over the adjusted capacity before detailed route (0 in trial D)
+     - 0
+     - 16,587
+     - route-5
+   * - signoff-8
+     - ``ce4da2f``, hand-off ``7d90760``
+     - whole sign-off with ``--record``, own checks; ``scan_en`` free in mode ``shift``, faults, rebuilt views
+     - +62.0 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 16,458 (cells and SRAMs)
+     - signoff-8
+
