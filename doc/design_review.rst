@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice before design work, and a third time when the context count was set to six, each
-time by readers who had only the requirements and the plan and worked concrete cases through it. The tables keep each finding with its failing case, the fix, and the
-test or run that covers it. Test names are the testbench runs (``test=NAME``) and the project's scripts.
+time by readers who had only the requirements and the plan and worked concrete cases through it. The tables
+keep each finding with its failing case, the fix, and the test or run that covers it. Test names are the testbench runs (``test=NAME``) and the project's scripts.
 
 First review
 ------------
@@ -141,7 +141,7 @@ Second review
      - ``test=repair`` (the weight-1/4 cubic)
 
 Third review: six contexts
--------------------------
+--------------------------
 
 The review read the specification with N = 6, its six-SRAM floorplan, the loop of six stages and the closure
 write that waits a turn. It worked the area and places of the six macros, the pin counts against the edges, the

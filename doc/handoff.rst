@@ -2,9 +2,10 @@ Beetleweed-CFL hand-off notes
 =============================
 
 The ``cfl`` macro is handed to chip integration as the views below, made from the layout of run route-5 that
-sign-off run signoff-8 passed (commit ``ce4da2f`` with the views and checks of ``7d90760``). The chip carries 12 instances of it, one per stripe channel. These notes
-give the views and their checksums, the sign-off's verdict check by check, what rests on estimates, what the
-timing views leave out, and what the chip top must provide.
+sign-off run signoff-8 passed (commit ``ce4da2f`` with the views and checks of ``7d90760``), and that
+signoff-9 and release-1 passed again from a clean checkout of release 1.0. The chip carries 12 instances of it,
+one per stripe channel. These notes give the views and their checksums, the sign-off's verdict check by check,
+what rests on estimates, what the timing views leave out, and what the chip top must provide.
 
 Views
 -----
@@ -15,8 +16,10 @@ corner loaded and from the functional constraints without their driving cells, a
 copies them into ``handoff/``. The sign-off's ``rebuilt`` check compares the committed views with the ones that
 each run builds. The GDS, the netlist and the SPEF stay build results of ``make views``.
 
-The sums of the committed views are those of the files in ``handoff/``; those of the build results are from
-the build of signoff-8, and a GDS written again carries a new date in its header, so its sum changes.
+The sums of the committed views are those of the files in ``handoff/``, and those of the build results are
+from the build of signoff-8. The clean build of signoff-9 gave the same netlist and SPEF, and a GDS that
+differs only in the date fields of its library and structure records, so its sum changes with each build
+(``43684c19393bc676c0a2263a9767ed10e77db95274aca935f6db0d9e6707d9d5`` in signoff-9).
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +123,9 @@ DRC markers that a stock block also has
 ---------------------------------------
 
 The kit's DRC deck reports markers on every block that the flow builds from the kit's cells and grid. The
-sign-off passes the DRC check when the layout has no class of marker that a stock block lacks. The deck ran on 68 of the die's 336 windows, which the sign-off draws at random, and found 51,211 markers, all in
-14 rules that stock blocks break too:
+sign-off passes the DRC check when the layout has no class of marker that a stock block lacks. The deck ran on
+68 of the die's 336 windows, which the sign-off draws at random, and found 51,211 markers, all in 14 rules that
+stock blocks break too. The other 268 windows were not checked in this run.
 
 .. list-table::
    :header-rows: 1

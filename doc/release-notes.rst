@@ -4,10 +4,11 @@ Beetleweed-CFL release notes
 Release 1.0
 -----------
 
-Release 1.0 of the ``cfl`` macro is the commit that adds these notes. Its layout is that of run route-5, which
-sign-off run signoff-8 passed with every project check. ``make signoff`` and ``signoff run signoff/cfl.toml
---release`` from a clean checkout of the release commit are recorded in signoff-9 and release-1. The hand-off
-notes give the sign-off check by check and what the chip top must provide.
+Release 1.0 of the ``cfl`` macro is commit ``e286df3``, which added these notes. Its layout is that of run
+route-5, which sign-off run signoff-8 passed with every project check. ``make signoff`` from a clean checkout of
+``e286df3`` gave SIGNOFF PASS with 31 checks and every project check passing (signoff-9), and ``signoff run
+signoff/cfl.toml --release`` in the same checkout gave SIGNOFF PASS with 31 checks and nothing open
+(release-1). The hand-off notes give the sign-off check by check and what the chip top must provide.
 
 Views
 ~~~~~
@@ -21,7 +22,9 @@ SHA-256 sum. The committed ones:
 - ``handoff/cfl_ff.lib``: ``8ba5a990b9ac5fd9c29babbf4a006140f708a4799795eb015c68b983a7e86c75``
 - ``handoff/cfl.sdc``: ``bc716cb2c98c7c31f9078d5e55bce97cb9716b4ab9a0268f1799aa44889d3e06``
 
-The build results of signoff-8 (a GDS written again carries a new date in its header, so its sum changes):
+The build results of signoff-8. The clean build of release 1.0 (signoff-9) gave the same netlist and SPEF and
+a GDS that differs only in its date fields, with the sum
+``43684c19393bc676c0a2263a9767ed10e77db95274aca935f6db0d9e6707d9d5``.
 
 - ``cfl.gds``: 115,498,690 bytes, ``7ce106f09f736d2d60d702429a7716d2017fe5fa6683f6aa812f5086545c8c18``
 - ``cfl.v``: 8,089,063 bytes, ``9484e7030631e0353e772c39c925c9d133bf2c26bc8525a21de4ab9383e39d41``

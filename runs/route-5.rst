@@ -1,5 +1,5 @@
 route-5: hold repair and routing fixed at their causes
-=====================================================
+======================================================
 
 Route-4 closed with 8,630 hold buffers (13% of the 64,778 placed cells) and a worst hold slack of +3.3 ps at
 FF, and its global route left one gcell edge a track over the adjusted capacity in the south stack channel.
@@ -114,8 +114,11 @@ fans of two facing stack SRAMs, the clock root and the SRAMs' input hold buffers
 adjusted capacity, so the global router's stop rule (it ends once every edge over the adjusted capacity has
 free tracks) leaves zero to three such edges from one placement to the next. This stays open: detailed
 routing clears it in its first iterations (5,067 violations in the first pass, 0 from the fifth) and finishes
-with 0 violations, but it did not start from a global route without overflow. Two causes remain to try: a
-wider keep-out along the SRAMs' signal pin edges, and fewer hold buffers on the SRAM inputs.
+with 0 violations, but it did not start from a global route without overflow. A later trial on E (not kept)
+gave each SRAM's signal pin side a halo 2 um wider, so that the pins' wires find room before the first cells:
+it ended with 2 edges of M6 a track over, at (94.1, 26.2) and (94.1, 27.4), in the middle of the south channel,
+so the pin edges are not where the excess lies. What remains to try is fewer hold buffers on the SRAM inputs
+(495 end there), which crowd that channel.
 
 .. list-table::
    :header-rows: 1

@@ -177,4 +177,23 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0 beyond stock
      - 16,458 (cells and SRAMs)
      - signoff-8
-
+   * - signoff-9
+     - ``e286df3``, clean checkout
+     - make signoff: GDS, views, whole sign-off, own checks; release 1.0
+     - +62.0 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 16,458 (cells and SRAMs)
+     - signoff-9
+   * - release-1
+     - ``e286df3``, clean checkout
+     - ``signoff run --release`` after signoff-9
+     - +62.0 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 16,458 (cells and SRAMs)
+     - release-1

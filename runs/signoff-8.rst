@@ -1,5 +1,5 @@
 signoff-8: the closure layout with scan enable and capture timed
-===============================================================
+================================================================
 
 ``make signoff_run SIGNOFF_FLAGS=--record`` on the layout of route-5 in the working checkout of commit
 ``ce4da2f`` with the hand-off views, the drop-in check and the rebuilt entries that the next commit holds:
