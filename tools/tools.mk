@@ -32,11 +32,19 @@ SYNTH_SCRIPT = tools/synth.tcl
 synthesize = mkdir -p $(1) && SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=$(1) SYNTH_FILES="$(2)" \
   SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_THREADS=$(SYNTH_THREADS) TMPDIR=/tmp \
   $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
+# $(call synthesize_module,FOLDER,SOURCES,TOP,SDC): the same for another top and its constraints.
+synthesize_module = mkdir -p $(1) && SYNTH_TOP=$(3) SYNTH_OUT=$(1) SYNTH_FILES="$(2)" \
+  SYNTH_SDC=$(4) SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_THREADS=$(SYNTH_THREADS) TMPDIR=/tmp \
+  $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
 
 # EQUIVALENCE
 # $(call equivalence,NAME,NETLIST,STAGES): proves NETLIST equal to the RTL in build/eqcheck/NAME.
 EQCHECK_WALL_S = 1200
 equivalence = EQCHECK_TOP=$(DESIGN_NAME) EQCHECK_LIBERTY="$(SYNTH_LIBERTY)" EQCHECK_SOURCES="$(RTL_FILES)" \
+  EQCHECK_THREADS=$(SYNTH_THREADS) EQCHECK_WALL_S=$(EQCHECK_WALL_S) SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" \
+  tools/eqcheck.sh $(1) $(2) $(3)
+# $(call equivalence_design,NAME,NETLIST,STAGES,SOURCES): the same against other RTL sources.
+equivalence_design = EQCHECK_TOP=$(DESIGN_NAME) EQCHECK_LIBERTY="$(SYNTH_LIBERTY)" EQCHECK_SOURCES="$(4)" \
   EQCHECK_THREADS=$(SYNTH_THREADS) EQCHECK_WALL_S=$(EQCHECK_WALL_S) SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" \
   tools/eqcheck.sh $(1) $(2) $(3)
 
