@@ -188,21 +188,30 @@ $(eval $(call flow_stage,13_final,finish,$(RESULTS_DIR)/12_eco.odb,$(ROUTE_SETTI
   $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v))
 
 # GDS
-# The open layout viewer streams the final DEF with the cells' layouts. The SRAM models have an abstract only.
-KLAYOUT_TECH = $(RESULTS_DIR)/klayout/klayout.lyt
-$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF)
-	@mkdir -p $(dir $@)
-	@cp $(TECH_LEF) $(dir $@)klayout_tech.lef
-	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(dir $@)klayout_tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(RESULTS_DIR) \
-	  > $(LOG_DIR)/klayout_tech.log 2>&1 || { tail -n 20 $(LOG_DIR)/klayout_tech.log; exit 1; }
+# The open layout viewer streams the final DEF with the cells' layouts. The SRAM models have an abstract only. Its
+# technology file finds the LEFs relative to the DEF's folder, so each folder of results has its own. The merged
+# GDS is written again without time stamps (flow/gds_undated.py), so that a rebuild gives the same bytes.
+# $(call gds_rules,FOLDER)
+define gds_rules
+$(1)/klayout/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF)
+	@mkdir -p $(1)/klayout $(1)/logs
+	@cp $(TECH_LEF) $(1)/klayout/klayout_tech.lef
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+	  --lef-files $(1)/klayout/klayout_tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(1) \
+	  > $(1)/logs/klayout_tech.log 2>&1 || { tail -n 20 $(1)/logs/klayout_tech.log; exit 1; }
 
-$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(KLAYOUT_TECH)
-	@echo "gds: $(LOG_DIR)/13_gds.log"
-	@klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/final.def -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
-	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/13_gds.log 2>&1 \
-	  || { tail -n 20 $(LOG_DIR)/13_gds.log; exit 1; }
+$(1)/final.gds: $(1)/final.def $(1)/klayout/klayout.lyt flow/gds_undated.py
+	@echo "gds: $(1)/logs/13_gds.log"
+	@klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(1)/final.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" -rd out_file=$(1)/merged.gds -rd tech_file=$(1)/klayout/klayout.lyt -rd layer_map="" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/13_gds.log 2>&1 \
+	  || { tail -n 20 $(1)/logs/13_gds.log; exit 1; }
+	@$(PYTHON_EXE) flow/gds_undated.py $(1)/merged.gds $$@ >> $(1)/logs/13_gds.log 2>&1 \
+	  || { tail -n 20 $(1)/logs/13_gds.log; exit 1; }
+	@rm $(1)/merged.gds
+endef
+
+$(eval $(call gds_rules,$(RESULTS_DIR)))
 
 gds: $(RESULTS_DIR)/final.gds
 .PHONY: gds
@@ -211,25 +220,28 @@ gds: $(RESULTS_DIR)/final.gds
 # Liberty at SS and FF, each from a session of its own, from the functional constraints without their driving
 # cells, which a timing model would count into every arc. LEF, netlist, SPEF and the resolved SDC come from the
 # slow session, and the GDS is the merged one.
+# $(call view_rules,DATABASE,FOLDER,GDS,TARGET)
+define view_rules
+$(2)/cfl_view.sdc: $(FUNC_SDC)
+	@mkdir -p $(2)
+	@grep -v '^set_driving_cell' $$< > $$@
+
+$(2)/cfl_ss.lib $(2)/cfl.lef $(2)/cfl.v $(2)/cfl.spef $(2)/cfl.sdc &: $(1) $(2)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
+	@echo "views at SS: $(2)/14_views_ss.log"
+	@VIEW_CORNER=SS VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(2)/cfl_view.sdc VIEW_DATABASE=$(1) VIEWS_DIR=$(2) \
+	  VIEW_TARGET=$(4) $(PNR) $(SCRIPTS_DIR)/views.tcl > $(2)/14_views_ss.log 2>&1 || { tail -n 30 $(2)/14_views_ss.log; exit 1; }
+
+$(2)/cfl_ff.lib: $(1) $(2)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
+	@echo "views at FF: $(2)/14_views_ff.log"
+	@VIEW_CORNER=FF VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_SDC=$(2)/cfl_view.sdc VIEW_DATABASE=$(1) VIEWS_DIR=$(2) \
+	  VIEW_TARGET=$(4) $(PNR) $(SCRIPTS_DIR)/views.tcl > $(2)/14_views_ff.log 2>&1 || { tail -n 30 $(2)/14_views_ff.log; exit 1; }
+
+$(2)/cfl.gds: $(3)
+	@cp $$< $$@
+endef
+
 VIEWS_DIR = $(RESULTS_DIR)/views
-export VIEWS_DIR
-$(VIEWS_DIR)/cfl_view.sdc: $(FUNC_SDC)
-	@mkdir -p $(VIEWS_DIR)
-	@grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS_DIR)/cfl_ss.lib $(VIEWS_DIR)/cfl.lef $(VIEWS_DIR)/cfl.v $(VIEWS_DIR)/cfl.spef $(VIEWS_DIR)/cfl.sdc &: \
-    $(RESULTS_DIR)/13_final.odb $(VIEWS_DIR)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
-	@echo "views at SS: $(LOG_DIR)/14_views_ss.log"
-	@VIEW_CORNER=SS VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(VIEWS_DIR)/cfl_view.sdc \
-	  $(PNR) $(SCRIPTS_DIR)/views.tcl > $(LOG_DIR)/14_views_ss.log 2>&1 || { tail -n 30 $(LOG_DIR)/14_views_ss.log; exit 1; }
-
-$(VIEWS_DIR)/cfl_ff.lib: $(RESULTS_DIR)/13_final.odb $(VIEWS_DIR)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
-	@echo "views at FF: $(LOG_DIR)/14_views_ff.log"
-	@VIEW_CORNER=FF VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_SDC=$(VIEWS_DIR)/cfl_view.sdc \
-	  $(PNR) $(SCRIPTS_DIR)/views.tcl > $(LOG_DIR)/14_views_ff.log 2>&1 || { tail -n 30 $(LOG_DIR)/14_views_ff.log; exit 1; }
-
-$(VIEWS_DIR)/cfl.gds: $(RESULTS_DIR)/final.gds
-	@cp $< $@
+$(eval $(call view_rules,$(RESULTS_DIR)/13_final.odb,$(VIEWS_DIR),$(RESULTS_DIR)/final.gds,views))
 
 views: $(VIEWS_DIR)/cfl_ss.lib $(VIEWS_DIR)/cfl_ff.lib $(VIEWS_DIR)/cfl.gds
 	@ls $(VIEWS_DIR)
@@ -257,12 +269,14 @@ hold_report: $(RESULTS_DIR)/final.def
 # Each check prints its figures and ends on a PASS or FAIL line. It passes only with a PASS line and exit status 0,
 # so a missing tool, file or crash fails it.
 LAYOUT_DEF = $(RESULTS_DIR)/placed.def
+FINAL_DEF = $(RESULTS_DIR)/final.def
+CHECK_REPORTS_DIR = $(REPORTS_DIR)
 
 # $(call layout_check,SCRIPT,DEF)
-layout_check = mkdir -p $(REPORTS_DIR) && { LAYOUT_DEF=$(2) $(OPENROAD) scripts/$(1).tcl \
-  > $(REPORTS_DIR)/$(1).txt 2>&1; status=$$?; \
-  grep -E '^(FAULT|FAIL|PASS)|^[a-z_-]+:' $(REPORTS_DIR)/$(1).txt; \
-  test $$status -eq 0 && grep -q '^PASS' $(REPORTS_DIR)/$(1).txt; }
+layout_check = mkdir -p $(CHECK_REPORTS_DIR) && { LAYOUT_DEF=$(2) $(OPENROAD) scripts/$(1).tcl \
+  > $(CHECK_REPORTS_DIR)/$(1).txt 2>&1; status=$$?; \
+  grep -E '^(FAULT|FAIL|PASS)|^[a-z_-]+:' $(CHECK_REPORTS_DIR)/$(1).txt; \
+  test $$status -eq 0 && grep -q '^PASS' $(CHECK_REPORTS_DIR)/$(1).txt; }
 
 check_layout: $(LAYOUT_DEF)
 	@$(call layout_check,floorplan_check,$<)
@@ -283,7 +297,7 @@ export INSERTION_TARGETS = clk_core 350 clk_cfg 420
 export INSERTION_SDC = constraints/cfl_func.sdc
 export INSERTION_PORTS_clk_core = seg_* vtx_* cfg_sync
 export INSERTION_PORTS_clk_cfg = s_axi_*
-check_insertion_delay: $(RESULTS_DIR)/final.def
+check_insertion_delay: $(FINAL_DEF)
 	@$(call layout_check,insertion_delay,$<)
 
 # The same layout held to figures 50 ps lower must fail on both means and on the SRAM clock pins.

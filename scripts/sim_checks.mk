@@ -33,7 +33,8 @@ check_scan_shift:
 # and the ring read of one SRAM bank, so that the capture takes SRAM read data, and every bank gets two
 # patterns with inverse read data.
 CAPTURE_BENCH = tests/scan_capture_tb.sv
-CAPTURE_OPTIONS = --chains $(SCAN_REPORT) --reference $(RESULTS_DIR)/1_synth.v
+CAPTURE_REFERENCE = $(RESULTS_DIR)/1_synth.v
+CAPTURE_OPTIONS = --chains $(SCAN_REPORT) --reference $(CAPTURE_REFERENCE)
 check_scan_capture:
 	@$(call netlist_check,check_scan_capture,$(SIM_CHECKS_DIR)/scan_capture,$(SIM_NETLIST),$(CAPTURE_BENCH),$(CAPTURE_OPTIONS))
 
