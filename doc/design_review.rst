@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed twice before design work, and a third time when the context count was set to six, each
-time by readers who had only the requirements and the plan and worked concrete cases through it. The tables
+time by readers who had only the requirements and the plan and worked concrete cases through it. The change of
+release 1.1 and its ECO plan had one review of the same kind, with the requirements, the specifications and the
+plan. The tables
 keep each finding with its failing case, the fix, and the test or run that covers it. Test names are the testbench runs (``test=NAME``) and the project's scripts.
 
 First review
@@ -278,11 +280,124 @@ Findings from the sign-off reports of the six-context layout and from the flow's
        it.
      - low
      - No strap via stacks within 1.5 um of an SRAM's pin edge, and the placer judges congestion with the
-       router's layer adjustment.
-     - run record route-5 (no overflow after repair, 0 routing violations)
+       router's layer adjustment. A trial reached detailed routing with no edge over, but the released layout
+       still starts detailed routing with one M2 edge a track over in the south stack channel. Open: the fix
+       belongs to the next rebuild of the base layout, not to an ECO on it.
+     - run record route-5 (one edge over at the start of detailed routing, 0 routing violations at its end)
    * - C4
      - The surviving mutant (bit 0 of ``size_after`` held at 1 in the repair unit) was said to change no output
        without a proof.
      - low
      - None in the design. The equivalence checker proves the mutated module equal to the original.
      - ``make mutant_proof``, and ``make mutant_proof_case``, which must fail
+
+Release 1.1 change
+------------------
+
+Findings on the ``VERTICES`` register and the plan to put it into release 1.0's routed database (the release
+1.1 ECO notes), found from the requirements, the specifications and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - If synthesis had dropped ``read_snapshot[31:28]`` as constant in release 1.0, the ECO would have no D pin
+       to change, and a count of 2^28 or more would read a wrong top nibble.
+     - high
+     - None needed: synthesis keeps every register, and the routed database has all 32 ``read_snapshot`` and
+       ``s_axi_rdata`` flops. The ECO's first stage finds each of the 34 changed flops by name and stops if one
+       is missing.
+     - ECO stage ``e1_logic``; sign-off ``equiv`` and ``rtl`` and the project's proof of the routed ECO netlist
+   * - E2
+     - A read of 0x20 held by ``s_axi_rready`` low while vertices stream could return a changing or late count if
+       the snapshot followed the count without the read's acceptance.
+     - high
+     - The plan states the select: ``read_snapshot`` is a ``clk_core`` register loaded at the edge in the middle
+       of every ``clk_cfg`` cycle, as for every register, and ``s_axi_rdata`` takes it only when the read is
+       accepted, so it holds still until the read is taken.
+     - the VERTICES cases of ``test=registers`` read under back-pressure, on the RTL and, in sign-off ``gatesim``, on the netlists
+   * - E3
+     - If the decode compared fewer address bits, 0x60, 0xA0 and 0xE0 would alias ``VERTICES``.
+     - medium
+     - None needed: ``araddr_q`` and ``awaddr_q`` hold address bits [7:2], and all six are compared.
+     - the VERTICES cases of ``test=registers`` read and write 0x24, 0x60, 0xA0 and 0xE0, which answer ``SLVERR``
+   * - E4
+     - The count took ``vtx_ready`` through a gate and 280 um of wire into 32 flops, against the rule that an
+       input goes straight into a flop, and with no budget for the path.
+     - medium
+     - ``vtx_valid`` and ``vtx_ready`` are registered at the port first, and a vertex counts one edge after it is
+       taken. The interface specification gives the edges of the count, the clear and the read.
+     - sign-off ``slack``, ``sdc`` and ``constrained``; the drop-in check of the release 1.1 views
+   * - E5
+     - New loads on held nets and a mux in front of 34 held flops could take slack from paths that repair may
+       not touch.
+     - medium
+     - Hold repair may buffer a held net ahead of its new load. The ECO run record compares the slack of the
+       changed endpoints before and after.
+     - run record eco-1; sign-off ``slack`` in both modes at SS and FF
+   * - E6
+     - All count flops on the nearest leaf would put 46 sinks on a leaf built for 24.
+     - medium
+     - Each new flop takes the nearest leaf with fewer sinks than the tree's cluster size.
+     - ECO stage report (sinks per leaf); the insertion delay check and sign-off ``clocks``
+   * - E7
+     - 33 new scan enables on one ``scan_en`` buffer net, shift hold of the new chain links, and no scan
+       simulation of the ECO netlist.
+     - medium
+     - Each new flop takes the scan enable net of its nearest scan flop with fewer loads than the scan fanout
+       limit of 24. Hold repair covers the new links, and the ECO writes its own chain report.
+     - sign-off ``slack`` in mode ``shift``; the scan shift, scan capture and reset-state simulations of the ECO
+       netlist
+   * - E8
+     - A read and a clear while vertices stream leave out the vertices taken between them, so software that sums
+       reads and clears sees a loss that did not happen.
+     - medium
+     - The interface specification says to read while the port is idle, and to compare differences of reads
+       and not to clear while vertices stream.
+     - the VERTICES cases of ``test=registers`` check a read and a clear mid-stream against the count at each edge
+   * - E9
+     - ``VERTICES`` survives a core reset that also resets the rasterizer, so the next comparison fails.
+     - medium
+     - The interface specification says to clear ``VERTICES`` after a core reset, before traffic starts again.
+     - the VERTICES cases of ``test=registers`` clear ``VERTICES`` after a core reset and count again; every run compares ``VERTICES`` at its end
+   * - E10
+     - The views of release 1.1 could overwrite those of 1.0, and the macro's drop-in was not shown again.
+     - medium
+     - The ECO writes its own views. ``handoff/`` holds release 1.1's, and ``handoff/release-1.0/`` keeps 1.0's.
+       The LEF is unchanged but for its first line. The hand-off notes give the Liberty differences.
+     - sign-off ``rebuilt`` for both releases; the drop-in check on the 1.1 views
+   * - E11
+     - No test was named for the new register, the wrap needs 2^32 vertices, and no planted fault covered it.
+     - medium
+     - Directed VERTICES cases in ``test=registers``, the count checked at the end of every run, and planted faults on the count.
+       The wrap is not simulated; it rests on the 32-bit sum of the RTL and the equivalence proofs.
+     - the bench; ``[[fault]]`` entries of the ECO configuration
+   * - E12
+     - The plan named only the 0x20 select, so ``ID`` would still read ``0x0CF10100``.
+     - low
+     - The ECO logic sets bit 0 of the snapshot when ``araddr_q`` is 0.
+     - ``test=registers`` and ``test=cfg_sync`` read ``ID``, on the RTL and the netlists; planted fault ``old_id``
+   * - E13
+     - The edges of the read and the clear were not said to be inclusive, so a checker could be one vertex off.
+     - low
+     - The interface specification gives both edges, inclusive.
+     - the VERTICES cases of ``test=registers``; planted fault ``clear_drops_transfer``
+   * - E14
+     - The new flops' names were fixed before resynthesis, and the proof covered the placed netlist only.
+     - low
+     - The names follow the resynthesized netlist, and the project's proof runs on the routed ECO netlist with its
+       hold buffers.
+     - sign-off ``equiv``; ``make eco_equivalence``
+   * - E15
+     - The plan called ``VERTICES`` read-only without the clear, the ``ID`` fields were not split, and the
+       integration notes said nothing of release 1.1.
+     - low
+     - Text changed in the interface specification, the ECO notes and the integration notes.
+     - reading
+

@@ -3,7 +3,9 @@ Beetleweed-CFL integration notes
 
 The chip carries 12 instances of the ``cfl`` macro, one per stripe channel. Each instance sits between its
 channel's curve preprocessor (west) and rasterizer (east), with the AXI4-Lite fabric and the clock and reset
-pins on the south edge. These notes list what the chip top must provide and what it can rely on.
+pins on the south edge. These notes list what the chip top must provide and what it can rely on. They hold for
+release 1.1, which adds the register ``VERTICES`` and changes nothing at the ports, pins, outline, clocks or
+modes of release 1.0.
 
 Clocks
 ------
@@ -80,10 +82,21 @@ too. ``scan_en`` is timed like the other scan ports, so it may change in any cyc
 ``clk_core`` edge with ``scan_en`` low between two shifts. ``scan_en`` also enables every clock gate, and each
 ``scan_out`` is 0 while ``scan_en`` is low. Chain lengths and order are in the build's chain report.
 
+Vertex count
+------------
+
+``VERTICES`` counts the vertices that each instance hands to its rasterizer. Software reads it after a stripe,
+while the vertex port is idle, and compares it with the rasterizer's own count modulo 2^32. A lost or doubled
+vertex then shows at the stripe that caused it. While vertices stream, software compares differences of reads
+and does not clear, because a read and a clear leave out the vertices taken between them. After a core reset,
+which also resets the rasterizer, software clears ``VERTICES`` before traffic starts again. The interface
+specification gives the edges at which the count, a clear and a read take effect.
+
 Views
 -----
 
-The hand-off views are GDS, LEF, Liberty at SS and at FF, the netlist, SPEF and SDC. ``make views`` writes them
-from the routed database into ``build/cfl/views``, each Liberty view in a session of its own with only its corner
-loaded, from an SDC without a driving cell on the ports. Their Liberty figures rest on the SRAMs' typical-only
-timing, so they are estimates.
+The hand-off views are GDS, LEF, Liberty at SS and at FF, the netlist, SPEF and SDC. ``make eco_views`` writes
+release 1.1's from the ECO's routed database into ``build/cfl_eco/views``, and ``make views`` release 1.0's into
+``build/cfl/views``, each Liberty view in a session of its own with only its corner loaded, from an SDC without a
+driving cell on the ports. Release 1.1's LEF equals release 1.0's but for its first line, so a floorplan made for
+1.0 takes it unchanged. Their Liberty figures rest on the SRAMs' typical-only timing, so they are estimates.

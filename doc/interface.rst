@@ -239,8 +239,9 @@ bit is set, except where the table says that any write acts. A read of an addres
    * - 0x00
      - ``ID``
      - RO
-     - ``0x0CF10100``
-     - block code ``0x0CF1`` in [31:16], version 1.0 in [15:0]; writes are ignored
+     - ``0x0CF10101``
+     - block code ``0x0CF1`` in [31:16], major version 1 in [15:8] and minor version 1 in [7:0]; writes are
+       ignored
    * - 0x04
      - ``STATUS``
      - RO, W1C
@@ -277,8 +278,27 @@ bit is set, except where the table says that any write acts. A read of an addres
      - RO, any write clears
      - 0
      - [15:0] loops removed by repair, saturating
+   * - 0x20
+     - ``VERTICES``
+     - RO, any write clears
+     - 0
+     - [31:0] vertices taken on the vertex port, wrapping from 0xFFFFFFFF to 0
 
 A context busy bit is high while the context holds a segment. Unused bits read 0.
+
+``VERTICES`` counts the vertices taken on the vertex port, where a vertex is taken at each ``clk_core`` edge at
+which ``vtx_valid`` and ``vtx_ready`` are both high. The block registers the two signals first, as it does every
+input, so a vertex taken at edge t is counted at edge t + 1. It is reset with the other counters by ``rst_cfg_n``
+and kept through ``rst_core_n``. A write clears it at edge C, the first ``clk_core`` edge after the one at which
+``s_axi_bvalid`` rises, so the vertices taken at edge C - 1 and later are counted after the clear and those taken
+up to edge C - 2 are cleared. A read returns the count of the vertices taken up to and including edge E - 3, where
+E is the edge at which ``s_axi_rvalid`` rises.
+
+Software reads ``VERTICES`` after a stripe, while the vertex port is idle, and compares it with the rasterizer's
+count modulo 2^32, so a lost or doubled vertex shows at once. With vertices streaming, a read and a later clear
+leave out the vertices taken between E - 3 and C - 2, so it then compares differences of reads and does not clear.
+After a core reset, which also resets the rasterizer, it clears ``VERTICES`` before traffic starts again. Release
+1.0 has no ``VERTICES``: its ``ID`` reads ``0x0CF10100``, and offset 0x20 answers ``SLVERR`` there.
 
 Requests that meet
 ------------------
@@ -294,6 +314,14 @@ The table gives the outcome wherever two requests can meet on one address or res
      - the read returns the value from before the write
    * - a write that clears a counter in the ``clk_core`` cycle of an event that counts
      - the clear acts first, so the counter reads 1
+   * - a write to ``VERTICES`` whose clear edge C meets the count of a vertex taken at edge C - 1
+     - the clear acts first, so ``VERTICES`` reads 1
+   * - a transfer on the vertex port while ``VERTICES`` holds 0xFFFFFFFF
+     - ``VERTICES`` wraps to 0, where the error counters stay at 0xFFFF
+   * - a read of ``VERTICES`` while vertices stream, ``vtx_ready`` high or low
+     - the read returns the count of the vertices taken up to edge E - 3; those taken later show in the next read
+   * - a read and a write of ``VERTICES`` accepted in the same ``clk_cfg`` cycle
+     - the read returns the count from before the clear
    * - a ``STATUS`` write of 1 to a flag in the cycle of a new event of that flag
      - the flag stays set
    * - a ``clk_cfg`` strobe (a register write or clear) seen by the ``clk_core`` domain
@@ -320,6 +348,9 @@ The table gives the outcome wherever two requests can meet on one address or res
      - ``clk_cfg`` stays high for one more ``clk_core`` cycle, and register accesses in flight on the fabric side
        must not span it (the chip aligns the phase before it releases ``rst_cfg_n``)
    * - ``rst_core_n`` alone
-     - as in section Resets; ``STATUS[7:0]`` reads 0 while it is asserted
+     - as in section Resets; ``STATUS[7:0]`` reads 0 while it is asserted; ``VERTICES`` keeps its count, and no
+       vertex is taken while ``vtx_valid`` is low
    * - ``rst_cfg_n`` alone
-     - as in section Resets; segments in flight keep the tolerance and depth limit they loaded
+     - as in section Resets; segments in flight keep the tolerance and depth limit they loaded; ``VERTICES`` holds
+       0 at every edge at which the synchronized reset is high, though vertices go on leaving, and counts at the
+       first edge after it ends the vertex taken at the edge before

@@ -34,9 +34,11 @@ set checks [lookup $run checks]
 set run_folder [file dirname $run_report]
 set written [clock format [file mtime $run_report] -format "%Y-%m-%d %H:%M UTC" -gmt 1]
 
+# Hand-off reports come from the build of a clean commit, which they name.
 set commit [exec git rev-parse --short HEAD]
 if {[exec git status --porcelain --untracked-files=no] ne ""} {
-  append commit " + uncommitted changes"
+  puts "handoff_reports: the checkout of $commit has uncommitted changes; the reports come from a clean commit"
+  exit 1
 }
 
 set verdict "SIGNOFF [lookup $run verdict]"

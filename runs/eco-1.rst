@@ -1,0 +1,89 @@
+eco-1: the vertex count register as an ECO on release 1.0's routed database
+============================================================================
+
+The ECO of release 1.1 ran in three stages on release 1.0's routed database (``13_final`` of run route-5),
+rebuilt by the flow from the frozen RTL: ``e1_logic`` puts in the ECO logic, places it and joins the clock tree
+and the scan chains, ``e2_repair`` repairs the new logic's timing, and ``e3_route`` routes the new and changed
+nets and fills. The ECO notes give the plan. The three stages took under two minutes together at 8 threads.
+
+What it touched
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - cells added
+     - 214: 209 of the ECO logic (35 scan flops, 174 gates and inverters), 4 buffers on the two new nets
+       over their slew and capacitance limits, 1 hold buffer
+   * - cells moved, removed, resized
+     - 0, 0, 0 (sign-off ``frozen``); 15 of the new cells were resized by repair
+   * - existing nets that gained or lost a pin
+     - 68: the 34 old D nets, 16 register outputs (``awaddr_q``, ``araddr_q``, ``write_accept``, ``read_accept``,
+       ``cfg_phase``, ``cfg_reset``), the two vertex port nets, 7 clock leaves, 6 scan enable nets and the 3 chain
+       links where the new flops joined
+   * - nets rerouted
+     - 293 (sign-off ``frozen``): the 214 new nets, the 68 changed ones and 11 neighbours that the router moved
+   * - clock leaves
+     - error counter leaves 105, 106, 107 and 110 went from 13, 14, 13 and 11 sinks to 15, 20, 24 and 24; the
+       vertex port leaves 542 and 545 from 14 to 15 each; the ``clk_cfg`` leaf 4 from 23 to 24
+   * - scan chains
+     - chain 1 from 1,781 to 1,813 flops (the 32 count flops), chain 6 from 1,781 to 1,783 (the two port
+       registers), chain 7 from 130 to 131 (``vertices_clear``)
+
+The placement legalized the new cells into free sites with every start cell locked. 24 of them went over to
+other rows, the farthest 6.5 um, since the register unit's rows were full nearby. Global routing rerouted 260
+nets, and detailed routing went from 59 violations in its first pass to 0 in its fourth. ``check_wiring`` found
+0 faults and the router's DRC check 0 violations.
+
+.. image:: ../doc/eco-region.png
+   :width: 600
+
+The picture shows the register unit's corner (0 to 64 um by 0 to 44 um) with the ECO's cells in red and the
+start cells in grey; the SRAM is on the right. 207 of the 214 new cells lie in it, most in a free patch east of
+the register unit. The other seven are the two port registers, their gate and the buffers of the long net from
+the vertex port.
+
+Timing through the new logic
+----------------------------
+
+The worst paths through the new logic at SS, on the router's extraction at the end of ``e3_route``:
+
+.. code-block:: text
+
+   Startpoint: u_regs.vertices[1]$_DFF_P_      Endpoint: u_regs.vertices[31]$_DFF_P_    129.69   slack (MET)
+   Startpoint: u_regs.vertices[1]$_DFF_P_      Endpoint: u_regs.vertices[30]$_DFF_P_    134.10   slack (MET)
+   Startpoint: u_regs.vertices[30]$_DFF_P_     Endpoint: u_regs.vertices[11]$_DFF_P_      9.08   hold (MET)
+   Startpoint: u_ring.buffer[0][12]$_DFFE_PP_  Endpoint: u_regs.vertex_ready_q$_DFF_P_   10.86   hold (MET)
+
+The two hold paths are scan shift paths. ``make eco_slack`` compares the slack of the 128 D inputs that the ECO
+changed, or whose clock leaf gained a sink, on release 1.0's database and on the ECO's:
+
+.. code-block:: text
+
+   eco_slack: 128 endpoints; least setup 109.8 ps, least hold 10.5 ps after the ECO
+   eco_slack: largest setup loss 408.6 ps (u_regs.read_snapshot[31]$_DFFE_PP_), largest hold loss 6.3 ps (u_clock_reset.cfg_phase$_DFF_P_)
+
+``read_snapshot[31]`` held only its own value before, since no register had bit 31, and now takes the count's top
+bit through the adder. The mean ``clk_cfg`` arrival rose by 2.2 ps (410.1 to 412.3 ps in the insertion delay
+check): the new wires beside the divider's output add coupling, and its clock-to-output grew by 0.8 ps.
+
+What failed on the way
+----------------------
+
+- The first placement put the count's low bit 114 um from the register unit, pulled by the transfer gate at the
+  vertex port through the mean of its neighbours. Cells that reach only new cells now take the median of their
+  neighbours.
+- The first ECO logic took ``vtx_valid`` at its register's inverted output through a new inverter, which left the
+  port register with no fixed neighbour, and it went to the register unit. ``vtx_valid`` is now taken at the input
+  of its output buffer.
+- The review found that the count took ``vtx_ready`` through a gate into 32 flops (finding E4). The port's valid
+  and ready are now registered first, and the count is one edge later.
+- Hold at ``vertex_ready_q`` missed by 14.7 ps at FF, because the flop takes the ``vtx_ready`` buffer's net
+  directly and that net was held. Hold repair may now buffer a changed existing net ahead of its new load, and one
+  hold buffer mended it.
+- The ``vtx_ready`` port buffer is a hold buffer (``HB2xp67``), which the stage first refused as a port buffer.
+- The floorplan check traces the chains through buffers, and on a routed design (release 1.0's too) the chains
+  run through repaired logic, so it stops. It stays a check of the placed design, and the ECO's chains are
+  flushed by the scan shift simulation.
