@@ -51,7 +51,8 @@ export ECO_START = $(RESULTS_DIR)/13_final.odb
 export ECO_START_CHAINS = $(REPORTS_DIR)/9_scan_chains.txt
 export ECO_START_CELLS = $(ECO_REPORTS_DIR)/start_cells.txt
 export ECO_NETLIST = $(ECO_RESULTS)/vertices_eco.v
-ECO_SETTINGS = SCAN_CHAINS SCAN_FANOUT CTS_CLUSTER_SIZE HOLD_MARGIN HOLD_CELLS DONT_USE_CELLS FILL_CELLS \
+export ECO_LEAF_SINKS = 4
+ECO_SETTINGS = ECO_LEAF_SINKS SCAN_CHAINS SCAN_FANOUT CTS_CLUSTER_SIZE HOLD_MARGIN HOLD_CELLS DONT_USE_CELLS FILL_CELLS \
   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT NUM_CORES
 
 define eco_stage

@@ -227,8 +227,9 @@ check_placement -verbose
 
 # CLOCKS
 # Each count flop hangs on the nearest leaf of those that clock the error counters, the two registers of the
-# vertex port on a leaf of that port's registers, and vertices_clear on the leaf of the counter clear strobes,
-# always within the tree's cluster size.
+# vertex port on a leaf of that port's registers, and vertices_clear on the leaf of the counter clear strobes. A
+# leaf takes at most ECO_LEAF_SINKS new sinks and stays within the tree's cluster size, because every sink it
+# gains makes its old sinks later and its slew slower.
 proc leaf_nets {pattern} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -255,13 +256,15 @@ set core_leaves [concat [leaf_nets {u_regs.counter\\\[[0-3]\\\]*}] [leaf_nets {u
 set cfg_leaves [leaf_nets {u_regs.counter_clear*}]
 puts "clk_core leaves of the error counters and the vertex port: [llength $core_leaves]; clk_cfg leaves of the clear strobes: [llength $cfg_leaves]"
 set clock_report {}
+set added [dict create]
 foreach inst $new_flops {
   set leaves [expr {[dict get $clock_of $inst] eq "clk_core" ? $core_leaves : $cfg_leaves}]
   lassign [inst_center $inst] x y
   set best ""
   set best_distance 1e12
   foreach net $leaves {
-    if {[llength [$net getITerms]] - 1 >= $::env(CTS_CLUSTER_SIZE)} {
+    if {[llength [$net getITerms]] - 1 >= $::env(CTS_CLUSTER_SIZE) \
+        || ([dict exists $added $net] && [dict get $added $net] >= $::env(ECO_LEAF_SINKS))} {
       continue
     }
     lassign [inst_center [net_driver $net]] leaf_x leaf_y
@@ -275,6 +278,7 @@ foreach inst $new_flops {
     error "no leaf with room for [$inst getName]"
   }
   [$inst findITerm CLK] connect $best
+  dict incr added $best
   lappend changed_nets $best
   lappend clock_report "[$inst getName] [$best getName] [format %.1f [microns $best_distance]]"
 }
