@@ -1,64 +1,69 @@
 Beetleweed-CFL hand-off notes
 =============================
 
-The ``cfl`` macro is handed to chip integration as the views below, made from the layout of run route-5 that
-sign-off run signoff-8 passed (commit ``ce4da2f`` with the views and checks of ``7d90760``), and that
-signoff-9 and release-1 passed again from a clean checkout of release 1.0. The chip carries 12 instances of it,
-one per stripe channel. These notes give the views and their checksums, the sign-off's verdict check by check,
-what rests on estimates, what the timing views leave out, and what the chip top must provide.
+The ``cfl`` macro is handed to chip integration as release 1.1: release 1.0's routed layout (run route-5) with
+the vertex count register ``VERTICES`` put in by the ECO of run record eco-1. Sign-off run signoff-10 passed the ECO's
+layout with every project check (commit ``85e534d``). The chip carries 12 instances of the macro, one per stripe channel. These notes give
+the views and their checksums, the sign-off's verdict check by check, what rests on estimates, what the timing
+views leave out, and what the chip top must provide. Ports, pins, outline, clocks and modes are those of release
+1.0.
 
 Views
 -----
 
-The LEF, both Liberty views and the SDC they were written from are committed in ``handoff/``. ``make views``
-writes them from the routed database into ``build/cfl/views``, each Liberty view in a session with only its own
-corner loaded and from the functional constraints without their driving cells, and ``make handoff_views``
-copies them into ``handoff/``. The sign-off's ``rebuilt`` check compares the committed views with the ones that
-each run builds. The GDS, the netlist and the SPEF stay build results of ``make views``.
-
-The sums of the committed views are those of the files in ``handoff/``, and those of the build results are
-from the build of signoff-8. The clean build of signoff-9 gave the same netlist and SPEF, and a GDS that
-differs only in the date fields of its library and structure records, so its sum changes with each build
-(``43684c19393bc676c0a2263a9767ed10e77db95274aca935f6db0d9e6707d9d5`` in signoff-9).
+The LEF, both Liberty views and the SDC they were written from are committed in ``handoff/``. ``make eco_views``
+writes them from the ECO's routed database into ``build/cfl_eco/views``, each Liberty view in a session with only
+its own corner loaded and from the functional constraints without their driving cells, and ``make
+handoff_views`` copies them into ``handoff/`` and prints the sums of all seven. The sign-off's ``rebuilt`` check
+compares the committed views with the ones that each run builds. The GDS, the netlist and the SPEF stay build
+results. The GDS is written again without the date fields of its library and structure records (the step
+``flow/gds_undated.py`` of the GDS rule), so one database gives the same GDS in every build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 64
+   :widths: 26 14 60
 
    * - View
      - Size (bytes)
      - SHA-256
    * - ``handoff/cfl.lef``
-     - 73,128
-     - ``1105bb12279bab140ac6dfb00b6fccf2a65d8e3ac1dd681c5710a562af089662``
+     - 73,132
+     - ``f4846d18a2f94ef09143d954f1f874b2f6b6a521f2ec52020d33fdf7c35c0a3d``
    * - ``handoff/cfl_ss.lib``
-     - 1,221,547
-     - ``6dc921e57920e13c76ab9be5b5c300cadab8cf4116d9fe384f5f71fff0611fc9``
+     - 1,221,877
+     - ``faf2652585fe4c44e76d8e8ee62ba52effbeb6033637a54a2dccc6f59fa1b577``
    * - ``handoff/cfl_ff.lib``
-     - 1,231,847
-     - ``8ba5a990b9ac5fd9c29babbf4a006140f708a4799795eb015c68b983a7e86c75``
+     - 1,229,887
+     - ``88b0c2586e4b2f7b5a5adfdf42ebc24029dc5d3db63f7201f267584b36c41599``
    * - ``handoff/cfl.sdc``
-     - 158,684
-     - ``bc716cb2c98c7c31f9078d5e55bce97cb9716b4ab9a0268f1799aa44889d3e06``
-   * - ``build/cfl/views/cfl.gds``
-     - 115,498,690
-     - ``7ce106f09f736d2d60d702429a7716d2017fe5fa6683f6aa812f5086545c8c18``
-   * - ``build/cfl/views/cfl.v``
-     - 8,089,063
-     - ``9484e7030631e0353e772c39c925c9d133bf2c26bc8525a21de4ab9383e39d41``
-   * - ``build/cfl/views/cfl.spef``
-     - 47,782,227
-     - ``ab10ad4961718a0d9740b13290d5af73c9782f0016ecb60bc22fe7a1e74dba3d``
+     - 158,688
+     - ``7d52ff8906155b4a6046fb9751c52561a57d706466a214710735f420317649b5``
+   * - ``build/cfl_eco/views/cfl.gds``
+     - 115,785,886
+     - ``567a58a1e4aa0d015609457c9bb60a998167068eee0b66613f58f97ac82fe65d``
+   * - ``build/cfl_eco/views/cfl.v``
+     - 8,118,496
+     - ``5af52573313351390868ee513c50dfe21f5de91fc5cdec9c5a21c5fe7cefad4e``
+   * - ``build/cfl_eco/views/cfl.spef``
+     - 47,975,384
+     - ``de1c6119e87d2f9324307d2e0a7321cb257b3402e8b6ae73e4d64775a6849e23``
 
-The timing, drop and Vt reports in ``handoff/`` (``timing_ss.rpt``, ``timing_ff.rpt``, ``ir_drop.rpt``,
-``vt_mix.rpt``) each name the run and commit that made them.
+The LEF equals release 1.0's but for its first line, which names the make target. The Liberty views differ from
+release 1.0's in the arcs of ``vtx_valid`` and ``vtx_ready``, which now also reach the new port registers, and
+in small changes of the register port's arcs. Release 1.0's views are kept in ``handoff/release-1.0/``, and
+``signoff/cfl.toml`` still signs release 1.0 off against them.
+
+The timing, drop and Vt reports (``timing_ss.rpt``, ``timing_ff.rpt``, ``ir_drop.rpt``, ``vt_mix.rpt``) come
+from the build of a clean commit, which each names, and ``make handoff_reports`` refuses to write them from a
+checkout with uncommitted changes. Release 1.0's are in ``handoff/release-1.0/``.
 
 Sign-off
 --------
 
-``signoff run signoff/cfl.toml`` judges the routed design in modes ``func`` and ``shift`` at SS, TT and FF,
-with parasitics extracted from the layout and 5% OCV. Figures are from run signoff-8; SS is the slow corner
-(0.63 V, 100 C) at which the targets are set.
+``signoff run signoff/cfl_eco.toml`` judges the ECO's routed design in modes ``func`` and ``shift`` at SS, TT and
+FF, with parasitics extracted from the layout and 5% OCV. Its bench runs the patched RTL and testbench, and its
+netlist is paired with the resynthesized patched RTL. Figures are from run signoff-10; SS is the slow corner (0.63 V,
+100 C) at which the targets are set.
 
 .. list-table::
    :header-rows: 1
@@ -67,95 +72,107 @@ with parasitics extracted from the layout and 5% OCV. Figures are from run signo
    * - Check
      - Result
    * - lock, goals
-     - the locked limits are included unchanged; die area 32,006.8 um2 within the outline goal of 32,006 to
-       32,008 um2; step rate 100% (at least 99%)
+     - the locked limits are included unchanged; die area 32,006.8 um2 within the outline goal of 32,006 to 32,008
+       um2; step rate 100% (at least 99%); the ECO goals: 214 cells added (at most 400), 0 moved (at most 0), 298
+       nets rerouted (at most 1,500)
+   * - frozen
+     - placement, pins, pin order and outline against release 1.0's routed DEF: 0 changes each; 214 cells added, 0
+       removed, resized or moved, 298 nets rerouted
    * - design, bench, coverage
-     - 15 testbench runs pass on the RTL; 100% of lines (832) and branches (288)
+     - the 12 runs of the patched testbench pass on the patched RTL, the register run with the directed cases of
+       ``VERTICES``; 100% of lines (843) and branches (291)
    * - mutants
-     - 29 of 30 caught, 20 of 20 in control logic; the survivor is proved equivalent by the project
+     - 29 of 30 caught, 20 of 20 in control logic; the survivor is the mutant of release 1.0 in the repair unit,
+       which the patch leaves unchanged, proved equivalent by the project
    * - gatesim
-     - every run passes on the synthesized and the final netlist from three random starts and from all ones
+     - every run passes on the resynthesized and the final netlist from three random starts and from all ones
    * - size, structure
-     - 51,815 cells (at most 150,000); no unlisted latch, loop, constant output or unread input
+     - 52,093 cells (at most 150,000); no unlisted latch, loop, constant output or unread input
    * - equiv, rtl
-     - the final netlist equals the synthesized one (115 outputs, 12,603 registers); against the RTL all outputs,
-       clocks, resets and macro inputs are proved, and 12,116 of 12,603 registers' next states, with the rest
-       compared over 64 random runs of 20,000 cycles
+     - the ECO's netlist equals the resynthesized patched RTL (115 outputs, 12,638 register next states, 12,632
+       clocks and resets, 1,020 macro inputs); against the patched RTL all outputs, clocks, resets and macro
+       inputs are proved, and 12,154 of 12,638 registers' next states, with 484 of 39,037 compare points over 64
+       random runs of 20,000 cycles
    * - crossings
      - the two reset synchronizers, in both modes; no unlisted crossing
    * - placement, macros, grid, routing
-     - legal placement; six SRAMs inside the die and on the grid; every supply pin connected; 0 of 64,550
-       signal nets open, 0 rule violations
+     - legal placement; six SRAMs inside the die and on the grid; every supply pin connected; no open, short or
+       rule violation
    * - power, ir
-     - 62.2 mW on the workload at TT (41.3 mW in the SRAMs); static drop 0.48% (3.39 mV) on VDD and 0.44%
-       (3.11 mV) on VSS, fed over the 41 M9 pin shapes of each rail (estimates)
+     - 62.25 mW on the workload at TT (41.3 mW in the SRAMs); static drop 0.48% (3.39 mV) on VDD and 0.44% (3.11
+       mV) on VSS, fed over the 41 M9 pin shapes of each rail (estimates)
    * - drc, lvs
      - no marker beyond a stock block's (below); LVS clean
    * - corners, parasitics
      - SS with maximum RC, TT, FF with minimum RC; every loaded net annotated
    * - slack
-     - setup +62.0 ps at SS, +275.5 at TT, +339.4 at FF in mode ``func``; hold +25.9 ps at SS, +17.3 at TT,
-       +10.2 at FF; mode ``shift`` +537.9 ps setup at SS and the same hold figures
+     - setup +62.0 ps at SS, +263.4 at TT, +330.9 at FF in mode ``func``; hold +21.0 ps at SS, +13.0 at TT, +6.3
+       at FF; mode ``shift`` +537.9 ps setup at SS and the same hold figures
    * - clocks
-     - port registers within 7.2 ps of the mean arrival in mode ``func`` (limit 58.8 ps); clock slew 29.9 ps
-       (limit 60 ps); mean arrival 343.8 ps on ``clk_core`` and 410.1 ps on ``clk_cfg`` at SS
+     - port registers within 6.0 ps of the mean arrival in mode ``func`` (limit 58.8 ps); clock slew 30.8 ps
+       (limit 60 ps); mean arrival 344.0 ps on ``clk_core`` and 412.7 ps on ``clk_cfg`` at SS
    * - electrical
      - no slew, capacitance or fanout over its limit; every switching port has a buffer
    * - sdc, constrained, exceptions
-     - periods, uncertainty, derates and port budgets no easier than the specification's; nothing
-       unconstrained; 5 exceptions, each with its reason
+     - periods, uncertainty, derates and port budgets no easier than the specification's; nothing unconstrained; 5
+       exceptions, each with its reason
    * - rebuilt
      - the four committed views equal the ones just built
    * - faults
-     - all eight planted faults are caught by the runs that the review table names
-   * - frozen
-     - not applicable: "the configuration freezes nothing" (no ECO was asked for)
+     - all eleven planted faults are caught: the eight of the high-severity review findings by the runs that the
+       review table names, and the three of the count (``count_without_ready``, ``clear_drops_transfer``,
+       ``old_id``) by the register run
    * - antenna
      - not applicable: "the kit has no antenna rules"
    * - levels
-     - not applicable: "no macro is a hardened block with a gds and no netlist" (the SRAMs are the only
-       macros)
+     - not applicable: "no macro is a hardened block with a gds and no netlist" (the SRAMs are the only macros)
    * - record
-     - not applicable in signoff-8, which wrote its 16 figures to ``runs/signoff.csv``; a run without
+     - in signoff-10 not applicable, since it wrote its 16 figures to ``runs/signoff.csv``; a run without
        ``--record`` compares its figures with that file
 
 DRC markers that a stock block also has
 ---------------------------------------
 
 The kit's DRC deck reports markers on every block that the flow builds from the kit's cells and grid. The
-sign-off passes the DRC check when the layout has no class of marker that a stock block lacks. The deck ran on
-68 of the die's 336 windows, which the sign-off draws at random, and found 51,211 markers, all in 14 rules that
-stock blocks break too. The other 268 windows were not checked in this run.
+sign-off passes the DRC check when the layout has no class of marker that a stock block lacks. Each run draws
+68 of the die's 336 windows at random, and ``--seed`` draws others.
+Sign-off run signoff-10 read 68 windows of release 1.1's GDS and found 50,830 markers, all in the 15 rules below,
+which stock blocks break too. A window of release 1.0's GDS that the ECO left alone, with no changed cell or wire
+within 1 um of it (264 of the 336), holds the same shapes in release 1.1's GDS, so its reads count for both. At
+this commit 110 of the 336 windows have been read for release 1.1 (signoff-10 on release 1.1's GDS, signoff-8 and
+one more seed on release 1.0's), with no marker outside the stock rules; the other 226 have not been checked.
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
-     - Markers
+     - Markers in signoff-10
    * - V5.M6.AUX.2
-     - 13,701
-   * - V7.M8.AUX.2
-     - 9,043
+     - 13,489
    * - M8.W.2
-     - 9,041
+     - 8,987
+   * - V7.M8.AUX.2
+     - 8,987
    * - V2.M3.AUX.2
-     - 8,863
+     - 8,807
    * - M1.S.2
-     - 4,081
+     - 4,088
    * - LIG.S.4-5
-     - 4,052
+     - 4,059
    * - M4.S.5
-     - 1,872
+     - 1,866
    * - M5.S.5
-     - 492
+     - 480
    * - M4.S.3
-     - 31
+     - 30
    * - M4.S.4
-     - 17
+     - 16
    * - GATE.S.1
      - 11
    * - LIG.LISD.S.7
      - 4
+   * - M8.S.8
+     - 3
    * - M9.S.8
      - 2
    * - V0.S.1
@@ -167,15 +184,21 @@ Estimates
 The SRAM macros (``fakeram7_64x256`` and ``fakeram_256x64``) have one typical timing view, which stands for SS,
 TT and FF alike, with twice the derate of the cells (10%). Every figure that rests on them is an estimate: the
 timing of paths into and out of the SRAMs, the hold buffers on their inputs, the Liberty arcs of the macro that
-pass through them, the power (41 of the 62 mW are the SRAMs' 6 mW each, as the requirements give) and the static
-drop.
+pass through them, the power (41 of the 62 mW are the SRAMs' 6 mW each, as the requirements give)
+and the static drop.
 
 What the timing views leave out
 -------------------------------
 
 The drop-in check (``make check_dropin``) reads only the committed LEF and Liberty views into a small chip-side
 top and times every interface path against flops of the kit at SS and at FF. It found no pin on a wrong edge or
-layer. The views leave out the following, and the chip top must allow for each:
+layer. At FF the neighbours' registers are taken to be clocked where a tree built for the integration notes'
+figures lands if it scales like the macro's own clock path: 204.4 ps on ``clk_core`` and 245.2 ps on
+``clk_cfg``. The least output hold margin at FF is 13.2 ps at ``s_axi_rdata[29]``, on the register
+port, and 27.9 ps on the vertex port. The register port's margin rests on the fabric's ``clk_cfg``
+registers being clocked no later at FF than 245.2 ps, the macro's own ``clk_cfg`` path scaled; a fabric clocked
+13.2 ps later than that would miss hold there. The views leave out the following, and the chip
+top must allow for each:
 
 - There is no ``clk_cfg`` pin. The AXI4-Lite arcs count from ``clk_core``, so the chip's timing must give the
   paths between its ``clk_cfg`` fabric and the ``s_axi_*`` pins two ``clk_core`` cycles
@@ -211,6 +234,8 @@ From the integration notes, the chip top must:
 - reset the whole ``clk_core`` domain of the channel with ``rst_core_n``, and the fabric's side of the register
   port with ``rst_cfg_n``;
 - keep the ``seg_slot_ready`` rule of the interface specification;
+- let software compare ``VERTICES`` with the rasterizer's count after each stripe, and clear it after a core
+  reset;
 - land its grid or bumps on the macro's M9 straps, ``VDD`` and ``VSS``, and keep its own drop to them within
   1.5% of 0.7 V a rail, since the macro takes the other 1.5%;
 - run scan with ``clk_core`` at 100 MHz, and strobe every ``scan_out`` once in each 10 ns cycle.

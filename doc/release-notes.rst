@@ -1,6 +1,56 @@
 Beetleweed-CFL release notes
 ============================
 
+Release 1.1
+-----------
+
+Release 1.1 of the ``cfl`` macro is the commit that adds this section: release 1.0's routed layout with the vertex count
+register ``VERTICES`` (offset 0x20) put in by a functional ECO (run record eco-1), and ``ID`` version 1.1
+(``0x0CF10101``). Ports, pins, outline, clocks and modes are those of release 1.0. ``make signoff`` in a checkout
+of ``85e534d`` rebuilt release 1.0's database, applied the ECO and gave SIGNOFF PASS for ``signoff/cfl_eco.toml``
+with every project check passing (signoff-10). The
+hand-off notes give the sign-off check by check and what the chip top must provide.
+
+Views
+~~~~~
+
+The LEF, the Liberty views and their SDC are committed in ``handoff/``. The GDS, the netlist and the SPEF are
+build results of ``make eco_views`` in ``build/cfl_eco/views``. The GDS is written without time stamps, so its
+sum holds for every build of this commit.
+
+- ``handoff/cfl.lef``: 73,132 bytes, ``f4846d18a2f94ef09143d954f1f874b2f6b6a521f2ec52020d33fdf7c35c0a3d``
+- ``handoff/cfl_ss.lib``: 1,221,877 bytes, ``faf2652585fe4c44e76d8e8ee62ba52effbeb6033637a54a2dccc6f59fa1b577``
+- ``handoff/cfl_ff.lib``: 1,229,887 bytes, ``88b0c2586e4b2f7b5a5adfdf42ebc24029dc5d3db63f7201f267584b36c41599``
+- ``handoff/cfl.sdc``: 158,688 bytes, ``7d52ff8906155b4a6046fb9751c52561a57d706466a214710735f420317649b5``
+- ``build/cfl_eco/views/cfl.gds``: 115,785,886 bytes, ``567a58a1e4aa0d015609457c9bb60a998167068eee0b66613f58f97ac82fe65d``
+- ``build/cfl_eco/views/cfl.v``: 8,118,496 bytes, ``5af52573313351390868ee513c50dfe21f5de91fc5cdec9c5a21c5fe7cefad4e``
+- ``build/cfl_eco/views/cfl.spef``: 47,975,384 bytes, ``de1c6119e87d2f9324307d2e0a7321cb257b3402e8b6ae73e4d64775a6849e23``
+
+What changed
+~~~~~~~~~~~~
+
+- The register ``VERTICES`` and ``ID`` ``0x0CF10101``, as the interface specification gives them.
+- 214 cells added to release 1.0's routed layout, none moved, removed or resized, and 298 nets
+  rerouted. The LEF is unchanged but for its first line; the Liberty views differ at ``vtx_valid``,
+  ``vtx_ready`` and, slightly, the register port.
+- Hand-off reports come from the build of a clean commit.
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of release 1.0 below hold for release 1.1 too, with these changes and additions:
+
+- The drc check reads 68 of the die's 336 windows a run. For release 1.1, 110 windows have been read so far,
+  counting release 1.0's reads of the windows that the ECO left alone, and the other 226 have not been checked
+  (hand-off notes, section DRC markers that a stock block also has).
+- The ``VERTICES`` wrap from 0xFFFFFFFF to 0 is not simulated; it rests on the RTL's 32-bit sum and the
+  equivalence proofs.
+- The least output hold margin at FF in the drop-in check is 13.2 ps on ``s_axi_rdata[29]`` (12.2 ps
+  in release 1.0, whose notes named 27.5 ps on ``vtx_data``, the least of the vertex port only). It rests on the
+  fabric's ``clk_cfg`` registers being clocked no later than 245.2 ps at FF.
+- The hold slack at FF is +6.3 ps, against +10.2 ps in release 1.0, because the clock leaves that took the new
+  flops clock their old sinks a little later.
+
 Release 1.0
 -----------
 
@@ -13,14 +63,14 @@ signoff/cfl.toml --release`` in the same checkout gave SIGNOFF PASS with 31 chec
 Views
 ~~~~~
 
-The LEF, the Liberty views and their SDC are committed in ``handoff/``. The GDS, the netlist and the SPEF are
+The LEF, the Liberty views and their SDC are committed in ``handoff/release-1.0/``. The GDS, the netlist and the SPEF are
 build results of ``make views`` in ``build/cfl/views``. The hand-off notes list every view with its size and
 SHA-256 sum. The committed ones:
 
-- ``handoff/cfl.lef``: ``1105bb12279bab140ac6dfb00b6fccf2a65d8e3ac1dd681c5710a562af089662``
+- ``handoff/release-1.0/cfl.lef``: ``1105bb12279bab140ac6dfb00b6fccf2a65d8e3ac1dd681c5710a562af089662``
 - ``handoff/cfl_ss.lib``: ``6dc921e57920e13c76ab9be5b5c300cadab8cf4116d9fe384f5f71fff0611fc9``
 - ``handoff/cfl_ff.lib``: ``8ba5a990b9ac5fd9c29babbf4a006140f708a4799795eb015c68b983a7e86c75``
-- ``handoff/cfl.sdc``: ``bc716cb2c98c7c31f9078d5e55bce97cb9716b4ab9a0268f1799aa44889d3e06``
+- ``handoff/release-1.0/cfl.sdc``: ``bc716cb2c98c7c31f9078d5e55bce97cb9716b4ab9a0268f1799aa44889d3e06``
 
 The build results of signoff-8. The clean build of release 1.0 (signoff-9) gave the same netlist and SPEF and
 a GDS that differs only in its date fields, with the sum

@@ -129,3 +129,12 @@ eco_pictures: $(ECO_RESULTS)/final.def
 	@convert mvg:$(ECO_REPORTS_DIR)/eco_region.mvg -resize 800x -colors 16 PNG8:$(ECO_PICTURE)
 	@echo "eco_pictures: $(PICTURE) and $(ECO_PICTURE) from $<, $$(wc -l < $(ECO_REPORTS_DIR)/new_cells.txt) new cells"
 .PHONY: eco_pictures
+
+# The same routed netlist against the frozen RTL of release 1.0 must fail, on the ECO's changes.
+eco_equivalence_case: $(ECO_RESULTS)/final_eq.v
+	@$(call equivalence_design,eco_routed_case,$<,$(RESULTS_DIR)/synth/stages,$(RTL_FILES)) \
+	  > $(ECO_RESULTS)/equivalence_case.txt 2>&1; status=$$?; cat $(ECO_RESULTS)/equivalence_case.txt; \
+	  if test $$status -eq 1 && grep -q 'NOT-EQUIVALENT' $(ECO_RESULTS)/equivalence_case.txt; then \
+	    echo "eco_equivalence: fails against release 1.0's RTL as it must"; \
+	  else echo "eco_equivalence: no failing proof against release 1.0's RTL"; exit 1; fi
+.PHONY: eco_equivalence_case

@@ -197,3 +197,23 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0 beyond stock
      - 16,458 (cells and SRAMs)
      - release-1
+   * - eco-1
+     - ``85e534d``
+     - release 1.1: ECO of ``VERTICES`` on route-5's database, 214 cells added, 298 nets rerouted
+     - +55.4 (router's extraction, SS)
+     - 0
+     - +7.0
+     - 0 (incremental)
+     - 0
+     - 16,486 (cells and SRAMs)
+     - eco-1
+   * - signoff-10
+     - ``85e534d``
+     - whole sign-off of ``signoff/cfl_eco.toml`` with ``--record``, own checks on the ECO
+     - +62.0 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 16,486 (cells and SRAMs)
+     - signoff-10
