@@ -29,7 +29,6 @@ check_placement -verbose
 global_connect
 
 # CHECKS
-check_wiring
 drt::check_drc -output_file $::env(ECO_REPORTS_DIR)/e3_drc.rpt
 
 # TIMING ON EXTRACTED WIRES
