@@ -138,3 +138,11 @@ eco_equivalence_case: $(ECO_RESULTS)/final_eq.v
 	    echo "eco_equivalence: fails against release 1.0's RTL as it must"; \
 	  else echo "eco_equivalence: no failing proof against release 1.0's RTL"; exit 1; fi
 .PHONY: eco_equivalence_case
+
+# DRC WINDOWS
+# The windows of the sign-off's DRC grid that the ECO can have changed, within 1 um of a cell or wire that differs
+# from release 1.0's routed DEF. A window outside them holds the same shapes in both GDS files.
+eco_windows: $(ECO_RESULTS)/final.def
+	@python3 scripts/eco_windows.py $(RESULTS_DIR)/final.def $< $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  | tee $(ECO_REPORTS_DIR)/eco_windows.txt
+.PHONY: eco_windows
