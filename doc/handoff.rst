@@ -3,7 +3,8 @@ Beetleweed-CFL hand-off notes
 
 The ``cfl`` macro is handed to chip integration as release 1.1: release 1.0's routed layout (run route-5) with
 the vertex count register ``VERTICES`` put in by the ECO of run record eco-1. Sign-off run signoff-10 passed the ECO's
-layout with every project check (commit ``85e534d``). The chip carries 12 instances of the macro, one per stripe channel. These notes give
+layout with every project check (commit ``85e534d``), and signoff-11 passed it again from a clean checkout of the
+release commit ``cb2ceb0``, with the release bars. The chip carries 12 instances of the macro, one per stripe channel. These notes give
 the views and their checksums, the sign-off's verdict check by check, what rests on estimates, what the timing
 views leave out, and what the chip top must provide. Ports, pins, outline, clocks and modes are those of release
 1.0.
@@ -53,9 +54,10 @@ release 1.0's in the arcs of ``vtx_valid`` and ``vtx_ready``, which now also rea
 in small changes of the register port's arcs. Release 1.0's views are kept in ``handoff/release-1.0/``, and
 ``signoff/cfl.toml`` still signs release 1.0 off against them.
 
-The timing, drop and Vt reports (``timing_ss.rpt``, ``timing_ff.rpt``, ``ir_drop.rpt``, ``vt_mix.rpt``) come
-from the build of a clean commit, which each names, and ``make handoff_reports`` refuses to write them from a
-checkout with uncommitted changes. Release 1.0's are in ``handoff/release-1.0/``.
+The timing, drop and Vt reports in ``handoff/`` (``timing_ss.rpt``, ``timing_ff.rpt``, ``ir_drop.rpt``,
+``vt_mix.rpt``) come from the clean build of ``cb2ceb0`` (signoff-11), which each names, and ``make
+handoff_reports`` refuses to write them from a checkout with uncommitted changes. Release 1.0's are in
+``handoff/release-1.0/``.
 
 Sign-off
 --------
@@ -133,50 +135,63 @@ netlist is paired with the resynthesized patched RTL. Figures are from run signo
 DRC markers that a stock block also has
 ---------------------------------------
 
-The kit's DRC deck reports markers on every block that the flow builds from the kit's cells and grid. The
-sign-off passes the DRC check when the layout has no class of marker that a stock block lacks. Each run draws
-68 of the die's 336 windows at random, and ``--seed`` draws others.
-Sign-off run signoff-10 read 68 windows of release 1.1's GDS and found 50,830 markers, all in the 15 rules below,
-which stock blocks break too. A window of release 1.0's GDS that the ECO left alone, with no changed cell or wire
-within 1 um of it (264 of the 336), holds the same shapes in release 1.1's GDS, so its reads count for both. At
-this commit 110 of the 336 windows have been read for release 1.1 (signoff-10 on release 1.1's GDS, signoff-8 and
-one more seed on release 1.0's), with no marker outside the stock rules; the other 226 have not been checked.
+The kit's DRC deck reports markers on every block that the flow builds from the kit's cells and grid. The sign-off
+passes the DRC check when the layout has no class of marker that a stock block lacks. Each run draws 68 of the
+die's 336 windows at random, and ``--seed`` draws others. Window cCrR is column C from the west and row R from the
+south of the die cut in 21 x 16. Release 1.1's GDS was read in nine runs: signoff-10 (the default draw, which
+signoff-11 repeats) and the seeds 41, 2, 23, 14, 46, 26, 22 and 6, each with its own ``--out``. Together they read
+222 of the 336 windows. Release 1.0's GDS was read in nine runs (signoff-8 and the seeds 42, 41, 14, 15, 3, 4, 1
+and 11), 234 windows. ``make eco_windows`` finds 72 windows within 1 um of a cell or wire that the ECO changed;
+the other 264 hold the same shapes in both GDS files, so 20 windows read only on release 1.0's GDS count for
+release 1.1 as well. The union is 242 of the 336 windows, and no run found a marker outside the stock rules. The
+94 windows never read lie over the SRAMs and along the die's edges, where the check's draw rarely falls: in the 33
+draws seen, 75 windows never came up. They are not checked. The markers of eight of the release 1.1 runs (seed 6
+aside), each counted once by ``scripts/drc_union.py``:
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
-     - Markers in signoff-10
+     - Markers
    * - V5.M6.AUX.2
-     - 13,489
-   * - M8.W.2
-     - 8,987
+     - 35,937
    * - V7.M8.AUX.2
-     - 8,987
+     - 27,126
+   * - M8.W.2
+     - 27,114
    * - V2.M3.AUX.2
-     - 8,807
+     - 25,980
    * - M1.S.2
-     - 4,088
+     - 11,921
    * - LIG.S.4-5
-     - 4,059
+     - 11,840
    * - M4.S.5
-     - 1,866
+     - 4,108
    * - M5.S.5
-     - 480
-   * - M4.S.3
-     - 30
-   * - M4.S.4
-     - 16
-   * - GATE.S.1
-     - 11
+     - 1,122
    * - LIG.LISD.S.7
-     - 4
+     - 804
+   * - V0.S.1
+     - 216
+   * - M4.S.3
+     - 86
+   * - GATE.S.1
+     - 77
+   * - M4.S.4
+     - 36
    * - M8.S.8
-     - 3
+     - 21
    * - M9.S.8
      - 2
-   * - V0.S.1
-     - 1
+   * - V1.S.4
+     - 2
+
+Windows never read: c0r0 c4r0 c6r0 c9r0 c11r0 c12r0 c13r0 c14r0 c15r0 c17r0 c18r0 c19r0 c0r1 c1r1 c4r1 c5r1 c6r1
+c10r1 c11r1 c13r1 c15r1 c16r1 c17r1 c18r1 c19r1 c20r1 c0r2 c1r2 c4r2 c5r2 c6r2 c11r2 c12r2 c13r2 c15r2 c18r2 c19r2
+c20r2 c5r3 c11r3 c12r3 c13r3 c17r3 c18r3 c4r4 c5r4 c6r4 c11r4 c12r4 c13r4 c17r4 c20r6 c20r7 c20r9 c4r11 c5r11
+c6r11 c14r11 c17r11 c18r11 c6r12 c18r12 c0r13 c1r13 c2r13 c3r13 c4r13 c5r13 c14r13 c17r13 c18r13 c19r13 c20r13
+c0r14 c3r14 c4r14 c5r14 c6r14 c7r14 c14r14 c17r14 c20r14 c0r15 c1r15 c2r15 c3r15 c4r15 c6r15 c8r15 c13r15 c14r15
+c15r15 c19r15 c20r15.
 
 Estimates
 ---------

@@ -4,11 +4,13 @@ Beetleweed-CFL release notes
 Release 1.1
 -----------
 
-Release 1.1 of the ``cfl`` macro is the commit that adds this section: release 1.0's routed layout with the vertex count
+Release 1.1 of the ``cfl`` macro is commit ``cb2ceb0``, which added this section: release 1.0's routed layout with the vertex count
 register ``VERTICES`` (offset 0x20) put in by a functional ECO (run record eco-1), and ``ID`` version 1.1
 (``0x0CF10101``). Ports, pins, outline, clocks and modes are those of release 1.0. ``make signoff`` in a checkout
 of ``85e534d`` rebuilt release 1.0's database, applied the ECO and gave SIGNOFF PASS for ``signoff/cfl_eco.toml``
-with every project check passing (signoff-10). The
+with every project check passing (signoff-10). ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+``cb2ceb0`` gave SIGNOFF PASS with the release bars and nothing open, every project check passing, and the same
+views byte for byte (signoff-11). The
 hand-off notes give the sign-off check by check and what the chip top must provide.
 
 Views
@@ -40,9 +42,10 @@ Known limits
 
 The known limits of release 1.0 below hold for release 1.1 too, with these changes and additions:
 
-- The drc check reads 68 of the die's 336 windows a run. For release 1.1, 110 windows have been read so far,
-  counting release 1.0's reads of the windows that the ECO left alone, and the other 226 have not been checked
-  (hand-off notes, section DRC markers that a stock block also has).
+- The drc check reads 68 of the die's 336 windows a run, drawn at random. Over 18 runs on the two GDS files, 242
+  windows have been read for release 1.1 (release 1.0's reads counting where the ECO changed nothing), with no
+  marker outside the stock rules. The other 94, over the SRAMs and along the die's edges, where the draw rarely
+  falls, are not checked (hand-off notes, section DRC markers that a stock block also has).
 - The ``VERTICES`` wrap from 0xFFFFFFFF to 0 is not simulated; it rests on the RTL's 32-bit sum and the
   equivalence proofs.
 - The least output hold margin at FF in the drop-in check is 13.2 ps on ``s_axi_rdata[29]`` (12.2 ps

@@ -35,8 +35,8 @@ What it touched
 
 The placement legalized the new cells into free sites with every start cell locked. 24 of them went over to
 other rows, the farthest 6.5 um, since the register unit's rows were full nearby. Global routing rerouted 264
-nets, and detailed routing went from 91 violations in its first pass to 0 in its fourth. ``check_wiring`` found
-0 faults and the router's DRC check 0 violations.
+nets, and detailed routing went from 91 violations in its first pass to 0 in its fourth. The router's own DRC
+check of the whole layout found 0 violations, and the sign-off's routing check found no open or short.
 
 .. image:: ../doc/eco-region.png
    :width: 600

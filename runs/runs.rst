@@ -217,3 +217,13 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0 beyond stock
      - 16,486 (cells and SRAMs)
      - signoff-10
+   * - signoff-11
+     - ``cb2ceb0``, clean checkout
+     - make signoff with ``--release``: release 1.0's flow, the ECO, views, whole sign-off, own checks; release 1.1
+     - +62.0 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 16,486 (cells and SRAMs)
+     - signoff-11

@@ -20,14 +20,14 @@ jobs, and then the project's own checks on the ECO's layout, netlist and chain r
    SIGNOFF PASS cfl_eco: 31 passed; not applicable: antenna, levels, record
    check_sim_cases: all 5 bad cases fail as they must
    PASS check_dropin
-   eqcheck eco_routed: exit 0 after 29 s
    signoff: 0 of 10 steps failed
 
 ``frozen`` compared placement, pins, pin order and outline with release 1.0's routed DEF and found no change,
 with 214 cells added, none removed, resized or moved, and 298 nets rerouted, inside the goals of at most 400, 0
 and 1,500. ``equiv`` paired the ECO's netlist with the resynthesized patched RTL register by register (12,638
-next states), and the project's proof of the routed ECO netlist against the patched RTL ended EQUIVALENT. The
-same netlist against release 1.0's RTL ends NOT-EQUIVALENT on ``s_axi_rdata[0]`` with the new registers
+next states), and the project's proof of the routed ECO netlist against the patched RTL ended equivalent in 29 s
+(``make eco_equivalence``; its lines are in ``tools/logs/eco_equivalence.txt``). The
+same netlist against release 1.0's RTL ends not equivalent on ``s_axi_rdata[0]`` with the new registers
 unpaired (``make eco_equivalence_case``), as it must.
 
 The mutants check drew its 50 mutants from the patched RTL. The one survivor is release 1.0's in the repair unit,
