@@ -3,18 +3,16 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 MACRO_MODELS = model/fakeram7_64x256.sv model/fakeram_256x64.sv
 FUNC_SDC = constraints/cfl_func.sdc
 SIGNOFF_CONFIG = signoff/cfl.toml
-ECO_CONFIG = signoff/cfl_eco.toml
 
 include tools/tools.mk
 include flow/flow.mk
 include scripts/sim_checks.mk
 include scripts/handoff.mk
 include scripts/dropin.mk
-include eco/eco.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: synth equivalence equivalence_placed flow_check early bench signoff signoff_run eco_signoff_run signoff_release_1_0 \
-  final_checks ci ci_function ci_eco_function ci_flow ci_equivalence ci_early ci_layout
+.PHONY: synth equivalence equivalence_placed flow_check early bench signoff signoff_run \
+  final_checks ci ci_function ci_flow ci_equivalence ci_early ci_layout
 
 # SYNTHESIS
 synth: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc
@@ -58,35 +56,10 @@ OWN_CHECKS = check_layout check_utilization final_checks check_insertion_delay c
 final_checks: $(FINAL_DEF)
 	@$(MAKE) --no-print-directory LAYOUT_DEF=$< check_rf_distance check_vt_mix
 
-# Release 1.1 is release 1.0's routed database with the ECO of eco/. make signoff rebuilds release 1.0, applies
-# the ECO, and signs off the ECO's configuration with the project's checks on the ECO's layout, netlist and chain
-# report, and the proof of its routed netlist. make signoff_release_1_0 signs off release 1.0 as before.
-ECO_CHECK_VARS = LAYOUT_DEF=$(ECO_RESULTS)/final.def FINAL_DEF=$(ECO_RESULTS)/final.def \
-  CHECK_REPORTS_DIR=$(ECO_REPORTS_DIR) SIM_NETLIST=$(ECO_RESULTS)/final.v \
-  SCAN_REPORT=$(ECO_REPORTS_DIR)/scan_chains.txt CAPTURE_REFERENCE=$(ECO_RESULTS)/1_synth.v \
-  SIM_CHECKS_DIR=build/simchecks_eco
-# The floorplan check traces the chains through buffers in the placed design, and a routed design's chains pass
-# repaired logic, so it stays with release 1.0's placed design. The ECO's chains are flushed by the scan shift
-# simulation of its netlist, and the sign-off's frozen check keeps the placement, pins and outline.
-ECO_OWN_CHECKS = $(filter-out check_layout,$(OWN_CHECKS)) eco_equivalence
-
 signoff_run: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS)
 
-eco_signoff_run: eco_sources $(ECO_RESULTS)/1_synth.v $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds \
-    $(RESULTS_DIR)/final.def
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS)
-
-signoff: eco_views
-	@failed=0; \
-	for step in eco_signoff_run $(ECO_OWN_CHECKS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step $(ECO_CHECK_VARS) || { failed=$$((failed + 1)); echo "== $$step failed"; }; \
-	done; \
-	echo "signoff: $$failed of $(words eco_signoff_run $(ECO_OWN_CHECKS)) steps failed"; \
-	test $$failed -eq 0
-
-signoff_release_1_0: views
+signoff: views
 	@failed=0; \
 	for step in signoff_run $(OWN_CHECKS); do \
 	  echo "== $$step"; \
@@ -96,13 +69,13 @@ signoff_release_1_0: views
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
-# The LEF, both Liberty views and their SDC are committed in handoff/ from the signed-off layout of release 1.1,
-# and in handoff/release-1.0/ from that of release 1.0. The sign-off's rebuilt check compares them with the ones
-# that each run builds. The GDS, netlist and SPEF stay build results.
+# The LEF, both Liberty views and their SDC are committed in handoff/ from the signed-off layout. The sign-off's
+# rebuilt check compares them with the ones that each run builds. The GDS, netlist and SPEF stay build results.
+# The views of earlier releases stay in handoff/release-1.1/ and handoff/release-1.0/.
 HANDOFF_VIEWS = cfl.lef cfl_ss.lib cfl_ff.lib cfl.sdc
-handoff_views: eco_views
-	@for view in $(HANDOFF_VIEWS); do cp $(ECO_VIEWS_DIR)/$$view handoff/$$view; done
-	@cd $(ECO_VIEWS_DIR) && for view in $(HANDOFF_VIEWS) cfl.gds cfl.v cfl.spef; do \
+handoff_views: views
+	@for view in $(HANDOFF_VIEWS); do cp $(VIEWS_DIR)/$$view handoff/$$view; done
+	@cd $(VIEWS_DIR) && for view in $(HANDOFF_VIEWS) cfl.gds cfl.v cfl.spef; do \
 	  echo "$$(sha256sum $$view | cut -c1-64) $$(stat -c %s $$view) $$view"; done
 
 .PHONY: handoff_views
@@ -113,7 +86,7 @@ bench:
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = ci_function ci_eco_function ci_flow ci_equivalence ci_early ci_layout
+CI_STEPS = ci_function ci_flow ci_equivalence ci_early ci_layout
 
 ci:
 	@passed=0; failed=0; \
@@ -127,9 +100,6 @@ ci:
 
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/cfl.function
-
-ci_eco_function: eco_sources
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/cfl_eco.function
 
 ci_flow: $(RESULTS_DIR)/placed.def flow_check
 

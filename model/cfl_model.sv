@@ -127,6 +127,7 @@ package cfl_model;
     int unsigned closure_errors;
     int unsigned stack_errors;
     int unsigned slot_errors;
+    longint vertices_sent = 0;                       // less those a core reset drops
 
     // Figures of the last segment
     int unsigned steps;
@@ -142,6 +143,7 @@ package cfl_model;
 
     function void reset_core();
       for (int slot = 0; slot < CONTEXTS; slot++) begin
+        vertices_sent -= expected[slot].size();
         expected[slot].delete();
         window[slot].delete();
         contour_open[slot] = 0;
@@ -167,6 +169,7 @@ package cfl_model;
     endfunction
 
     function void finish_vertex(int slot, vertex_t v, bit last);
+      vertices_sent++;
       expected[slot].push_back(vertex_word(slot, v, v.source == SOURCE_START, last));
     endfunction
 

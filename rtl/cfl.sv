@@ -160,7 +160,9 @@ module cfl
     .closure_error  (closure_error),
     .slot_error     (slot_error),
     .loop_removed   (loop_removed),
-    .context_busy   (context_busy)
+    .context_busy   (context_busy),
+    .vtx_valid      (vtx_valid),
+    .vtx_ready      (vtx_ready)
   );
 
   cfl_ingest u_ingest (

@@ -1,15 +1,15 @@
 # HAND-OFF REPORTS
-# Timing at SS and FF in both modes, static drop and Vt mix of release 1.1's routed design, written to handoff/ from
-# the last sign-off run of the ECO's configuration. The inputs are not prerequisites, so the target never starts the
-# flow or the sign-off, and a missing one fails it.
+# Timing at SS and FF in both modes, static drop and Vt mix of the routed design, written to handoff/ from the last
+# sign-off run. The inputs are not prerequisites, so the target never starts the flow or the sign-off, and a
+# missing one fails it.
 HANDOFF_DIR = handoff
 HANDOFF_WORK = build/handoff_reports
-HANDOFF_NETLIST = $(ECO_RESULTS)/final.v
-SIGNOFF_RUN = build/signoff/cfl_eco
+HANDOFF_NETLIST = $(RESULTS_DIR)/final.v
+SIGNOFF_RUN = build/signoff/cfl
 SIGNOFF_REPORT = $(SIGNOFF_RUN)/report.json
 HANDOFF_SPEF_DIR = $(SIGNOFF_RUN)/parasitics
 IR_DIR = $(SIGNOFF_RUN)/ir
-VT_MIX_REPORT = $(ECO_REPORTS_DIR)/vt_mix.txt
+VT_MIX_REPORT = $(REPORTS_DIR)/vt_mix.txt
 SHIFT_SDC = constraints/cfl_shift.sdc
 
 handoff_libraries_SS = $(LIB_FILES)

@@ -7,22 +7,22 @@ def = "build/cfl/final.def"
 gds = "build/cfl/final.gds"
 
 # HAND-OFF VIEWS
-# Release 1.0's committed views must equal the ones that this run's layout gives.
+# The committed views must equal the ones that this run's layout gives.
 
 [[rebuilt]]
-committed = "handoff/release-1.0/cfl.lef"
+committed = "handoff/cfl.lef"
 built = "build/cfl/views/cfl.lef"
 
 [[rebuilt]]
-committed = "handoff/release-1.0/cfl_ss.lib"
+committed = "handoff/cfl_ss.lib"
 built = "build/cfl/views/cfl_ss.lib"
 
 [[rebuilt]]
-committed = "handoff/release-1.0/cfl_ff.lib"
+committed = "handoff/cfl_ff.lib"
 built = "build/cfl/views/cfl_ff.lib"
 
 [[rebuilt]]
-committed = "handoff/release-1.0/cfl.sdc"
+committed = "handoff/cfl.sdc"
 built = "build/cfl/views/cfl.sdc"
 
 # PLANTED FAULTS
@@ -68,3 +68,21 @@ fails = "bench:run/test=arcs"
 [[fault]]
 patch = "tests/faults/verdict_reads_live_state.patch"
 fails = "bench:run/test=slot"
+
+# VERTEX COUNT
+# Faults of the vertex count. Each must fail the register run, which holds the directed cases of VERTICES.
+
+# E4: a vertex counts without vtx_ready
+[[fault]]
+patch = "tests/faults/vertices_count_without_ready.patch"
+fails = "bench:run/test=registers"
+
+# E13: a clear drops the vertex taken at the edge before it
+[[fault]]
+patch = "tests/faults/vertices_clear_drops_transfer.patch"
+fails = "bench:run/test=registers"
+
+# E12: ID still reads version 1.0
+[[fault]]
+patch = "tests/faults/old_id.patch"
+fails = "bench:run/test=registers"
