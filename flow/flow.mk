@@ -187,6 +187,11 @@ $(eval $(call flow_stage,12_eco,eco,$(RESULTS_DIR)/11_detail_route.odb,$(ROUTE_S
 $(eval $(call flow_stage,13_final,finish,$(RESULTS_DIR)/12_eco.odb,$(ROUTE_SETTINGS), \
   $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v))
 
+# A script on the flow's checkpoints with the flow's settings, for trials: make flow_script FLOW_SCRIPT=FILE.
+flow_script:
+	@$(PNR) $(FLOW_SCRIPT)
+.PHONY: flow_script
+
 # GDS
 # The open layout viewer streams the final DEF with the cells' layouts. The SRAM models have an abstract only. Its
 # technology file finds the LEFs relative to the DEF's folder, so each folder of results has its own. The merged
@@ -263,7 +268,15 @@ export HOLD_REPORT_CHAINS = $(REPORTS_DIR)/9_scan_chains.txt
 hold_report: $(RESULTS_DIR)/final.def
 	@$(call layout_check,hold_report,$<)
 
-.PHONY: congestion ir_drop hold_report
+# clock_buildup: where the insertion delay is built, from the sign-off's SS parasitics of the routed design.
+BUILDUP_SPEF = build/signoff/cfl/parasitics/SS.spef
+clock_buildup: $(FINAL_DEF)
+	@mkdir -p $(CHECK_REPORTS_DIR)
+	@LAYOUT_DEF=$< BUILDUP_SDC=$(FUNC_SDC) BUILDUP_SPEF=$(BUILDUP_SPEF) $(OPENROAD) scripts/clock_buildup.tcl \
+	  > $(CHECK_REPORTS_DIR)/clock_buildup.txt 2>&1 || { tail -n 20 $(CHECK_REPORTS_DIR)/clock_buildup.txt; exit 1; }
+	@grep '^buildup:' $(CHECK_REPORTS_DIR)/clock_buildup.txt
+
+.PHONY: congestion ir_drop hold_report clock_buildup
 
 # LAYOUT CHECKS
 # Each check prints its figures and ends on a PASS or FAIL line. It passes only with a PASS line and exit status 0,

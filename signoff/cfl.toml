@@ -1,29 +1,44 @@
 include = ["signoff/cfl.limits.toml", "signoff/cfl_common.toml"]
 design = "design.json"
 
+# A trial layout in another results folder is judged with -D results=FOLDER.
+[vars]
+results = "build/cfl"
+
 [files]
-synth = "build/cfl/1_synth.v"
-def = "build/cfl/final.def"
-gds = "build/cfl/final.gds"
+synth = "$results/1_synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
+
+# POWER
+# Logic power on the sustained workload, without the SRAMs' specification estimate. Release 1.1 drew 20.99 mW.
+# The breakdown of its power (power-1 in runs/) puts 10.6 mW in flops that are clocked every cycle and change
+# in few of them, and the gating of release 1.2 is estimated to save about 5.7 mW. The bound keeps 2 mW of that
+# estimate in reserve for the gates' own trees and for what the estimate leaves out.
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.5
 
 # HAND-OFF VIEWS
 # The committed views must equal the ones that this run's layout gives.
 
 [[rebuilt]]
 committed = "handoff/cfl.lef"
-built = "build/cfl/views/cfl.lef"
+built = "$results/views/cfl.lef"
 
 [[rebuilt]]
 committed = "handoff/cfl_ss.lib"
-built = "build/cfl/views/cfl_ss.lib"
+built = "$results/views/cfl_ss.lib"
 
 [[rebuilt]]
 committed = "handoff/cfl_ff.lib"
-built = "build/cfl/views/cfl_ff.lib"
+built = "$results/views/cfl_ff.lib"
 
 [[rebuilt]]
 committed = "handoff/cfl.sdc"
-built = "build/cfl/views/cfl.sdc"
+built = "$results/views/cfl.sdc"
 
 # PLANTED FAULTS
 # Each brings back the failing case of a high-severity review finding, and the run that the review names must
