@@ -12,7 +12,7 @@ include scripts/dropin.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: synth equivalence equivalence_placed flow_check early bench signoff signoff_run \
-  final_checks ci ci_function ci_flow ci_equivalence ci_early ci_layout
+  final_checks ci ci_function ci_tests ci_flow ci_equivalence ci_early ci_layout
 
 # SYNTHESIS
 synth: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc
@@ -51,7 +51,7 @@ SIGNOFF_WHOLE_CORES = 6
 SIGNOFF_FLAGS =
 # The outline and utilization are judged on the placed design, the rest on the routed one.
 OWN_CHECKS = check_layout check_utilization final_checks check_insertion_delay check_scan_shift check_scan_capture \
-  check_reset_state check_sim_cases check_dropin
+  check_reset_state check_sim_cases check_dropin check_vertices_wrap
 
 final_checks: $(FINAL_DEF)
 	@$(MAKE) --no-print-directory LAYOUT_DEF=$< check_rf_distance check_vt_mix
@@ -86,7 +86,7 @@ bench:
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = ci_function ci_flow ci_equivalence ci_early ci_layout
+CI_STEPS = ci_function ci_tests ci_flow ci_equivalence ci_early ci_layout
 
 ci:
 	@passed=0; failed=0; \
@@ -100,6 +100,8 @@ ci:
 
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/cfl.function
+
+ci_tests: check_vertices_wrap check_vertices_wrap_case
 
 ci_flow: $(RESULTS_DIR)/placed.def flow_check
 

@@ -76,3 +76,43 @@ check_sim_cases:
 	  $(call sim_case,core_reset_tied,check_scan_capture,$(TIED_NETLIST),$(CAPTURE_BENCH),$(CAPTURE_OPTIONS),,chain $$chain: .*u_core_reset_sync.first_stage)
 
 .PHONY: check_scan_shift check_scan_capture check_reset_state check_sim_cases
+
+# VERTEX COUNT WRAP
+# The register unit runs from the RTL with its clock and reset unit, and the bench drives the vertex port and
+# the register port. The clock unit's buffer carries the LVT suffix and the kit models RVT cells alone, so the
+# kit's buffer models are compiled under that suffix.
+VERTICES_WRAP_DIR = build/vertices_wrap
+VERTICES_WRAP_BENCH = tests/vertices_wrap_tb.sv
+VERTICES_WRAP_RTL = rtl/cfl_pkg.sv rtl/cfl_reset_sync.sv rtl/cfl_clock_reset.sv rtl/cfl_regs.sv
+VERTICES_WRAP_FAULT = tests/faults/vertices_saturate.patch
+
+# $(call vertices_wrap,FOLDER,RTL_FOLDER)
+vertices_wrap = mkdir -p $(1) && start=$$(date +%s); \
+  { sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_*.v > $(1)/buffers.v \
+    && printf '%s\n' $(abspath $(1)/buffers.v $(addprefix $(2)/,$(VERTICES_WRAP_RTL)) $(VERTICES_WRAP_BENCH)) \
+       > $(1)/files.f \
+    && $(call netlist_sim,$(1),$(1)/files.f,vertices_wrap_tb); } > $(1)/check_vertices_wrap.log 2>&1; \
+  status=$$?; \
+  grep -E '^(VERTICES|FAULT)' $(1)/check_vertices_wrap.log; \
+  echo "check_vertices_wrap: $$(( $$(date +%s) - start )) s, $(1)/check_vertices_wrap.log"; \
+  if test $$status -eq 0 && grep -qx 'PASS check_vertices_wrap' $(1)/check_vertices_wrap.log; then \
+    echo 'PASS check_vertices_wrap'; \
+  else echo 'FAIL check_vertices_wrap'; exit 1; fi
+
+check_vertices_wrap:
+	@$(call vertices_wrap,$(VERTICES_WRAP_DIR)/design,.)
+
+# The saturating count reads 0xFFFFFFFF where the wrap gives 0.
+VERTICES_WRAP_CASE = $(VERTICES_WRAP_DIR)/saturate
+check_vertices_wrap_case:
+	@rm -rf $(VERTICES_WRAP_CASE) && mkdir -p $(VERTICES_WRAP_CASE)/source
+	@cp -r rtl $(VERTICES_WRAP_CASE)/source/
+	@patch -s -p1 --fuzz=0 -d $(VERTICES_WRAP_CASE)/source < $(VERTICES_WRAP_FAULT)
+	@( $(call vertices_wrap,$(VERTICES_WRAP_CASE),$(VERTICES_WRAP_CASE)/source) ) > $(VERTICES_WRAP_CASE).txt 2>&1 \
+	  && { cat $(VERTICES_WRAP_CASE).txt; echo "check_vertices_wrap: passed with a saturating count"; exit 1; }; \
+	  grep -E '^FAULT' $(VERTICES_WRAP_CASE).txt | head -n 4; \
+	  grep -q '^FAULT VERTICES reads ffffffff, expected 00000000' $(VERTICES_WRAP_CASE).txt \
+	  || { echo "check_vertices_wrap: no fault 'reads ffffffff, expected 00000000' with a saturating count"; exit 1; }; \
+	  echo "check_vertices_wrap: fails with a saturating count as it must"
+
+.PHONY: check_vertices_wrap check_vertices_wrap_case
