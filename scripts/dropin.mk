@@ -56,3 +56,22 @@ check_dropin_cases:
 	@$(call dropin_case,neighbours_late,SS FF,$(DROPIN_LEF),50,hold slack -)
 
 .PHONY: check_dropin check_dropin_cases
+
+# LEF AGAINST RELEASE 1.1
+# The chip top swaps its instances without a change of its own, so the built LEF must equal release 1.1's but
+# for the generator's first line. The case moves vtx_valid to the west edge and must fail on that pin.
+LEF_REFERENCE = handoff/release-1.1/cfl.lef
+check_lef: $(VIEWS_DIR)/cfl.lef
+	@python3 scripts/lef_check.py $< $(LEF_REFERENCE)
+
+check_lef_case:
+	@mkdir -p $(DROPIN_CASES_DIR)
+	@python3 tests/dropin_case.py $(LEF_REFERENCE) $(DROPIN_CASES_DIR)/lef_vtx_valid_west.lef vtx_valid
+	@python3 scripts/lef_check.py $(DROPIN_CASES_DIR)/lef_vtx_valid_west.lef $(LEF_REFERENCE) \
+	  > $(DROPIN_CASES_DIR)/lef_check.txt 2>&1 && { echo "check_lef: passed a moved pin"; exit 1; }; \
+	  grep -E '^FAULT' $(DROPIN_CASES_DIR)/lef_check.txt | head -n 2; \
+	  grep -q '^FAULT .* in PIN vtx_valid:' $(DROPIN_CASES_DIR)/lef_check.txt \
+	    || { echo "check_lef: no fault on pin vtx_valid"; exit 1; }; \
+	  echo "check_lef: fails on a moved pin as it must"
+
+.PHONY: check_lef check_lef_case
