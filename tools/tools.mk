@@ -32,19 +32,11 @@ SYNTH_SCRIPT = tools/synth.tcl
 synthesize = mkdir -p $(1) && SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=$(1) SYNTH_FILES="$(2)" \
   SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_THREADS=$(SYNTH_THREADS) TMPDIR=/tmp \
   $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
-# $(call synthesize_module,FOLDER,SOURCES,TOP,SDC): the same for another top and its constraints.
-synthesize_module = mkdir -p $(1) && SYNTH_TOP=$(3) SYNTH_OUT=$(1) SYNTH_FILES="$(2)" \
-  SYNTH_SDC=$(4) SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_THREADS=$(SYNTH_THREADS) TMPDIR=/tmp \
-  $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
 
 # EQUIVALENCE
 # $(call equivalence,NAME,NETLIST,STAGES): proves NETLIST equal to the RTL in build/eqcheck/NAME.
 EQCHECK_WALL_S = 1200
 equivalence = EQCHECK_TOP=$(DESIGN_NAME) EQCHECK_LIBERTY="$(SYNTH_LIBERTY)" EQCHECK_SOURCES="$(RTL_FILES)" \
-  EQCHECK_THREADS=$(SYNTH_THREADS) EQCHECK_WALL_S=$(EQCHECK_WALL_S) SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" \
-  tools/eqcheck.sh $(1) $(2) $(3)
-# $(call equivalence_design,NAME,NETLIST,STAGES,SOURCES): the same against other RTL sources.
-equivalence_design = EQCHECK_TOP=$(DESIGN_NAME) EQCHECK_LIBERTY="$(SYNTH_LIBERTY)" EQCHECK_SOURCES="$(4)" \
   EQCHECK_THREADS=$(SYNTH_THREADS) EQCHECK_WALL_S=$(EQCHECK_WALL_S) SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" \
   tools/eqcheck.sh $(1) $(2) $(3)
 
@@ -62,6 +54,8 @@ flow_check = CHECK_DATABASE=$(1) CHECK_SDC=$(2) \
 # SIMULATION
 # $(call simulate,FOLDER): every run of the testbench, each in FOLDER/RUN.log.
 simulate = SIM="$(SIM)" BENCH_SOURCES="$(RTL_FILES) $(MACRO_MODELS)" python3 tools/bench.py $(1)
+# $(call simulate_sources,FOLDER,SOURCES): the same on other design sources.
+simulate_sources = SIM="$(SIM)" BENCH_SOURCES="$(2)" python3 tools/bench.py $(1)
 
 # $(call netlist_sim,FOLDER,FILE_LIST,TOP,PLUSARGS): a netlist in four states from X, without timing.
 NETLIST_SIM_THREADS = 4
@@ -75,11 +69,11 @@ netlist_sim = $(SIM) sim -nospecify --threads $(NETLIST_SIM_THREADS) --seed 1 --
 # as not equivalent.
 MUTANT_PROOF_DIR = build/mutant_proof
 MUTANT_FILE = rtl/cfl_repair.sv
-MUTANT_LINE = 247
+MUTANT_LINE = 248
 MUTANT_ORIGINAL = size_after > 2'd1
 MUTANT_THREADS = 4
 mutant_proof_env = SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" MUTANT_LIBERTY="$(SYNTH_LIBERTY)" \
-  MUTANT_SOURCES=rtl/cfl_pkg.sv MUTANT_PERIOD_PS=1176 MUTANT_THREADS=$(MUTANT_THREADS) MUTANT_WALL_S=1200
+  MUTANT_SOURCES="rtl/cfl_pkg.sv rtl/cfl_clock_gate.sv" MUTANT_PERIOD_PS=1176 MUTANT_THREADS=$(MUTANT_THREADS) MUTANT_WALL_S=1200
 
 mutant_proof:
 	@$(mutant_proof_env) tools/mutant_proof.sh $(MUTANT_PROOF_DIR) size_after_bit0_high $(MUTANT_FILE) \
