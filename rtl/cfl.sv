@@ -206,6 +206,7 @@ module cfl
   cfl_subdivide u_subdivide (
     .clk_core         (clk_core),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .load_valid       (load_valid),
     .load_context     (load_context),
     .load_kind        (load_kind),
@@ -262,6 +263,7 @@ module cfl
   cfl_divide_snap u_divide_snap (
     .clk_core       (clk_core),
     .reset          (core_reset),
+    .scan_en        (scan_en),
     .point_valid    (point_valid),
     .point_context  (point_context),
     .point_source   (point_source),
@@ -282,6 +284,7 @@ module cfl
   cfl_repair u_repair (
     .clk_core          (clk_core),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .vertex_valid      (vertex_valid),
     .vertex_context    (vertex_context),
     .vertex_source     (vertex_source),

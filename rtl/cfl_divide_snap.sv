@@ -4,6 +4,7 @@ module cfl_divide_snap
 (
   input  logic                    clk_core,
   input  logic                    reset,
+  input  logic                    scan_en,
 
   // POINT FROM SUBDIVIDE
   input  logic                    point_valid,
@@ -81,6 +82,28 @@ module cfl_divide_snap
     end
   end
 
+  // STAGE CLOCKS
+  // A stage's data registers load only with a valid point and hold it afterwards, so nothing may read them
+  // while the stage's valid bit is low.
+  logic stage_entering [DIVIDE_STAGES];
+  logic stage_clock [DIVIDE_STAGES];
+
+  always_comb begin
+    stage_entering[0] = point_valid;
+    for (int s = 1; s < DIVIDE_STAGES; s++) begin
+      stage_entering[s] = stage_valid[s-1];
+    end
+  end
+
+  for (genvar s = 0; s < DIVIDE_STAGES; s++) begin : g_stage_gate
+    cfl_clock_gate u_gate (
+      .clock       (clk_core),
+      .enable      (stage_entering[s]),
+      .test_enable (scan_en),
+      .gated_clock (stage_clock[s])
+    );
+  end
+
   // FIRST STAGE
   // Magnitude, range flag and the first quotient bit. The start remainder is the magnitude over 2^LOW_BITS,
   // and the quotient fits in 24 bits exactly when that is below the weight.
@@ -101,7 +124,7 @@ module cfl_divide_snap
   end
 
   // STAGE REGISTERS
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge stage_clock[0]) begin
     stage_context[0] <= point_context;
     stage_source[0] <= point_source;
     stage_last[0] <= point_last;
@@ -113,16 +136,16 @@ module cfl_divide_snap
       stage_overflow[0][i] <= start_remainder[i] >= REMAINDER_BITS'(point_weight);
       stage_low[i] <= magnitude[i][LOW_BITS-2:0];
     end
-    for (int s = 1; s < DIVIDE_STAGES; s++) begin
+  end
+
+  for (genvar s = 1; s < DIVIDE_STAGES; s++) begin : g_stage_data
+    always_ff @(posedge stage_clock[s]) begin
       stage_context[s] <= stage_context[s-1];
       stage_source[s] <= stage_source[s-1];
       stage_last[s] <= stage_last[s-1];
       stage_offset[s] <= stage_offset[s-1];
       stage_negative[s] <= stage_negative[s-1];
       stage_overflow[s] <= stage_overflow[s-1];
-    end
-    for (int s = 1; s < DIVIDE_STAGES - 1; s++) begin
-      stage_weight[s] <= stage_weight[s-1];
     end
   end
 
@@ -136,7 +159,7 @@ module cfl_divide_snap
     logic [KNOWN-1:0] quotient [2];
 
     if (s == 0) begin : g_first
-      always_ff @(posedge clk_core) begin
+      always_ff @(posedge stage_clock[s]) begin
         for (int i = 0; i < 2; i++) begin
           quotient[i] <= first_step[i][REMAINDER_BITS];
           stage_remainder[0][i] <= first_step[i][REMAINDER_BITS-1:0];
@@ -160,7 +183,8 @@ module cfl_divide_snap
         end
       end
 
-      always_ff @(posedge clk_core) begin
+      always_ff @(posedge stage_clock[s]) begin
+        stage_weight[s] <= stage_weight[s-1];
         for (int i = 0; i < 2; i++) begin
           quotient[i] <= {g_stage[s-1].quotient[i], digits[i]};
           stage_remainder[s][i] <= remainder[i][STAGE_STEPS];
@@ -188,7 +212,7 @@ module cfl_divide_snap
       end
 
       // The rounding decision takes the place of the last quotient bit.
-      always_ff @(posedge clk_core) begin
+      always_ff @(posedge stage_clock[s]) begin
         for (int i = 0; i < 2; i++) begin
           quotient[i] <= {g_stage[s-1].quotient[i], digits[i], round_up[i]};
         end

@@ -89,10 +89,19 @@ module cfl_ingest
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!skid_valid) begin
-      skid_record <= port_record;
-    end
+  // The skid record is read only while skid_valid is high, so it loads only while it is empty and the port
+  // register holds a record.
+  logic skid_clock;
+
+  cfl_clock_gate u_skid_gate (
+    .clock       (clk_core),
+    .enable      (!skid_valid && port_valid),
+    .test_enable (scan_en),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_record <= port_record;
   end
 
   // A record for a slot without a context is dropped and counted.
@@ -150,9 +159,19 @@ module cfl_ingest
     end
   end
 
-  // The pipeline's data registers load in every cycle, and the valid bits say what they hold. The register
-  // values are taken here, a few cycles before the record reaches its pending record.
-  always_ff @(posedge clk_core) begin
+  // Each stage's data registers load only with the record that enters the stage and hold it afterwards, so
+  // nothing may read them while the stage's valid bit is low. The register values are taken here, a few
+  // cycles before the record reaches its pending record.
+  logic a_clock;
+
+  cfl_clock_gate u_a_gate (
+    .clock       (clk_core),
+    .enable      (head_enters),
+    .test_enable (scan_en),
+    .gated_clock (a_clock)
+  );
+
+  always_ff @(posedge a_clock) begin
     a_slot <= head_slot;
     a_last <= head[RECORD_BITS-1];
     a_values <= head[PIECE_BITS-1:0];
@@ -208,7 +227,16 @@ module cfl_ingest
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  logic b_clock;
+
+  cfl_clock_gate u_b_gate (
+    .clock       (clk_core),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gated_clock (b_clock)
+  );
+
+  always_ff @(posedge b_clock) begin
     b_slot <= a_slot;
     b_last <= a_last;
     b_arc <= a_arc;
@@ -254,7 +282,16 @@ module cfl_ingest
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  logic c_clock;
+
+  cfl_clock_gate u_c_gate (
+    .clock       (clk_core),
+    .enable      (b_valid),
+    .test_enable (scan_en),
+    .gated_clock (c_clock)
+  );
+
+  always_ff @(posedge c_clock) begin
     c_slot <= b_slot;
     c_last <= b_last;
     c_arc <= b_arc;
@@ -408,7 +445,18 @@ module cfl_ingest
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // The load registers hold the last load, and every reader qualifies them with load_valid. The gate opens
+  // only when one pending record is loaded, so the zeros below never reach a register.
+  logic load_clock;
+
+  cfl_clock_gate u_load_gate (
+    .clock       (clk_core),
+    .enable      (|candidate),
+    .test_enable (scan_en),
+    .gated_clock (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
     load_context <= '0;
     load_kind <= 1'b0;
     load_last <= 1'b0;

@@ -4,6 +4,7 @@ module cfl_repair
 (
   input  logic                              clk_core,
   input  logic                              reset,
+  input  logic                              scan_en,
 
   // VERTEX FROM DIVIDE AND SNAP
   input  logic                              vertex_valid,
@@ -252,25 +253,32 @@ module cfl_repair
 
   // WINDOW UPDATE
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_window
-    always_ff @(posedge clk_core) begin
-      if (update_here[c]) begin
-        if (is_start) begin
-          window[c][NEWEST] <= update_vertex;
-          start_place[c] <= update_vertex.place;
-        end else if (is_spike) begin
-          window[c][NEWEST] <= window[c][MIDDLE];
-          window[c][MIDDLE] <= window[c][OLDEST];
-        end else if (is_loop) begin
-          window[c][NEWEST] <= update_vertex;
-          window[c][MIDDLE] <= window[c][OLDEST];
-        end else if (is_append) begin
-          window[c][NEWEST] <= update_vertex;
-          window[c][MIDDLE] <= window[c][NEWEST];
-          window[c][OLDEST] <= window[c][MIDDLE];
-          turn[c] <= update_turn;
-        end
-        window_size[c] <= size_after;
+    logic window_clock;
+
+    cfl_clock_gate u_gate (
+      .clock       (clk_core),
+      .enable      (update_here[c]),
+      .test_enable (scan_en),
+      .gated_clock (window_clock)
+    );
+
+    always_ff @(posedge window_clock) begin
+      if (is_start) begin
+        window[c][NEWEST] <= update_vertex;
+        start_place[c] <= update_vertex.place;
+      end else if (is_spike) begin
+        window[c][NEWEST] <= window[c][MIDDLE];
+        window[c][MIDDLE] <= window[c][OLDEST];
+      end else if (is_loop) begin
+        window[c][NEWEST] <= update_vertex;
+        window[c][MIDDLE] <= window[c][OLDEST];
+      end else if (is_append) begin
+        window[c][NEWEST] <= update_vertex;
+        window[c][MIDDLE] <= window[c][NEWEST];
+        window[c][OLDEST] <= window[c][MIDDLE];
+        turn[c] <= update_turn;
       end
+      window_size[c] <= size_after;
     end
   end
 

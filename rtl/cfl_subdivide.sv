@@ -4,6 +4,7 @@ module cfl_subdivide
 (
   input  logic                             clk_core,
   input  logic                             reset,
+  input  logic                             scan_en,
 
   // LOAD
   input  logic                             load_valid,
@@ -300,13 +301,28 @@ module cfl_subdivide
         start_pending[c] <= !contour_open[c];
         arc[c] <= load_kind;
         last_segment[c] <= load_last;
-        tolerance[c] <= load_tolerance;
-        depth_limit[c] <= load_depth_limit;
-        offset_x[c] <= load_offset_x;
-        offset_y[c] <= load_offset_y;
       end else if (send_start && l2_context == CONTEXT_BITS'(c)) begin
         start_pending[c] <= 1'b0;
       end
+    end
+  end
+
+  // LOAD LIMITS AND OFFSETS
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_load
+    logic load_clock;
+
+    cfl_clock_gate u_gate (
+      .clock       (clk_core),
+      .enable      (load_valid && load_context == CONTEXT_BITS'(c)),
+      .test_enable (scan_en),
+      .gated_clock (load_clock)
+    );
+
+    always_ff @(posedge load_clock) begin
+      tolerance[c] <= load_tolerance;
+      depth_limit[c] <= load_depth_limit;
+      offset_x[c] <= load_offset_x;
+      offset_y[c] <= load_offset_y;
     end
   end
 
