@@ -3,9 +3,8 @@ Design review
 
 The plan was reviewed twice before design work, and a third time when the context count was set to six, each
 time by readers who had only the requirements and the plan and worked concrete cases through it. The change of
-release 1.1 and its ECO plan had one review of the same kind, with the requirements, the specifications and the
-plan. The tables
-keep each finding with its failing case, the fix, and the test or run that covers it. Test names are the testbench runs (``test=NAME``) and the project's scripts.
+release 1.1 and its ECO plan, and the clock gating of release 1.2, each had one review of the same kind, with
+the requirements, the specifications and the plan of the change. The tables keep each finding with its failing case, the fix, and the test or run that covers it. Test names are the testbench runs (``test=NAME``) and the project's scripts.
 
 First review
 ------------
@@ -400,4 +399,53 @@ Findings on the ``VERTICES`` register and the plan to put it into release 1.0's 
      - low
      - Text changed in the interface specification, the ECO notes and the integration notes.
      - reading
+
+Release 1.2 change
+------------------
+
+Findings on the plan to gate the clocks of registers that hold their value in most cycles (groups G1 to G6 of
+the power record power-1), found from the requirements, the specifications and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Repair's window size and turn behind the context gate: if a closure's drain or a core reset changed them
+       in cycles without an arrival, the closed gate would freeze them and a vertex would be written twice or
+       sent after the reset.
+     - high
+     - None needed. In release 1.1's RTL all four registers of the group are written only inside
+       ``update_here[c]``, the drain only reads them, and none of them has a reset (a contour begins with its
+       start point), so only their clock changes.
+     - ``check_lockstep`` over every run (``test=core_reset`` and ``test=registers`` reset the core alone in
+       mid-traffic); ``test=repair``, ``test=polygon``
+   * - P2
+     - The skid gate's enable is a new term: if the skid were drained and refilled at one edge, the gate would
+       stay shut and the old record would enter twice.
+     - medium
+     - None needed. Release 1.1 writes the skid only while ``skid_valid`` is low, so a refill with the skid full
+       does not write it in either release. The gate opens at a subset of 1.1's edges, and at the others the
+       port register is not valid, so ``skid_valid`` stays low and the value is never read. Stage a opens on
+       ``head_enters``, which also sets ``a_valid``, and a record for a missing slot is counted from the head,
+       not from stage a.
+     - ``check_lockstep``; ``test=slot`` (records for slots 6 and 7). The locked testbench has no run that
+       holds ``seg_valid`` through a full skid, so that case is argued, not simulated.
+   * - P3
+     - No check could fail on "exactly as release 1.1": the sign-off's equivalence pairs the netlist with the
+       new RTL, and the testbench's model leaves the order of slots free.
+     - medium
+     - A comparison of every port in every cycle between release 1.1's RTL and the new RTL over every run of
+       the testbench, seen to fail on a wrong clock gate enable.
+     - ``check_lockstep`` (12 runs, 98,545 cycles equal) and ``check_lockstep_case``
+   * - P4
+     - The plan counted eight gates in G1 and G6 and left out the new gates' own cost.
+     - low
+     - Six gates each, from ``CONTEXTS``. The saving stays an estimate until the sign-off's power run measures it.
+     - sign-off ``power`` and the goal ``logic_power_mw``
 

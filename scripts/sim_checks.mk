@@ -116,3 +116,50 @@ check_vertices_wrap_case:
 	  echo "check_vertices_wrap: fails with a saturating count as it must"
 
 .PHONY: check_vertices_wrap check_vertices_wrap_case
+
+# LOCKSTEP WITH RELEASE 1.1
+# Every run of the testbench goes once on release 1.1's RTL and once on the design's, with a trace of every port
+# of the top at every clk_core edge, and the two traces of each run must be equal line by line. The testbench
+# reacts to the ports alone, so equal outputs keep its stimulus equal as well. Release 1.1's RTL is taken from
+# the commit that folded the vertex count into rtl/, because every earlier commit holds release 1.0's RTL.
+LOCKSTEP_DIR = build/lockstep
+LOCKSTEP_REFERENCE = f0b5efd
+LOCKSTEP_TRACE = tests/lockstep_trace.sv
+
+# $(call lockstep,FOLDER,DESIGN_ROOT): DESIGN_ROOT holds the rtl/ folder of the design under test.
+lockstep = mkdir -p $(1) && start=$$(date +%s); \
+  { python3 tests/lockstep.py prepare $(1) --reference $(LOCKSTEP_REFERENCE) --design $(2) \
+      --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --trace $(LOCKSTEP_TRACE) \
+    && { for side in release-1.1 release-1.2; do \
+           { $(call simulate_sources,$(1)/$$side,$$(cat $(1)/$$side/sources.txt)) > $(1)/$$side/bench.txt 2>&1; \
+             echo $$? > $(1)/$$side/bench.status; } & \
+         done; \
+         wait; \
+         python3 tests/lockstep.py compare $(1); }; } > $(1)/check_lockstep.log 2>&1; \
+  status=$$?; \
+  grep -E '^(lockstep|DIFFERENCE|RESETS|bench|FAULT)' $(1)/check_lockstep.log; \
+  echo "check_lockstep: $$(( $$(date +%s) - start )) s, $(1)/check_lockstep.log"; \
+  if test $$status -eq 0 && grep -qx 'PASS check_lockstep' $(1)/check_lockstep.log; then echo 'PASS check_lockstep'; \
+  else echo 'FAIL check_lockstep'; exit 1; fi
+
+check_lockstep:
+	@$(call lockstep,$(LOCKSTEP_DIR)/design,.)
+
+# The case must fail on a port difference, not on a run that broke. Its wrong enable lets every pending record
+# load when any record reaches the last ingest stage, so a record that waits for its context is overwritten.
+LOCKSTEP_FAULT = tests/faults/lockstep_wrong_enable.patch
+LOCKSTEP_CASE = $(LOCKSTEP_DIR)/wrong_enable
+check_lockstep_case:
+	@rm -rf $(LOCKSTEP_CASE) && mkdir -p $(LOCKSTEP_CASE)/source
+	@cp -r rtl $(LOCKSTEP_CASE)/source/
+	@patch -s -p1 --fuzz=0 -d $(LOCKSTEP_CASE)/source < $(LOCKSTEP_FAULT)
+	@( $(call lockstep,$(LOCKSTEP_CASE),$(LOCKSTEP_CASE)/source) ) > $(LOCKSTEP_CASE).txt 2>&1 \
+	  && { cat $(LOCKSTEP_CASE).txt; echo "check_lockstep: passed with a wrong clock gate enable"; exit 1; }; \
+	  grep -E '^(DIFFERENCE .*first|FAULT|bench|lockstep:)' $(LOCKSTEP_CASE).txt; \
+	  if grep -q '^FAULT' $(LOCKSTEP_CASE).txt; then \
+	    echo "check_lockstep: a run broke with a wrong clock gate enable"; exit 1; fi; \
+	  grep -q '^DIFFERENCE .*first difference in cycle' $(LOCKSTEP_CASE).txt \
+	  || { echo "check_lockstep: no port difference with a wrong clock gate enable"; exit 1; }; \
+	  echo "check_lockstep: fails with a wrong clock gate enable as it must"
+
+.PHONY: check_lockstep check_lockstep_case
