@@ -11,6 +11,11 @@ Release 1.0's layout is closed, so the change goes in as a functional ECO on its
 and the flow's scripts stay as they are, and ``make`` still rebuilds release 1.0's routed database exactly from
 them. The RTL change and the testbench change are patches in ``eco/``, which the build applies to a copy.
 
+The ECO's scripts (``eco/``) and its sign-off configuration (``signoff/cfl_eco.toml``) are in release 1.1's
+commit ``cb2ceb0``, and these notes describe the ECO as it stands there. Both left the checkout with release
+1.2, which folds the patches into the RTL and builds the layout from the RTL again, so release 1.1 is rebuilt
+from its own commit (release notes, section Rebuilding earlier releases).
+
 The change in the RTL
 ---------------------
 

@@ -7,6 +7,13 @@ pins on the south edge. These notes list what the chip top must provide and what
 release 1.1, which adds the register ``VERTICES`` and changes nothing at the ports, pins, outline, clocks or
 modes of release 1.0.
 
+Release 1.2 swaps in with no change at the chip top. Its clock gates are inside the macro, and its LEF equals
+release 1.1's but for its first line, with the same outline, pins, pin order and supply straps, so a floorplan
+made for release 1.1 takes it unchanged. Its layout is built again from the RTL, so its Liberty views and their
+SDC replace release 1.1's in the chip's timing. The clock targets and port budgets below stay as they are, and
+the figures that these notes take from release 1.1's views and power run give way to release 1.2's once it is
+signed off.
+
 Clocks
 ------
 
@@ -95,8 +102,9 @@ specification gives the edges at which the count, a clear and a read take effect
 Views
 -----
 
-The hand-off views are GDS, LEF, Liberty at SS and at FF, the netlist, SPEF and SDC. ``make eco_views`` writes
-release 1.1's from the ECO's routed database into ``build/cfl_eco/views``, and ``make views`` release 1.0's into
-``build/cfl/views``, each Liberty view in a session of its own with only its corner loaded, from an SDC without a
-driving cell on the ports. Release 1.1's LEF equals release 1.0's but for its first line, so a floorplan made for
-1.0 takes it unchanged. Their Liberty figures rest on the SRAMs' typical-only timing, so they are estimates.
+The hand-off views are GDS, LEF, Liberty at SS and at FF, the netlist, SPEF and SDC. ``make views`` writes them
+into ``build/cfl/views``, each Liberty view in a session of its own with only its corner loaded, from an SDC
+without a driving cell on the ports. Release 1.1's and release 1.0's are built from their own commits (release
+notes, section Rebuilding earlier releases). Release 1.1's LEF equals release 1.0's but for its first line, so a
+floorplan made for 1.0 takes it unchanged. The Liberty figures rest on the SRAMs' typical-only timing, so they
+are estimates.

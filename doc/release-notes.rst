@@ -1,29 +1,69 @@
 Beetleweed-CFL release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 builds the layout of the ``cfl`` macro from the RTL again and puts the registers that hold their
+value in most cycles behind clock gates, to cut the logic power. The breakdown of release 1.1's power (run
+record power-1) found about half of the logic power in flops that are clocked in every cycle and change in few
+of them. Function at every port, the register map and ``ID`` (``0x0CF10101``) stay as in release 1.1, and so do
+the outline, the pins and their order, the power grid and the LEF. The figures of release 1.2 and the sums of
+its views follow its sign-off.
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL and testbench patches of release 1.1 are folded into the RTL, the testbench and the reference model
+  (commit ``f0b5efd``), which now equal the patched copies that release 1.1 built. The ECO's scripts and its
+  configuration leave the checkout, and ``make signoff`` signs off ``signoff/cfl.toml`` on the layout that the
+  flow builds from the folded RTL.
+- Clock gates by enable in six groups, 26 gates in all, on each context's repair window (G1), the data of each
+  divider stage (G2), the ingest's stages a to c, its skid record and its load registers (G3 to G5), and each
+  context's tolerance, depth limit and offsets in subdivide (G6), commit ``77a049c``. Each gate goes through the
+  clock gate wrapper with ``scan_en`` as its test enable. The design specification gives the groups and their
+  enables in section Clock tree. The review of the plan is in the design review, section Release 1.2 change.
+- ``make check_vertices_wrap`` simulates the wrap of ``VERTICES`` that release 1.1 left to the RTL's sum and
+  the proofs. A short bench of the register unit and its clock and reset unit preloads the count below
+  0xFFFFFFFF, takes vertices on the vertex port, reads across the wrap to 0 through the register port and
+  clears the count. ``make check_vertices_wrap_case`` plants a count that saturates and must see the test fail.
+- ``make check_lef`` compares the built LEF with release 1.1's line by line after the generator's first line,
+  so a pin that moves or changes fails ``make signoff``. ``make check_lef_case`` moves ``vtx_valid`` to the west
+  edge and must fail on that pin.
+- ``make check_lockstep`` runs every testbench run once on release 1.1's RTL and once on the gated RTL, traces
+  every port of the top at each ``clk_core`` edge and fails on the first difference, on a missing or cut trace
+  and on a run that broke. ``make check_lockstep_case`` plants a wrong clock gate enable and must see a port
+  differ. Both run in ``make signoff``.
+
 Release 1.1
 -----------
 
-Release 1.1 of the ``cfl`` macro is commit ``cb2ceb0``, which added this section: release 1.0's routed layout with the vertex count
-register ``VERTICES`` (offset 0x20) put in by a functional ECO (run record eco-1), and ``ID`` version 1.1
-(``0x0CF10101``). Ports, pins, outline, clocks and modes are those of release 1.0. ``make signoff`` in a checkout
-of ``85e534d`` rebuilt release 1.0's database, applied the ECO and gave SIGNOFF PASS for ``signoff/cfl_eco.toml``
-with every project check passing (signoff-10). ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
-``cb2ceb0`` gave SIGNOFF PASS with the release bars and nothing open, every project check passing, and the same
-views byte for byte (signoff-11). The
+Release 1.1 of the ``cfl`` macro is commit ``cb2ceb0``, which added this section: release 1.0's routed layout with
+the vertex count register ``VERTICES`` (offset 0x20) put in by a functional ECO (run record eco-1), and ``ID``
+version 1.1 (``0x0CF10101``). ``VERTICES`` counts the vertices taken on the vertex port, so that software can
+check every stripe against the rasterizer's count. Ports, pins, outline, clocks and modes are those of release
+1.0. The ECO notes give the change and how it went into the routed layout.
+
+``make signoff`` in a checkout of ``85e534d`` rebuilt release 1.0's database, applied the ECO and gave SIGNOFF
+PASS for ``signoff/cfl_eco.toml`` with every project check passing (signoff-10). ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of ``cb2ceb0`` gave SIGNOFF PASS with the release bars and
+nothing open, 31 checks with ``frozen`` judged and the ``record`` check among them, every project check passing,
+and the same figures and views byte for byte, in 71 minutes (signoff-11). ``signoff/pending`` was empty. The
+commits after ``cb2ceb0`` add the hand-off reports of its clean build and the records of its runs, and take a
+check of the router's own out of the ECO's routing stage, which gives the same layout byte for byte. The
 hand-off notes give the sign-off check by check and what the chip top must provide.
 
 Views
 ~~~~~
 
-The LEF, the Liberty views and their SDC are committed in ``handoff/``. The GDS, the netlist and the SPEF are
-build results of ``make eco_views`` in ``build/cfl_eco/views``. The GDS is written without time stamps, so its
-sum holds for every build of this commit.
+The LEF, the Liberty views and their SDC are committed in ``handoff/release-1.1/``. The GDS, the netlist and the
+SPEF are build results of ``make eco_views`` in ``build/cfl_eco/views`` of a checkout of ``cb2ceb0``. The GDS is
+written without time stamps, so its sum holds for every build of that commit.
 
-- ``handoff/cfl.lef``: 73,132 bytes, ``f4846d18a2f94ef09143d954f1f874b2f6b6a521f2ec52020d33fdf7c35c0a3d``
-- ``handoff/cfl_ss.lib``: 1,221,877 bytes, ``faf2652585fe4c44e76d8e8ee62ba52effbeb6033637a54a2dccc6f59fa1b577``
-- ``handoff/cfl_ff.lib``: 1,229,887 bytes, ``88b0c2586e4b2f7b5a5adfdf42ebc24029dc5d3db63f7201f267584b36c41599``
-- ``handoff/cfl.sdc``: 158,688 bytes, ``7d52ff8906155b4a6046fb9751c52561a57d706466a214710735f420317649b5``
+- ``handoff/release-1.1/cfl.lef``: 73,132 bytes, ``f4846d18a2f94ef09143d954f1f874b2f6b6a521f2ec52020d33fdf7c35c0a3d``
+- ``handoff/release-1.1/cfl_ss.lib``: 1,221,877 bytes, ``faf2652585fe4c44e76d8e8ee62ba52effbeb6033637a54a2dccc6f59fa1b577``
+- ``handoff/release-1.1/cfl_ff.lib``: 1,229,887 bytes, ``88b0c2586e4b2f7b5a5adfdf42ebc24029dc5d3db63f7201f267584b36c41599``
+- ``handoff/release-1.1/cfl.sdc``: 158,688 bytes, ``7d52ff8906155b4a6046fb9751c52561a57d706466a214710735f420317649b5``
 - ``build/cfl_eco/views/cfl.gds``: 115,785,886 bytes, ``567a58a1e4aa0d015609457c9bb60a998167068eee0b66613f58f97ac82fe65d``
 - ``build/cfl_eco/views/cfl.v``: 8,118,496 bytes, ``5af52573313351390868ee513c50dfe21f5de91fc5cdec9c5a21c5fe7cefad4e``
 - ``build/cfl_eco/views/cfl.spef``: 47,975,384 bytes, ``de1c6119e87d2f9324307d2e0a7321cb257b3402e8b6ae73e4d64775a6849e23``
@@ -63,16 +103,21 @@ route-5, which sign-off run signoff-8 passed with every project check. ``make si
 signoff/cfl.toml --release`` in the same checkout gave SIGNOFF PASS with 31 checks and nothing open
 (release-1). The hand-off notes give the sign-off check by check and what the chip top must provide.
 
+Release 1.1 kept the frozen RTL of release 1.0, so the flow of commit ``cb2ceb0`` still rebuilds release 1.0's
+routed database exactly (its routed DEF came out byte for byte equal in signoff-11), and ``make
+signoff_release_1_0`` there signs it off with ``signoff/cfl.toml`` against its views in ``handoff/release-1.0/``.
+Release 1.2 changes the RTL, so from then on release 1.0 is rebuilt from its own commit.
+
 Views
 ~~~~~
 
-The LEF, the Liberty views and their SDC are committed in ``handoff/release-1.0/``. The GDS, the netlist and the SPEF are
-build results of ``make views`` in ``build/cfl/views``. The hand-off notes list every view with its size and
-SHA-256 sum. The committed ones:
+The LEF, the Liberty views and their SDC are committed in ``handoff/release-1.0/``. The GDS, the netlist and the
+SPEF are build results of ``make views`` in ``build/cfl/views`` of a checkout of ``e286df3``. The hand-off notes
+list every view with its size and SHA-256 sum. The committed ones:
 
 - ``handoff/release-1.0/cfl.lef``: ``1105bb12279bab140ac6dfb00b6fccf2a65d8e3ac1dd681c5710a562af089662``
-- ``handoff/cfl_ss.lib``: ``6dc921e57920e13c76ab9be5b5c300cadab8cf4116d9fe384f5f71fff0611fc9``
-- ``handoff/cfl_ff.lib``: ``8ba5a990b9ac5fd9c29babbf4a006140f708a4799795eb015c68b983a7e86c75``
+- ``handoff/release-1.0/cfl_ss.lib``: ``6dc921e57920e13c76ab9be5b5c300cadab8cf4116d9fe384f5f71fff0611fc9``
+- ``handoff/release-1.0/cfl_ff.lib``: ``8ba5a990b9ac5fd9c29babbf4a006140f708a4799795eb015c68b983a7e86c75``
 - ``handoff/release-1.0/cfl.sdc``: ``bc716cb2c98c7c31f9078d5e55bce97cb9716b4ab9a0268f1799aa44889d3e06``
 
 The build results of signoff-8. The clean build of release 1.0 (signoff-9) gave the same netlist and SPEF and
@@ -101,3 +146,69 @@ Known limits
 - Global routing of the released layout ends with one gcell edge of M2 a track over the adjusted capacity in the
   south stack channel, with free tracks. Detailed routing finishes with no violation.
 - The LEF has no antenna data and no symmetry, so the macro is placed in R0 only.
+
+Rebuilding earlier releases
+---------------------------
+
+Each earlier release is rebuilt from its own commit, in a worktree of its own beside this checkout, with that
+worktree's ``build/`` a link to an empty folder. The committed views of both stay in ``handoff/release-1.1/`` and
+``handoff/release-1.0/`` of this checkout, and ``handoff/`` holds those of the newest release.
+
+Release 1.1 is commit ``cb2ceb0``:
+
+.. code-block:: text
+
+   git worktree add ../cfl-1.1 cb2ceb0
+   cd ../cfl-1.1
+   mkdir /var/cache/cfl-1.1
+   ln -s /var/cache/cfl-1.1 build
+   make signoff SIGNOFF_FLAGS=--release
+
+``make signoff`` there rebuilds release 1.0's routed database, applies the ECO, writes the ECO's GDS and views,
+signs off ``signoff/cfl_eco.toml`` with the release bars and runs the project's checks on the ECO's layout. It
+took about 71 minutes (signoff-11). The GDS, netlist and SPEF, whose sums are given in section Release 1.1, are
+then in ``build/cfl_eco/views`` (``make eco_views`` writes them alone).
+
+Release 1.0 is commit ``e286df3``, rebuilt the same way in a worktree of its own (``git worktree add ../cfl-1.0
+e286df3``). That commit has no ECO and no ``signoff_release_1_0``. Its ``make signoff`` writes the views, signs
+off ``signoff/cfl.toml`` through ``make signoff_run`` and runs the project's checks, which took 56 minutes
+(signoff-9). It does not apply the release bars, which release-1 applied with ``signoff run signoff/cfl.toml
+--release`` in the same checkout afterwards. ``make views`` writes the views into ``build/cfl/views``.
+
+The runs signoff-9, signoff-11 and release-1 were made in fresh clones. A rebuild in a worktree has not been
+run yet.
+
+RTL freeze and later changes
+----------------------------
+
+The RTL was frozen at commit ``eab8d4a``, the first with N = 6, whose layout passed the whole sign-off
+(signoff-6). The outline was sized from that netlist at 54% utilization in a 1.3:1 rectangle, wider than tall,
+and the flow's settings hold it fixed since:
+
+- die 202.986 x 157.680 um, 32,007 um2
+- core 195.426 x 150.120 um, inside a margin of 3.78 um for the power ring.
+
+A later RTL change needs a reason from a report, a review finding or a failing test, and is listed below with
+it. Up to release 1.1 the frozen files in ``rtl/`` stayed as they were, and a change was a patch in ``eco/``
+that the build applied to a copy and put into the layout as an ECO. From release 1.2 the layout is built from
+``rtl/`` again, and a change goes into ``rtl/`` itself. The planted faults of ``tests/faults`` change the RTL
+only in the sign-off's copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.1
+     - the register ``VERTICES`` and ``ID`` version 1.1, as the patch ``eco/rtl.patch`` of commit ``cb2ceb0``
+     - the register map gave software no way to check that every vertex of a stripe left the macro, and a lost
+       or doubled vertex showed only as a wrong mask
+   * - 1.2
+     - release 1.1's patches folded into ``rtl/``, ``tb/`` and ``model/`` (commit ``f0b5efd``), with no change
+       of function
+     - the layout is built from the RTL again, so release 1.1's function must be in ``rtl/``
+   * - 1.2
+     - clock gates by enable in groups G1 to G6 (commit ``77a049c``)
+     - the breakdown of release 1.1's power (run record power-1) put most of the flops' power in flops that are
+       clocked in every cycle and change in few of them

@@ -21,22 +21,24 @@ Units
    * - Ingest
      - ``cfl_ingest``
      - port registers, skid buffer, arc translation and tolerance scaling, one pending record per context,
-       ``seg_slot_ready``, context load
+       ``seg_slot_ready``, context load, clock gates on stages a to c, the skid record and the load registers
    * - Context register file
      - ``cfl_context_rf``
      - N contexts of 252 bits, read ports A and B, write ports 0 and 1, flops and muxes, a clock gate per context
    * - Subdivide and test
      - ``cfl_subdivide``
-     - turn counter, per-context state, flatness test, de Casteljau split, depth check, start step, credit check
+     - turn counter, per-context state, flatness test, de Casteljau split, depth check, start step, credit check,
+       a clock gate per context on its tolerance, depth limit and offsets
    * - Subdivision stack
      - ``cfl_stack``
      - stack pointers, push and pop, overflow, N/2 stack SRAMs
    * - Divide and snap
      - ``cfl_divide_snap``
-     - pipelined projective divide and half-even snap, offset add, clamp
+     - pipelined projective divide and half-even snap, offset add, clamp, a clock gate per divider stage
    * - Repair
      - ``cfl_repair``
-     - per-contour window, duplicate and spike collapse, orientation tests, loop removal, closure check
+     - per-contour window, duplicate and spike collapse, orientation tests, loop removal, closure check, a clock
+       gate per context on its window state
    * - Rings and output
      - ``cfl_ring``
      - N/2 ring SRAMs, per-context pointers and credits, output arbiter, vertex skid buffer and port registers
@@ -296,9 +298,10 @@ Clock tree
 
 The tree is built from the ``clk_core`` pin in the south stack channel, under the register file, which holds the
 largest group of sinks. Its sinks are the flops, the clock gate of each register file context, the gates of the
-pending records, and one gate in each SRAM wrapper, which opens for that macro's accesses and takes ``scan_en``
-as its test enable. The SRAM clock pins are driven by these gates, so the tree builder hangs them on the register
-tree and balances them with the flops, and no SRAM is clocked by a macro tree of its own. At N = 6 the insertion
+pending records, the gates by enable below, and one gate in each SRAM wrapper, which opens for that macro's
+accesses and takes ``scan_en`` as its test enable. The SRAM clock pins are driven by these gates, so the tree
+builder hangs them on the register tree and balances them with the flops, and no SRAM is clocked by a macro tree
+of its own. At N = 6 the insertion
 cap covers six SRAM clock pins and the register file's 6 x 252 context flops behind their gates.
 
 The neighbours are balanced to a mean register arrival at SS of 350 ps on ``clk_core`` and 420 ps on
@@ -308,6 +311,73 @@ buffers at each root move the mean into the middle of that band, ``clk_core`` fi
 arrival includes the way to the divider flop. The constraints are then read again, so that the port budgets
 count from the built tree's mean, and setup and hold are repaired at SS and FF together. Clock wires are
 estimated on M5 and routed on M4 to M7.
+
+Clock gates by enable
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the registers that hold their value in most cycles sit behind clock gates, each opened by the
+condition that loads them. The gate takes the place of the load condition, or of the default value, in the
+register's own logic, so the register is written only at an edge where its gate is open. There are 26 gates in
+six groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Registers
+     - Enable
+     - Gates
+   * - G1
+     - repair
+     - each context's window, start place, turn and window size
+     - ``update_here[c]`` (``update_valid`` and a decode of ``update_context``)
+     - 6, one a context
+   * - G2
+     - divide and snap
+     - the data of each divider stage (context, source, last mark, weight, offset, signs, overflow flags,
+       remainder, quotient, and the low numerator bits of stage 0)
+     - ``point_valid`` for stage 0, ``stage_valid[s-1]`` for stage s
+     - 9, one a stage
+   * - G3
+     - ingest
+     - the data of stages a, b and c (slot, last mark, values, tolerance, depth limit, offsets, the multiplier
+       operands in a, the arc flag and partial products in b, the arc flag, products and sticky bits in c)
+     - ``head_enters``, ``a_valid``, ``b_valid``
+     - 3, one a stage
+   * - G4
+     - ingest
+     - the skid record
+     - ``!skid_valid && port_valid``
+     - 1
+   * - G5
+     - ingest
+     - the load registers (context, kind, last mark, tolerance, depth limit, offsets, values)
+     - ``|candidate``, the term that sets ``load_valid``
+     - 1
+   * - G6
+     - subdivide
+     - each context's tolerance, depth limit and offsets
+     - ``load_valid && load_context == c``
+     - 6, one a context
+
+Every gate is a ``cfl_clock_gate`` with ``scan_en`` as its test enable, so shift clocks every flop and each gated
+flop stays in its chain. In a capture cycle each gate follows its enable. Valid bits, reset flops, counters,
+port registers and the clock divider stay on the free clock, and so do the ring, stack and register units, the
+register file's read ports and the pipeline registers of subdivide and repair.
+
+In G1 and G6 the registers loaded under the same condition before, so only their clock changes. In G2, G3 and
+G5 the data used to load in every cycle (the load registers fell back to zero), and the skid record in every
+cycle with the skid empty. Behind a closed gate the data now holds its last valid contents, and no logic acts
+on it while the stage is not valid. Each divider and ingest stage loads only with the record that enters it, the
+skid record is read only while ``skid_valid`` is high, and the register file and subdivide take the load
+registers only with ``load_valid``. Only the vertex registers after the last divider stage read such data in
+every cycle, and their contents then go on to repair with ``vertex_valid`` low, where they change no window,
+ring write or credit.
+
+A gate is clocked ahead of the flops below it by the depth of its own tree, so its enable has that much less
+time than a flop's D input. Every enable comes from registers through a few gates. The longest is
+``head_enters``, through the head multiplexer, the slot decode and the slot's occupied bit.
 
 Unit interfaces
 ---------------
