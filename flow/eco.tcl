@@ -17,12 +17,14 @@ foreach {clock figure} $::env(CTS_LATENCY) {
 }
 
 # HOLD AND SETUP
-# The last misses at SS and FF, on extracted wires for the routed nets.
+# The last misses at SS and FF, on extracted wires for the routed nets. Hold is repaired to a wider margin here
+# than on estimated wires, so that the fast corner keeps 10 ps at sign-off, whose extraction reads up to 1 ps
+# worse.
 repair_timing -setup
 # The kit's hold buffers stay on the don't-use list for every other repair and are freed for hold repair alone.
 # One gives about twice the delay of a fast buffer of the same area.
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 
 # PLACEMENT AND ROUTING OF THE CHANGES

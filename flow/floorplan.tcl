@@ -288,6 +288,42 @@ puts [format "FLOORPLAN register file region %.3f %.3f size %.1f x %.1f um, %d c
   $region_x $region_y $region_width $region_height [dict size $members] $member_area \
   [expr {100.0 * $member_area / ($region_width * $region_height)}]]
 
+# SRAM CORNERS
+# Where a stack SRAM's pin edge ends at the register file region, the wires of the top pins turn into the
+# region's bottom rows, and global routing left its last edges over the adjusted capacity in that corner. A
+# partial placement blockage there, from the pin edge's last corner_depth um to corner_reach um into the region,
+# keeps the placer at SRAM_CORNER_DENSITY percent, so the corner keeps room for the wires.
+lassign $::env(SRAM_CORNER_BLOCKAGE) corner_width corner_depth corner_reach
+set halo_width $::env(MACRO_PLACE_HALO)
+foreach inst $placed_macros {
+  if {[[$inst getMaster] getName] ne $::env(STACK_MACRO)} {
+    continue
+  }
+  set box [$inst getBBox]
+  set west [microns [$box xMin]]
+  set east [microns [$box xMax]]
+  set south [microns [$box yMin]]
+  set north [microns [$box yMax]]
+  if {abs($west - $stack_west) < 0.01} {
+    set x0 [expr {$east + $halo_width}]
+    set x1 [expr {$x0 + $corner_width}]
+  } else {
+    set x1 [expr {$west - $halo_width}]
+    set x0 [expr {$x1 - $corner_width}]
+  }
+  if {$south < $region_y} {
+    set y0 [expr {$north - $corner_depth}]
+    set y1 [expr {$region_y + $corner_reach}]
+  } else {
+    set y0 [expr {$region_y + $region_height - $corner_reach}]
+    set y1 [expr {$south + $corner_depth}]
+  }
+  set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $blockage setMaxDensity $::env(SRAM_CORNER_DENSITY)
+  puts [format "FLOORPLAN corner blockage at %s: %.3f %.3f to %.3f %.3f, %d%%" [$inst getName] $x0 $y0 $x1 $y1 \
+    $::env(SRAM_CORNER_DENSITY)]
+}
+
 # PINS
 # Segments enter on the west edge and vertices leave on the east edge between the ring pairs. The register port
 # sits at the south-west corner under its slave, and the clock enters the south channel under the register file.

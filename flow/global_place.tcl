@@ -12,8 +12,16 @@ set_dont_touch [get_nets scan_en]
 # The routability mode judges congestion from its own global routes. It gets the capacity that global routing
 # will have, with the same share of each layer kept for the detailed router, so that it spreads the cells of
 # the spots that would pass only without that share.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(PLACE_ROUTING_LAYER_ADJUSTMENT)
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# The SRAM corners' partial blockages serve the placer alone. Left in place, they fail the placement check on
+# the taps and end caps under them, so they go once the cells are spread.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # SUPPLY PINS
 global_connect
