@@ -82,8 +82,13 @@ handoff_views: views
 .PHONY: handoff_views
 
 # TESTBENCH
+# The RTL instantiates the kit's clock gate and clock buffer, whose models carry the RVT suffix, so the testbench
+# compiles them under the LVT names that the RTL uses.
+BENCH_CELLS = $(RESULTS_DIR)/bench/cells.v
 bench:
-	@$(call simulate,$(RESULTS_DIR)/bench)
+	@mkdir -p $(RESULTS_DIR)/bench
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v > $(BENCH_CELLS)
+	@$(call simulate_sources,$(RESULTS_DIR)/bench,$(RTL_FILES) $(MACRO_MODELS) $(BENCH_CELLS))
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
