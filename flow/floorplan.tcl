@@ -366,7 +366,54 @@ set_io_pin_constraint -pin_names $east_pins -region right:$east_low-$east_high
 set_io_pin_constraint -pin_names $axi_pins -region bottom:$margin-$stack_west
 set_io_pin_constraint -pin_names [lsearch -all -inline -not $clock_pins clk_core] -region bottom:$clock_low-$clock_high
 set_io_pin_constraint -pin_names $scan_pins -region bottom:*
-place_pin -pin_name clk_core -layer [lindex $::env(IO_PLACER_V) 0] -location [list $channel_x 0] -force_to_die_boundary
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -exclude top:*
+
+# A new layout of a released macro keeps its pins: with PIN_REFERENCE, every pin takes the layer and the shape
+# that the released LEF gives it, so that the chip top needs no change. The shapes are copied as they stand,
+# because place_pin rounds a pin's size up to the layer's grid.
+if {$::env(PIN_REFERENCE) eq ""} {
+  place_pin -pin_name clk_core -layer [lindex $::env(IO_PLACER_V) 0] -location [list $channel_x 0] -force_to_die_boundary
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -exclude top:*
+} else {
+  set file [open $::env(PIN_REFERENCE)]
+  set pin ""
+  set placed {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set pin $name
+      set use ""
+      set rects {}
+    } elseif {$pin eq ""} {
+      continue
+    } elseif {[regexp {^\s+USE (\S+) ;} $line -> word]} {
+      set use $word
+    } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+      set pin_layer $layer
+    } elseif {[regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      lappend rects [list $pin_layer $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^  END (\S+)$} $line -> name] && $name eq $pin} {
+      if {$use eq "SIGNAL"} {
+        if {[llength $rects] != 1} {
+          error "pin $pin has [llength $rects] shapes in $::env(PIN_REFERENCE)"
+        }
+        lassign [lindex $rects 0] layer x0 y0 x1 y1
+        set bterm [$block findBTerm $pin]
+        if {$bterm eq "NULL"} {
+          error "pin $pin of $::env(PIN_REFERENCE) is no port"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[$db getTech] findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+        $bpin setPlacementStatus PLACED
+        lappend placed $pin
+      }
+      set pin ""
+    }
+  }
+  close $file
+  if {[lsort $die_pins] ne [lsort $placed]} {
+    error "the ports differ from the signal pins of $::env(PIN_REFERENCE)"
+  }
+  set reference_pins $placed
+  puts "FLOORPLAN [llength $reference_pins] pins placed as in $::env(PIN_REFERENCE)"
+}
 
 save_checkpoint 2_floorplan

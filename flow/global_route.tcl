@@ -23,6 +23,52 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental -verbose
+
+# CROWDED EDGES
+# The router stops once every edge over the adjusted capacity still has free tracks, and an incremental route
+# reroutes only nets whose pins moved. So each net across such an edge has a cell moved by one site and is routed
+# again against all the others, until no edge is left or a round clears none.
+proc crowded_nets {report} {
+  set names {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s+srcs: (.*)$} $line -> sources]} {
+      foreach source $sources {
+        lappend names [regsub {^net:} $source {}]
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
+set block [ord::get_db_block]
+set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+set previous {}
+for {set round 1} {$round <= 5} {incr round} {
+  set names [crowded_nets $::env(REPORTS_DIR)/10_congestion.rpt]
+  if {$names eq {} || $names eq $previous} {
+    break
+  }
+  puts "GRT round $round: [llength $names] nets across edges over the adjusted capacity"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $site_width}] $y
+      }
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -verbose
+  set previous $names
+}
 check_placement -verbose
 global_connect
 

@@ -334,12 +334,15 @@ foreach chain $chains {
   puts [format "SCAN chain %d on %s: %d flops, %.0f um from flop to flop" $index $clock [llength $chain] \
     [microns $wire]]
 
-  lassign [center [lindex $chain 0]] x y
-  place_pin -pin_name [$scan_in getName] -layer [lindex $::env(IO_PLACER_V) 0] \
-    -location [list [free_south_x [microns $x]] 0] -force_to_die_boundary
-  lassign [center [lindex $chain end]] x y
-  place_pin -pin_name [$scan_out getName] -layer [lindex $::env(IO_PLACER_V) 0] \
-    -location [list [free_south_x [microns $x]] 0] -force_to_die_boundary
+  # The scan pins go under the chain's ends, unless the floorplan placed them from a released LEF.
+  if {$::env(PIN_REFERENCE) eq ""} {
+    lassign [center [lindex $chain 0]] x y
+    place_pin -pin_name [$scan_in getName] -layer [lindex $::env(IO_PLACER_V) 0] \
+      -location [list [free_south_x [microns $x]] 0] -force_to_die_boundary
+    lassign [center [lindex $chain end]] x y
+    place_pin -pin_name [$scan_out getName] -layer [lindex $::env(IO_PLACER_V) 0] \
+      -location [list [free_south_x [microns $x]] 0] -force_to_die_boundary
+  }
   incr index
 }
 close $report
