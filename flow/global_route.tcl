@@ -8,7 +8,10 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/10_congestion.rpt
+# The router writes its congestion report only where edges are over, so an old one goes first.
+set congestion_report $::env(REPORTS_DIR)/10_congestion.rpt
+file delete -force $congestion_report
+global_route -verbose -congestion_report_file $congestion_report
 
 # TIMING REPAIR
 # Setup and hold at SS and FF on the global routes. The repairs' cells are placed and their nets routed again.
@@ -22,6 +25,7 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
+file delete -force $congestion_report
 global_route -end_incremental -verbose
 
 # CROWDED EDGES
@@ -30,6 +34,9 @@ global_route -end_incremental -verbose
 # again against all the others, until no edge is left or a round clears none.
 proc crowded_nets {report} {
   set names {}
+  if {![file exists $report]} {
+    return $names
+  }
   set file [open $report]
   while {[gets $file line] >= 0} {
     if {[regexp {^\s+srcs: (.*)$} $line -> sources]} {
@@ -46,7 +53,7 @@ set block [ord::get_db_block]
 set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
 set previous {}
 for {set round 1} {$round <= 5} {incr round} {
-  set names [crowded_nets $::env(REPORTS_DIR)/10_congestion.rpt]
+  set names [crowded_nets $congestion_report]
   if {$names eq {} || $names eq $previous} {
     break
   }
@@ -66,6 +73,7 @@ for {set round 1} {$round <= 5} {incr round} {
     }
   }
   detailed_placement
+  file delete -force $congestion_report
   global_route -end_incremental -verbose
   set previous $names
 }

@@ -58,15 +58,16 @@ module cfl_divide_snap
   // PIPELINE
   // Index i selects the coordinate (0 for x, 1 for y). Quotients grow by stage and live in g_stage.
   logic                      stage_valid [DIVIDE_STAGES];
-  logic [CONTEXT_BITS-1:0]   stage_context [DIVIDE_STAGES];
-  logic [1:0]                stage_source [DIVIDE_STAGES];
-  logic                      stage_last [DIVIDE_STAGES];
-  logic [WEIGHT_BITS-1:0]    stage_weight [DIVIDE_STAGES-1];
-  // The x and y halves are packed, index 0 for x, so that every tool names each stage register alike.
-  logic [1:0][OFFSET_BITS-1:0]    stage_offset [DIVIDE_STAGES];
-  logic [1:0]                     stage_negative [DIVIDE_STAGES];
-  logic [1:0]                     stage_overflow [DIVIDE_STAGES];
-  logic [1:0][REMAINDER_BITS-1:0] stage_remainder [DIVIDE_STAGES-1];
+  logic [DIVIDE_STAGES-1:0][CONTEXT_BITS-1:0]   stage_context;
+  logic [DIVIDE_STAGES-1:0][1:0]                stage_source;
+  logic [DIVIDE_STAGES-1:0]                     stage_last;
+  logic [DIVIDE_STAGES-2:0][WEIGHT_BITS-1:0]    stage_weight;
+  // Packed, index 0 for x: each stage loads on a clock of its own, and an unpacked array of such registers
+  // is read as a memory that the sign-off cannot map.
+  logic [DIVIDE_STAGES-1:0][1:0][OFFSET_BITS-1:0]    stage_offset;
+  logic [DIVIDE_STAGES-1:0][1:0]                     stage_negative;
+  logic [DIVIDE_STAGES-1:0][1:0]                     stage_overflow;
+  logic [DIVIDE_STAGES-2:0][1:0][REMAINDER_BITS-1:0] stage_remainder;
   logic [LOW_BITS-2:0]       stage_low [2];                        // numerator bits for stage 1
 
   always_ff @(posedge clk_core) begin

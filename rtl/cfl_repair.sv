@@ -51,7 +51,7 @@ module cfl_repair
     return DIFFERENCE_BITS'(minuend) - DIFFERENCE_BITS'(subtrahend);
   endfunction
 
-  function automatic entry_t pick(input entry_t slots [3], input logic [1:0] slot);
+  function automatic entry_t pick(input entry_t [2:0] slots, input logic [1:0] slot);
     case (slot)
       2'(OLDEST): return slots[OLDEST];
       2'(MIDDLE): return slots[MIDDLE];
@@ -68,10 +68,10 @@ module cfl_repair
   // newest vertex and B the one before it. Turn holds orient(A, B, C) of a full window, so that
   // orient(A, B, V) = orient(A, B, C) + orient(C, V, A) - orient(C, V, B) needs no products of its own.
   // The window size needs no reset because every contour begins with its start point.
-  entry_t               window [CONTEXTS][3];
-  place_t               start_place [CONTEXTS];
-  logic [1:0]           window_size [CONTEXTS];        // 1 to 3
-  logic [TURN_BITS-1:0] turn [CONTEXTS];
+  entry_t [CONTEXTS-1:0][2:0]          window;
+  place_t [CONTEXTS-1:0]               start_place;
+  logic [CONTEXTS-1:0][1:0]            window_size;    // 1 to 3
+  logic [CONTEXTS-1:0][TURN_BITS-1:0]  turn;
 
   // READ AND DIFFERENCES
   entry_t               arrival;

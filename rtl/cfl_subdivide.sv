@@ -161,11 +161,11 @@ module cfl_subdivide
   logic [CONTEXTS-1:0] start_pending;
   logic [CONTEXTS-1:0] arc;
   logic [CONTEXTS-1:0] last_segment;
-  tolerance_t             tolerance   [CONTEXTS];
-  logic [LEVEL_BITS-1:0]  depth_limit [CONTEXTS];
-  logic [LEVEL_BITS-1:0]  level       [CONTEXTS];
-  logic [OFFSET_BITS-1:0] offset_x    [CONTEXTS];
-  logic [OFFSET_BITS-1:0] offset_y    [CONTEXTS];
+  tolerance_t [CONTEXTS-1:0]             tolerance;
+  logic [CONTEXTS-1:0][LEVEL_BITS-1:0]  depth_limit;
+  logic [LEVEL_BITS-1:0]                level       [CONTEXTS];
+  logic [CONTEXTS-1:0][OFFSET_BITS-1:0] offset_x;
+  logic [CONTEXTS-1:0][OFFSET_BITS-1:0] offset_y;
 
   assign context_busy = busy;
   assign context_idle = ~busy;
