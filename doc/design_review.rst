@@ -279,10 +279,13 @@ Findings from the sign-off reports of the six-context layout and from the flow's
        it.
      - low
      - No strap via stacks within 1.5 um of an SRAM's pin edge, and the placer judges congestion with the
-       router's layer adjustment. A trial reached detailed routing with no edge over, but the released layout
-       still starts detailed routing with one M2 edge a track over in the south stack channel. Open: the fix
-       belongs to the next rebuild of the base layout, not to an ECO on it.
-     - run record route-5 (one edge over at the start of detailed routing, 0 routing violations at its end)
+       router's layer adjustment (release 1.0, which kept one M2 edge a track over). Release 1.2's layout adds a
+       partial placement blockage over each stack SRAM's corner at the register file region, a placer
+       adjustment 10 points above the router's, and a reroute of the nets across any edge left over, and starts
+       detailed routing with no edge over. The flow prints each edge that is left, because nearly equal
+       placements ended with 0 to 4 such edges.
+     - run records route-5 and route-6 (release 1.2: 0 edges over at the start of detailed routing, 0 routing
+       violations at its end)
    * - C4
      - The surviving mutant (bit 0 of ``size_after`` held at 1 in the repair unit) was said to change no output
        without a proof.

@@ -23,6 +23,16 @@ What changed
   context's tolerance, depth limit and offsets in subdivide (G6), commit ``77a049c``. Each gate goes through the
   clock gate wrapper with ``scan_en`` as its test enable. The design specification gives the groups and their
   enables in section Clock tree. The review of the plan is in the design review, section Release 1.2 change.
+- The registers that load on clocks of their own stage or context are declared as packed arrays (commit
+  ``f92f968``), because the sign-off's RTL reader took the unpacked arrays for memories that it could not map.
+  The function is unchanged.
+- The layout is new (run record route-6). The floorplan places every pin on the layer and in the shape that
+  release 1.1's LEF gives it, and the LEF equals release 1.1's but for its first line. A partial placement
+  blockage at 40% over each stack SRAM's pin-edge corner next to the register file region, the placer's layer
+  adjustment at 35% against the router's 25%, and a reroute of the nets across any gcell edge left over the
+  adjusted capacity let detailed routing start with no such edge (review row C3). The ECO stage on the routed
+  database repairs hold to 12 ps on extracted wires, where release 1.1's ECO had left the FF hold margin at
+  +6.3 ps.
 - ``make check_vertices_wrap`` simulates the wrap of ``VERTICES`` that release 1.1 left to the RTL's sum and
   the proofs. A short bench of the register unit and its clock and reset unit preloads the count below
   0xFFFFFFFF, takes vertices on the vertex port, reads across the wrap to 0 through the register port and
@@ -212,3 +222,7 @@ only in the sign-off's copies.
      - clock gates by enable in groups G1 to G6 (commit ``77a049c``)
      - the breakdown of release 1.1's power (run record power-1) put most of the flops' power in flops that are
        clocked in every cycle and change in few of them
+   * - 1.2
+     - the registers behind the new clock gates declared as packed arrays (commit ``f92f968``), with no change
+       of function
+     - the sign-off's RTL check read the unpacked arrays as memories that it could not map, and failed

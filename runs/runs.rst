@@ -227,3 +227,133 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0 beyond stock
      - 16,486 (cells and SRAMs)
      - signoff-11
+   * - power-1
+     - ``cb2ceb0``
+     - power breakdown of release 1.1's signed-off layout (signoff-11's power run)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power-1
+   * - route-6 r0
+     - ``f0b5efd``
+     - routed, release 1.1's function with release 1.1's flow; sign-off slack, electrical, power
+     - +59.8 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 19 / 17 edges
+     - 0
+     - 
+     - route-6
+   * - route-6 r1
+     - work tree of ``f0b5efd``
+     - routed, SRAM clock gates moved up the tree
+     - not run
+     - 
+     - 
+     - 28 / 28 edges
+     - 
+     - 
+     - route-6
+   * - route-6 r2a
+     - ``77a049c``
+     - global route, gated RTL
+     - 
+     - 
+     - 
+     - 18 / 13 edges
+     - 
+     - 
+     - route-6
+   * - route-6 r2b
+     - ``77a049c``
+     - routed, placer adjustment 0.30, ECO hold margin 12 ps; sign-off slack, electrical, power
+     - +42.8 (sign-off, SS)
+     - 0
+     - +10.7 (sign-off, FF)
+     - 10 / 5 edges
+     - 0
+     - 
+     - route-6
+   * - route-6 r3
+     - ``77a049c``
+     - routed, SRAM corner blockages to the region's edge
+     - 
+     - 
+     - 
+     - 1 / 1 edge
+     - 0
+     - 
+     - route-6
+   * - route-6 r4
+     - ``27dfba0``
+     - routed, corner blockages 6 um into the region; sign-off slack, electrical, power
+     - +45.6 (sign-off, SS)
+     - 0
+     - +10.8 (sign-off, FF)
+     - 0 / 0
+     - 0
+     - 
+     - route-6
+   * - route-6 r5
+     - ``05f4e2c``
+     - routed, release 1.1's pins placed by ``place_pin``
+     - 
+     - 
+     - 
+     - 0 / 2 edges
+     - 0
+     - 
+     - route-6
+   * - route-6 r5a
+     - ``05f4e2c``
+     - routed, placer adjustment 0.35; LEF check failed (189 lines)
+     - 
+     - 
+     - 
+     - 0 / 0
+     - 0
+     - 
+     - route-6
+   * - route-6 r6
+     - ``3523ec6``
+     - routed, pin shapes copied from release 1.1's LEF
+     - not read
+     - 
+     - 
+     - 6 / 4 edges
+     - 0
+     - 
+     - route-6
+   * - route-6 r6a, r6b
+     - ``3523ec6``
+     - global route on r6's checkpoint: annealed placement; route without timing
+     - 
+     - 
+     - 
+     - 3 / 2 edges each
+     - 
+     - 
+     - route-6
+   * - route-6 r6c
+     - ``3523ec6``
+     - routed, reroute of the nets across edges over
+     - +23.1 (flow)
+     - 0
+     - +12.0 (flow)
+     - 6 / 1 edge
+     - 0
+     - 
+     - route-6
+   * - route-6 r7
+     - ``f92f968``
+     - routed, packed RTL; the released layout
+     - +45.1 (flow)
+     - 0
+     - +11.2 (flow)
+     - 0 / 0
+     - 0
+     - 
+     - route-6
