@@ -280,7 +280,7 @@ hold_report: $(RESULTS_DIR)/final.def
 
 # clock_buildup: where the insertion delay is built, from the sign-off's SS parasitics of the routed design.
 BUILDUP_SPEF = build/signoff/cfl/parasitics/SS.spef
-clock_buildup: $(FINAL_DEF)
+clock_buildup: $(RESULTS_DIR)/final.def
 	@mkdir -p $(CHECK_REPORTS_DIR)
 	@LAYOUT_DEF=$< BUILDUP_SDC=$(FUNC_SDC) BUILDUP_SPEF=$(BUILDUP_SPEF) $(OPENROAD) scripts/clock_buildup.tcl \
 	  > $(CHECK_REPORTS_DIR)/clock_buildup.txt 2>&1 || { tail -n 20 $(CHECK_REPORTS_DIR)/clock_buildup.txt; exit 1; }

@@ -357,3 +357,23 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0
      - 
      - route-6
+   * - signoff-12
+     - ``b89c32d``
+     - make signoff with ``--record``: flow, views, whole sign-off of ``signoff/cfl.toml``, own checks; release 1.2
+     - +52.5 (sign-off, SS)
+     - 0
+     - +11.6 (sign-off, FF)
+     - 0 edges
+     - 0 beyond stock
+     - 16,596 (cells and SRAMs)
+     - signoff-12
+   * - signoff-13
+     - ``4bf84ef``, clean checkout
+     - make signoff with ``--release``: flow, views, whole sign-off, own checks; release 1.2
+     - +52.5 (sign-off, SS)
+     - 0
+     - +11.6 (sign-off, FF)
+     - 0 edges
+     - 0 beyond stock
+     - 16,596 (cells and SRAMs)
+     - signoff-13
