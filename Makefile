@@ -52,7 +52,7 @@ SIGNOFF_FLAGS =
 # The outline and utilization are judged on the placed design, the rest on the routed one.
 OWN_CHECKS = check_layout check_utilization final_checks check_insertion_delay check_scan_shift check_scan_capture \
   check_reset_state check_sim_cases check_dropin check_lef check_vertices_wrap check_lockstep \
-  check_lockstep_case
+  check_lockstep_case check_skid_full check_skid_full_case
 
 final_checks: $(FINAL_DEF)
 	@$(MAKE) --no-print-directory LAYOUT_DEF=$< check_rf_distance check_vt_mix

@@ -437,8 +437,12 @@ the power record power-1), found from the requirements, the specifications and t
        port register is not valid, so ``skid_valid`` stays low and the value is never read. Stage a opens on
        ``head_enters``, which also sets ``a_valid``, and a record for a missing slot is counted from the head,
        not from stage a.
-     - ``check_lockstep``; ``test=slot`` (records for slots 6 and 7). The locked testbench has no run that
-       holds ``seg_valid`` through a full skid, so that case is argued, not simulated.
+     - ``check_lockstep``; ``test=slot`` (records for slots 6 and 7). The locked testbench holds ``seg_valid``
+       through a full skid only with the port register empty (``test=slot``, 739 cycles), so ``make
+       check_skid_full`` drives segments against ``seg_slot_ready`` with vertex back-pressure: the skid is
+       full with a record behind it at 40,844 edges and hands over 68 times, every vertex is checked against the
+       model, and every port equals release 1.1's RTL in every cycle. ``make check_skid_full_case`` opens the
+       gate whenever the port register is valid and must fail.
    * - P3
      - No check could fail on "exactly as release 1.1": the sign-off's equivalence pairs the netlist with the
        new RTL, and the testbench's model leaves the order of slots free.

@@ -163,3 +163,87 @@ check_lockstep_case:
 	  echo "check_lockstep: fails with a wrong clock gate enable as it must"
 
 .PHONY: check_lockstep check_lockstep_case
+
+# SKID REGISTER FULL
+# seg_valid is held high through a full skid register, with records sent against seg_slot_ready and stretches
+# of vertex back-pressure. The bench runs on release 1.1's RTL and on the design's, checks every vertex and the
+# counters against the model, counts how often the skid was full behind the port register and handed over, and
+# writes a trace of every port at every clk_core edge. Both runs must pass and the traces must be equal.
+SKID_FULL_DIR = build/skid
+SKID_FULL_BENCH = tests/skid_full_tb.sv
+SKID_FULL_SECONDS = 120
+
+# $(call skid_full_files,FOLDER,DESIGN_JSON,DESIGN_ROOT): the file list of one run.
+skid_full_files = python3 -c 'import json, os, sys; \
+  files = [os.path.join(sys.argv[2], path) for path in json.load(open(sys.argv[1]))["files"]] + sys.argv[3:]; \
+  print("\n".join(os.path.abspath(path) for path in files))' \
+  $(2) $(3) $(MACRO_MODELS) $(1)/../cells.v model/cfl_model.sv $(SKID_FULL_BENCH) > $(1)/files.f
+
+# $(call skid_full,FOLDER,DESIGN_ROOT): DESIGN_ROOT holds the rtl/ folder of the design under test.
+skid_full = mkdir -p $(1) && start=$$(date +%s); \
+  { rm -rf $(1)/release-1.1 $(1)/release-1.2 && mkdir -p $(1)/release-1.1/source $(1)/release-1.2 \
+    && git archive $(LOCKSTEP_REFERENCE) rtl | tar -x -C $(1)/release-1.1/source \
+    && git show $(LOCKSTEP_REFERENCE):design.json > $(1)/release-1.1/design.json \
+    && sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v > $(1)/cells.v \
+    && $(call skid_full_files,$(1)/release-1.1,$(1)/release-1.1/design.json,$(1)/release-1.1/source) \
+    && $(call skid_full_files,$(1)/release-1.2,design.json,$(2)) \
+    && { for side in release-1.1 release-1.2; do \
+         { timeout $(SKID_FULL_SECONDS) \
+             $(call netlist_sim,$(1)/$$side,$(1)/$$side/files.f,skid_full_tb,+trace=$(abspath $(1)/$$side/trace.txt)) \
+             > $(1)/$$side/bench.txt 2>&1; \
+           echo $$? > $(1)/$$side/bench.status; } & \
+       done; \
+       wait; \
+       verdict=0; broken=0; \
+       for side in release-1.1 release-1.2; do \
+         sed -n 's/^\(SKID\|CHECK\|FAULT\)/'$$side': \1/p' $(1)/$$side/bench.txt; \
+         if ! grep -qx 0 $(1)/$$side/bench.status || ! tail -n 1 $(1)/$$side/trace.txt | grep -q '^end '; then \
+           echo "FAULT $$side: the run broke (status $$(cat $(1)/$$side/bench.status), $(1)/$$side/bench.txt)"; \
+           verdict=1; broken=1; \
+         elif ! grep -qx 'SKID run passed' $(1)/$$side/bench.txt; then verdict=1; fi; \
+       done; \
+       first=$(1)/release-1.1/trace.txt; second=$(1)/release-1.2/trace.txt; \
+       line=$$(cmp $$first $$second 2>&1 | sed -n 's/.* line \([0-9]*\)$$/\1/p'); \
+       if test $$broken -ne 0; then \
+         echo "skid_full: traces not compared"; \
+       elif cmp -s $$first $$second; then \
+         echo "skid_full: $$(( $$(wc -l < $$first) - 2 )) cycles equal at every port"; \
+       elif test -n "$$line"; then \
+         port=$$(awk -v line=$$line 'FNR == 1 && NR == 1 { count = split($$0, names, " ") } \
+           FNR == line && NR == FNR { split($$0, old, " ") } \
+           FNR == line && NR != FNR { split($$0, new, " "); \
+             for (i = 2; i <= count; i++) if (old[i] != new[i]) { \
+               print names[i] ": release 1.1 " old[i] ", release 1.2 " new[i]; exit } }' $$first $$second); \
+         cycle=$$(sed -n "$${line}p" $$first | cut -d ' ' -f 1); \
+         echo "DIFFERENCE first difference in cycle $$cycle at $$port"; verdict=1; \
+       else echo "FAULT the traces cannot be compared: $$(cmp $$first $$second 2>&1)"; verdict=1; fi; \
+       test $$verdict -eq 0; }; } > $(1)/check_skid_full.log 2>&1; \
+  status=$$?; \
+  grep -E '^(release-1\.2: SKID [0-9]|release-1\.[12]: (CHECK|FAULT|SKID run)|skid_full|DIFFERENCE|FAULT)' \
+    $(1)/check_skid_full.log; \
+  echo "check_skid_full: $$(( $$(date +%s) - start )) s, $(1)/check_skid_full.log"; \
+  if test $$status -eq 0; then echo 'PASS check_skid_full'; else echo 'FAIL check_skid_full'; exit 1; fi
+
+check_skid_full:
+	@$(call skid_full,$(SKID_FULL_DIR)/design,.)
+
+# The case must fail on a port difference or a check, not on a run that broke. Its gate opens whenever the port
+# register holds a record, so a record that waits in the full skid is overwritten by the one behind it.
+SKID_FULL_FAULT = tests/faults/skid_gate_enable.patch
+SKID_FULL_CASE = $(SKID_FULL_DIR)/gate_enable
+check_skid_full_case:
+	@rm -rf $(SKID_FULL_CASE) && mkdir -p $(SKID_FULL_CASE)/source
+	@cp -r rtl $(SKID_FULL_CASE)/source/
+	@patch -s -p1 --fuzz=0 -d $(SKID_FULL_CASE)/source < $(SKID_FULL_FAULT)
+	@( $(call skid_full,$(SKID_FULL_CASE),$(SKID_FULL_CASE)/source) ) > $(SKID_FULL_CASE).txt 2>&1 \
+	  && { cat $(SKID_FULL_CASE).txt; \
+	       echo "check_skid_full: passed with the skid gate open while the skid is full"; exit 1; }; \
+	  grep -E '^(DIFFERENCE|FAULT|release-1\.[12]: (CHECK|FAULT|SKID run)|check_skid_full:)' $(SKID_FULL_CASE).txt; \
+	  if grep -Eq '^(FAULT|release-1\.[12]: FAULT)' $(SKID_FULL_CASE).txt; then \
+	    echo "check_skid_full: a run broke with the skid gate open while the skid is full"; exit 1; fi; \
+	  grep -Eq '^(DIFFERENCE first difference|release-1\.2: CHECK)' $(SKID_FULL_CASE).txt \
+	  || { echo "check_skid_full: no port difference or failed check with the skid gate open while the skid is full"; \
+	       exit 1; }; \
+	  echo "check_skid_full: fails with the skid gate open while the skid is full as it must"
+
+.PHONY: check_skid_full check_skid_full_case
