@@ -1,24 +1,24 @@
 Beetleweed-CFL hand-off notes
 =============================
 
-The ``cfl`` macro is handed to chip integration as release 1.1: release 1.0's routed layout (run route-5) with
-the vertex count register ``VERTICES`` put in by the ECO of run record eco-1. Sign-off run signoff-10 passed the ECO's
-layout with every project check (commit ``85e534d``), and signoff-11 passed it again from a clean checkout of the
-release commit ``cb2ceb0``, with the release bars. The chip carries 12 instances of the macro, one per stripe channel. These notes give
-the views and their checksums, the sign-off's verdict check by check, what rests on estimates, what the timing
-views leave out, and what the chip top must provide. Ports, pins, outline, clocks and modes are those of release
-1.0.
+The ``cfl`` macro is handed to chip integration as release 1.2: a new layout with release 1.1's function,
+outline, pins, pin order, power grid and LEF, built from the RTL with clock gates by enable that cut the logic
+power (run records power-1 and route-6). The chip carries 12 instances of the macro, one per stripe channel, and
+swaps them with no change of its own. Sign-off run signoff-12 passed the layout with every project check
+(commit ``b89c32d``), and signoff-13 passed it again from a clean checkout of the release commit ``4bf84ef``, with
+the release bars. These notes give the views and their checksums, the sign-off's verdict
+check by check, what rests on estimates, what the timing views leave out, and what the chip top must provide.
 
 Views
 -----
 
-The LEF, both Liberty views and the SDC they were written from are committed in ``handoff/``. ``make eco_views``
-writes them from the ECO's routed database into ``build/cfl_eco/views``, each Liberty view in a session with only
-its own corner loaded and from the functional constraints without their driving cells, and ``make
-handoff_views`` copies them into ``handoff/`` and prints the sums of all seven. The sign-off's ``rebuilt`` check
-compares the committed views with the ones that each run builds. The GDS, the netlist and the SPEF stay build
-results. The GDS is written again without the date fields of its library and structure records (the step
-``flow/gds_undated.py`` of the GDS rule), so one database gives the same GDS in every build.
+The LEF, both Liberty views and the SDC they were written from are committed in ``handoff/``. ``make views``
+writes them from the routed database into ``build/cfl/views``, each Liberty view in a session with only its own
+corner loaded and from the functional constraints without their driving cells, and ``make handoff_views`` copies
+them into ``handoff/`` and prints the sums of all seven. The sign-off's ``rebuilt`` check compares the committed
+views with the ones that each run builds. The GDS, the netlist and the SPEF stay build results. The GDS is
+written again without the date fields of its library and structure records (the step ``flow/gds_undated.py`` of
+the GDS rule), so one database gives the same GDS in every build.
 
 .. list-table::
    :header-rows: 1
@@ -28,44 +28,43 @@ results. The GDS is written again without the date fields of its library and str
      - Size (bytes)
      - SHA-256
    * - ``handoff/cfl.lef``
-     - 73,132
-     - ``f4846d18a2f94ef09143d954f1f874b2f6b6a521f2ec52020d33fdf7c35c0a3d``
+     - 73,128
+     - ``1105bb12279bab140ac6dfb00b6fccf2a65d8e3ac1dd681c5710a562af089662``
    * - ``handoff/cfl_ss.lib``
-     - 1,221,877
-     - ``faf2652585fe4c44e76d8e8ee62ba52effbeb6033637a54a2dccc6f59fa1b577``
+     - 1,209,027
+     - ``f94595b5ea6ce019b630b89b06e6b2d922d08bb236299f71a245921e29325bba``
    * - ``handoff/cfl_ff.lib``
-     - 1,229,887
-     - ``88b0c2586e4b2f7b5a5adfdf42ebc24029dc5d3db63f7201f267584b36c41599``
+     - 1,183,704
+     - ``9d26d7cd65a33e79a6f4e1d3f50cf5ad97bc74157cb58d4b1ae421a7c99d1c13``
    * - ``handoff/cfl.sdc``
-     - 158,688
-     - ``7d52ff8906155b4a6046fb9751c52561a57d706466a214710735f420317649b5``
-   * - ``build/cfl_eco/views/cfl.gds``
-     - 115,785,886
-     - ``567a58a1e4aa0d015609457c9bb60a998167068eee0b66613f58f97ac82fe65d``
-   * - ``build/cfl_eco/views/cfl.v``
-     - 8,118,496
-     - ``5af52573313351390868ee513c50dfe21f5de91fc5cdec9c5a21c5fe7cefad4e``
-   * - ``build/cfl_eco/views/cfl.spef``
-     - 47,975,384
-     - ``de1c6119e87d2f9324307d2e0a7321cb257b3402e8b6ae73e4d64775a6849e23``
+     - 168,342
+     - ``667c5e7c461e91f3bd0a9cf76670d4e6e0202e45f23577ed5a3989a18deb3b65``
+   * - ``build/cfl/views/cfl.gds``
+     - 115,664,244
+     - ``cec1af35ef828c33531edd7ffc060563a42206d044628535bb0824094e40ed1c``
+   * - ``build/cfl/views/cfl.v``
+     - 8,216,453
+     - ``6a9eec0701a4f6bef7795da63837a1e07e3461365cc3b4667f3f4b7ae90c149e``
+   * - ``build/cfl/views/cfl.spef``
+     - 48,658,879
+     - ``10e906a2e16e6274393488940582e0419fd251cb62a20ae06dd3f649f51b83b4``
 
-The LEF equals release 1.0's but for its first line, which names the make target. The Liberty views differ from
-release 1.0's in the arcs of ``vtx_valid`` and ``vtx_ready``, which now also reach the new port registers, and
-in small changes of the register port's arcs. Release 1.0's views are kept in ``handoff/release-1.0/``, and
-``signoff/cfl.toml`` still signs release 1.0 off against them.
+The LEF equals release 1.1's but for its first line, which names the make target, and ``make check_lef`` holds
+it to that in every ``make signoff``. The Liberty views have the same pins and arc groups as release 1.1's, with
+new delays from the new layout. Release 1.1's views are kept in ``handoff/release-1.1/`` and release 1.0's in
+``handoff/release-1.0/``.
 
 The timing, drop and Vt reports in ``handoff/`` (``timing_ss.rpt``, ``timing_ff.rpt``, ``ir_drop.rpt``,
-``vt_mix.rpt``) come from the clean build of ``cb2ceb0`` (signoff-11), which each names, and ``make
-handoff_reports`` refuses to write them from a checkout with uncommitted changes. Release 1.0's are in
-``handoff/release-1.0/``.
+``vt_mix.rpt``) come from the clean build of ``4bf84ef`` (signoff-13), which each names, and ``make handoff_reports`` refuses to write them from a
+checkout with uncommitted changes.
 
 Sign-off
 --------
 
-``signoff run signoff/cfl_eco.toml`` judges the ECO's routed design in modes ``func`` and ``shift`` at SS, TT and
-FF, with parasitics extracted from the layout and 5% OCV. Its bench runs the patched RTL and testbench, and its
-netlist is paired with the resynthesized patched RTL. Figures are from run signoff-10; SS is the slow corner (0.63 V,
-100 C) at which the targets are set.
+``signoff run signoff/cfl.toml`` judges the routed design in modes ``func`` and ``shift`` at SS, TT and FF, with
+parasitics extracted from the layout and 5% OCV. Its bench runs the RTL and the locked testbench, and its netlist
+is paired with the synthesized RTL. Figures are from run signoff-12; SS is the slow corner (0.63 V, 100 C) at
+which the targets are set.
 
 .. list-table::
    :header-rows: 1
@@ -74,45 +73,41 @@ netlist is paired with the resynthesized patched RTL. Figures are from run signo
    * - Check
      - Result
    * - lock, goals
-     - the locked limits are included unchanged; die area 32,006.8 um2 within the outline goal of 32,006 to 32,008
-       um2; step rate 100% (at least 99%); the ECO goals: 214 cells added (at most 400), 0 moved (at most 0), 298
-       nets rerouted (at most 1,500)
-   * - frozen
-     - placement, pins, pin order and outline against release 1.0's routed DEF: 0 changes each; 214 cells added, 0
-       removed, resized or moved, 298 nets rerouted
+     - the testbench, model and limits equal the locked files; die area 32,006.8 um2 within the outline goal of
+       32,006 to 32,008 um2; step rate 100% (at least 99%); logic power 14.207 mW (at most 17.5 mW)
    * - design, bench, coverage
-     - the 12 runs of the patched testbench pass on the patched RTL, the register run with the directed cases of
-       ``VERTICES``; 100% of lines (843) and branches (291)
+     - the 12 runs of the testbench pass on the RTL; 100% of lines (847) and branches (287)
    * - mutants
      - 29 of 30 caught, 20 of 20 in control logic; the survivor is the mutant of release 1.0 in the repair unit,
-       which the patch leaves unchanged, proved equivalent by the project
+       proved equivalent by the project
    * - gatesim
-     - every run passes on the resynthesized and the final netlist from three random starts and from all ones
+     - every run passes on the synthesized and the final netlist from three random starts and from all ones
    * - size, structure
-     - 52,093 cells (at most 150,000); no unlisted latch, loop, constant output or unread input
+     - 51,157 cells, buffers and ties aside (at most 150,000); no unlisted latch, loop, constant output or unread
+       input
    * - equiv, rtl
-     - the ECO's netlist equals the resynthesized patched RTL (115 outputs, 12,638 register next states, 12,632
-       clocks and resets, 1,020 macro inputs); against the patched RTL all outputs, clocks, resets and macro
-       inputs are proved, and 12,154 of 12,638 registers' next states, with 484 of 39,037 compare points over 64
-       random runs of 20,000 cycles
+     - the final netlist equals the synthesized one (115 outputs, 12,638 register next states, 12,632 clocks and
+       resets, 1,020 macro inputs); against the RTL all outputs, clocks, resets and macro inputs are proved, and
+       12,143 of 12,638 registers' next states, with 495 of 39,037 compare points over 64 random runs of 20,000
+       cycles
    * - crossings
      - the two reset synchronizers, in both modes; no unlisted crossing
    * - placement, macros, grid, routing
      - legal placement; six SRAMs inside the die and on the grid; every supply pin connected; no open, short or
        rule violation
    * - power, ir
-     - 62.25 mW on the workload at TT (41.3 mW in the SRAMs); static drop 0.48% (3.39 mV) on VDD and 0.44% (3.11
-       mV) on VSS, fed over the 41 M9 pin shapes of each rail (estimates)
+     - 55.47 mW on the workload at TT (41.26 mW in the SRAMs); static drop 0.44% (3.10 mV) on VDD and 0.48%
+       (3.33 mV) on VSS, fed over the 41 M9 pin shapes of each rail (estimates)
    * - drc, lvs
      - no marker beyond a stock block's (below); LVS clean
    * - corners, parasitics
      - SS with maximum RC, TT, FF with minimum RC; every loaded net annotated
    * - slack
-     - setup +62.0 ps at SS, +263.4 at TT, +330.9 at FF in mode ``func``; hold +21.0 ps at SS, +13.0 at TT, +6.3
-       at FF; mode ``shift`` +537.9 ps setup at SS and the same hold figures
+     - setup +52.5 ps at SS, +324.6 at TT, +371.9 at FF in mode ``func``; hold +26.8 ps at SS, +19.0 at TT,
+       +11.6 at FF; mode ``shift`` +554.9 ps setup at SS and the same hold figures
    * - clocks
-     - port registers within 6.0 ps of the mean arrival in mode ``func`` (limit 58.8 ps); clock slew 30.8 ps
-       (limit 60 ps); mean arrival 344.0 ps on ``clk_core`` and 412.7 ps on ``clk_cfg`` at SS
+     - port registers within 10.9 ps of the mean arrival in mode ``func`` (limit 58.8 ps); clock slew 46.8 ps
+       (limit 60 ps); mean arrival 344.6 ps on ``clk_core`` and 413.4 ps on ``clk_cfg`` at SS
    * - electrical
      - no slew, capacitance or fanout over its limit; every switching port has a buffer
    * - sdc, constrained, exceptions
@@ -124,12 +119,15 @@ netlist is paired with the resynthesized patched RTL. Figures are from run signo
      - all eleven planted faults are caught: the eight of the high-severity review findings by the runs that the
        review table names, and the three of the count (``count_without_ready``, ``clear_drops_transfer``,
        ``old_id``) by the register run
+   * - frozen
+     - not applicable: the configuration freezes nothing, since release 1.2 is a new layout; the project's LEF
+       check holds the pins, pin order and outline to release 1.1's
    * - antenna
      - not applicable: "the kit has no antenna rules"
    * - levels
      - not applicable: "no macro is a hardened block with a gds and no netlist" (the SRAMs are the only macros)
    * - record
-     - in signoff-10 not applicable, since it wrote its 16 figures to ``runs/signoff.csv``; a run without
+     - in signoff-12 not applicable, since it wrote its 17 figures to ``runs/signoff.csv``; a run without
        ``--record`` compares its figures with that file
 
 DRC markers that a stock block also has
@@ -199,7 +197,7 @@ Estimates
 The SRAM macros (``fakeram7_64x256`` and ``fakeram_256x64``) have one typical timing view, which stands for SS,
 TT and FF alike, with twice the derate of the cells (10%). Every figure that rests on them is an estimate: the
 timing of paths into and out of the SRAMs, the hold buffers on their inputs, the Liberty arcs of the macro that
-pass through them, the power (41 of the 62 mW are the SRAMs' 6 mW each, as the requirements give)
+pass through them, the power (41 of the 55 mW are the SRAMs' 6 mW each, as the requirements give)
 and the static drop.
 
 What the timing views leave out
@@ -208,22 +206,24 @@ What the timing views leave out
 The drop-in check (``make check_dropin``) reads only the committed LEF and Liberty views into a small chip-side
 top and times every interface path against flops of the kit at SS and at FF. It found no pin on a wrong edge or
 layer. At FF the neighbours' registers are taken to be clocked where a tree built for the integration notes'
-figures lands if it scales like the macro's own clock path: 204.4 ps on ``clk_core`` and 245.2 ps on
-``clk_cfg``. The least output hold margin at FF is 13.2 ps at ``s_axi_rdata[29]``, on the register
-port, and 27.9 ps on the vertex port. The register port's margin rests on the fabric's ``clk_cfg``
-registers being clocked no later at FF than 245.2 ps, the macro's own ``clk_cfg`` path scaled; a fabric clocked
-13.2 ps later than that would miss hold there. The views leave out the following, and the chip
+figures lands if it scales like the macro's own clock path: 207.6 ps on ``clk_core`` and 249.1 ps on
+``clk_cfg`` (signoff-12). The least output hold margin at FF is 17.3 ps at ``s_axi_bresp[1]``, on the register
+port, and 21.0 ps at ``vtx_data[8]`` on the vertex port. The register port's margin rests on the fabric's
+``clk_cfg`` registers being clocked no later at FF than 249.1 ps, the macro's own ``clk_cfg`` path scaled; a
+fabric clocked 17.3 ps later than that would miss hold there. The views leave out the following, and the chip
 top must allow for each:
 
 - There is no ``clk_cfg`` pin. The AXI4-Lite arcs count from ``clk_core``, so the chip's timing must give the
   paths between its ``clk_cfg`` fabric and the ``s_axi_*`` pins two ``clk_core`` cycles
   (``set_multicycle_path 2 -setup`` and ``1 -hold``, at the end for inputs and at the start for outputs). Without
-  that they read 357 ps short at SS.
+  that they read 357 ps short at SS on release 1.1's views; release 1.2's were not timed so.
 - The arcs count from the ``clk_core`` pin with the macro's own clock path inside them, so the chip must time
   with propagated clocks. With ideal clocks the timer takes that path off the pin a second time, which reads
   hold about 400 ps too well.
-- The clock path inside the views runs from 176 to 458 ps at SS. The chip balances its neighbours to the figures
-  of the integration notes, 350 ps and 420 ps, not to the views' path.
+- The clock path inside the views is the macro's own tree, which reaches the ``clk_core`` registers from 161.6
+  to 363.0 ps at SS and the ``clk_cfg`` registers from 412.3 to 414.1 ps (the insertion delay check of
+  signoff-12). The chip balances its neighbours to the figures of the integration notes, 350 ps and 420 ps, not
+  to the views' path.
 - Ten pins have no arc: ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and ``s_axi_wdata[31:28]`` are not read,
   and ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are tied to 0. The chip may report them as unconstrained.
 - Mode ``shift`` has no view. ``scan_en`` and ``scan_out`` have no arcs, and ``scan_in[7]`` is timed against
@@ -241,7 +241,7 @@ Chip top
 From the integration notes, the chip top must:
 
 - clock the preprocessor and rasterizer registers that face the macro at the mean arrival of 350 ps at SS on
-  ``clk_core`` and 420 ps on ``clk_cfg`` (about 204 ps and 245 ps at FF for a tree that scales like the
+  ``clk_core`` and 420 ps on ``clk_cfg`` (about 208 ps and 249 ps at FF for a tree that scales like the
   macro's), and keep each interface to its budget: segments 470 ps, vertices and ``cfg_sync`` 590 ps, AXI4-Lite
   1,290 ps of 2,353 ps, outside the macro;
 - assert ``cfg_sync`` at least once after power-up and before it releases ``rst_cfg_n``, and take its fabric's

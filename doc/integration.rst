@@ -11,8 +11,7 @@ Release 1.2 swaps in with no change at the chip top. Its clock gates are inside 
 release 1.1's but for its first line, with the same outline, pins, pin order and supply straps, so a floorplan
 made for release 1.1 takes it unchanged. Its layout is built again from the RTL, so its Liberty views and their
 SDC replace release 1.1's in the chip's timing. The clock targets and port budgets below stay as they are, and
-the figures that these notes take from release 1.1's views and power run give way to release 1.2's once it is
-signed off.
+the figures below are release 1.2's (sign-off run signoff-12).
 
 Clocks
 ------
@@ -22,7 +21,7 @@ Clocks
   balanced to that figure, so data cross between them unretimed.
 - At FF the neighbours' registers must be clocked where a tree built for these figures at SS lands. The
   drop-in check takes the figures to scale with the macro's own clock path between its SS and FF views, which
-  gives about 204 ps and 245 ps. The hold margins of the outputs at FF rest on this (see the hand-off notes).
+  gives about 208 ps and 249 ps. The hold margins of the outputs at FF rest on this (see the hand-off notes).
 - ``clk_cfg`` (425 MHz) is made inside the macro. Its registers see it about 420 ps after the ``clk_core``
   pin. The fabric must be balanced to that figure and must take its phase from the chip's ``cfg_sync``, as every
   instance does.
@@ -77,8 +76,9 @@ to M7 inside the macro, and M8 and M9 carry only its power grid. The supply pins
 (``VDD`` and ``VSS``, 0.25 um wide, alternating every 2.5 um), which the chip's bumps or grid must land on. An
 M8 and M9 ring in the die margin ties the straps' ends together. The static drop budget of 3% per rail is shared
 between the chip's grid and the macro's, because their drops add: the macro takes 1.5% (10.5 mV) and the chip's
-grid must keep its own drop to the macro's straps within the other 1.5%. The macro draws about 62 mW on the
-sustained workload at the typical corner (an estimate, since the SRAMs have a typical view only).
+grid must keep its own drop to the macro's straps within the other 1.5%. The macro draws about 55 mW on the
+sustained workload at the typical corner (an estimate, since the SRAMs have a typical view only), where release
+1.1 drew about 62 mW.
 
 Test
 ----

@@ -8,8 +8,34 @@ Release 1.2 builds the layout of the ``cfl`` macro from the RTL again and puts t
 value in most cycles behind clock gates, to cut the logic power. The breakdown of release 1.1's power (run
 record power-1) found about half of the logic power in flops that are clocked in every cycle and change in few
 of them. Function at every port, the register map and ``ID`` (``0x0CF10101``) stay as in release 1.1, and so do
-the outline, the pins and their order, the power grid and the LEF. The figures of release 1.2 and the sums of
-its views follow its sign-off.
+the outline, the pins and their order, the power grid and the LEF, so the chip top swaps its 12 instances with
+no change of its own.
+
+``make signoff SIGNOFF_FLAGS=--record`` in a checkout of ``b89c32d`` gave SIGNOFF PASS for ``signoff/cfl.toml``
+with every project check passing (signoff-12). Release 1.2 is commit ``4bf84ef``, which holds that run's
+record: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of it gave SIGNOFF PASS with the
+release bars and nothing open, 31 checks with the ``record`` check among them, every project check passing, and
+signoff-12's layout byte for byte, in 41 minutes (signoff-13). The commits after it add the hand-off reports of
+that build, the run records and the documents. The logic power on the workload is 14.21 mW against
+release 1.1's 20.99 mW and the goal of 17.5 mW, for 9.5 ps of setup slack at SS (+52.5 against +62.0 ps) and
+2,562 more hold buffers; the FF hold margin is +11.6 ps against +6.3. All power figures are estimates.
+
+Views
+~~~~~
+
+The LEF, the Liberty views and their SDC are committed in ``handoff/``. The GDS, the netlist and the SPEF are
+build results of ``make views`` in ``build/cfl/views``. The GDS is written without time stamps, so its sum holds
+for every build of this release's commit.
+
+- ``handoff/cfl.lef``: 73,128 bytes, ``1105bb12279bab140ac6dfb00b6fccf2a65d8e3ac1dd681c5710a562af089662``
+- ``handoff/cfl_ss.lib``: 1,209,027 bytes, ``f94595b5ea6ce019b630b89b06e6b2d922d08bb236299f71a245921e29325bba``
+- ``handoff/cfl_ff.lib``: 1,183,704 bytes, ``9d26d7cd65a33e79a6f4e1d3f50cf5ad97bc74157cb58d4b1ae421a7c99d1c13``
+- ``handoff/cfl.sdc``: 168,342 bytes, ``667c5e7c461e91f3bd0a9cf76670d4e6e0202e45f23577ed5a3989a18deb3b65``
+- ``build/cfl/views/cfl.gds``: 115,664,244 bytes, ``cec1af35ef828c33531edd7ffc060563a42206d044628535bb0824094e40ed1c``
+- ``build/cfl/views/cfl.v``: 8,216,453 bytes, ``6a9eec0701a4f6bef7795da63837a1e07e3461365cc3b4667f3f4b7ae90c149e``
+- ``build/cfl/views/cfl.spef``: 48,658,879 bytes, ``10e906a2e16e6274393488940582e0419fd251cb62a20ae06dd3f649f51b83b4``
+
+The LEF equals release 1.1's (``handoff/release-1.1/cfl.lef``) but for its first line.
 
 What changed
 ~~~~~~~~~~~~
@@ -44,6 +70,28 @@ What changed
   every port of the top at each ``clk_core`` edge and fails on the first difference, on a missing or cut trace
   and on a run that broke. ``make check_lockstep_case`` plants a wrong clock gate enable and must see a port
   differ. Both run in ``make signoff``.
+- ``make check_skid_full`` holds ``seg_valid`` high through a full skid register with a record behind it
+  (review row P2), which no run of the locked testbench reaches. A bench in ``tests/`` sends records against
+  ``seg_slot_ready`` under stretches of vertex back-pressure, checks every vertex and the counters against the
+  model, runs on release 1.1's RTL and on this one, and compares every port in every cycle. It fails unless the
+  skid was full with a record behind it and handed over at least 20 times each. ``make check_skid_full_case``
+  opens the skid gate whenever the port register is valid and must see the test fail.
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of release 1.1 below hold for release 1.2 too, with these changes:
+
+- @@DRC@@
+- Release 1.1's open gcell edge (review row C3) is closed: detailed routing starts with no edge over the
+  adjusted capacity. Nearly equal placements ended with 0 to 4 such edges (route-6), so a later change can bring
+  one back, and the flow prints each one that is left.
+- The FF hold margin that release 1.1's ECO gave up is back at +11.6 ps.
+- The least output hold margin at FF in the drop-in check is 17.3 ps on ``s_axi_bresp[1]`` and 21.0 ps on the
+  vertex port (``vtx_data[8]``), on the same scaled neighbour arrivals as before.
+- The ``VERTICES`` wrap is simulated (``make check_vertices_wrap``).
+- The port comparisons with release 1.1's RTL run in ``make signoff``, not in CI. The skid test is one
+  directed run with cubic contours only.
 
 Release 1.1
 -----------
@@ -176,7 +224,7 @@ Release 1.1 is commit ``cb2ceb0``:
 
 ``make signoff`` there rebuilds release 1.0's routed database, applies the ECO, writes the ECO's GDS and views,
 signs off ``signoff/cfl_eco.toml`` with the release bars and runs the project's checks on the ECO's layout. It
-took about 71 minutes (signoff-11). The GDS, netlist and SPEF, whose sums are given in section Release 1.1, are
+took 71 minutes in signoff-11 and 36 minutes in rebuild-1. The GDS, netlist and SPEF, whose sums are given in section Release 1.1, are
 then in ``build/cfl_eco/views`` (``make eco_views`` writes them alone).
 
 Release 1.0 is commit ``e286df3``, rebuilt the same way in a worktree of its own (``git worktree add ../cfl-1.0
@@ -185,8 +233,10 @@ off ``signoff/cfl.toml`` through ``make signoff_run`` and runs the project's che
 (signoff-9). It does not apply the release bars, which release-1 applied with ``signoff run signoff/cfl.toml
 --release`` in the same checkout afterwards. ``make views`` writes the views into ``build/cfl/views``.
 
-The runs signoff-9, signoff-11 and release-1 were made in fresh clones. A rebuild in a worktree has not been
-run yet.
+The runs signoff-9, signoff-11 and release-1 were made in fresh clones. Release 1.1 was rebuilt in a worktree
+of ``cb2ceb0`` as above (rebuild-1): SIGNOFF PASS with the release bars in 36 minutes, and all seven views
+equal to the sums of section Release 1.1. That worktree had no locked files beside it, so the ``lock`` check
+was not applicable. Release 1.0 has not been rebuilt in a worktree.
 
 RTL freeze and later changes
 ----------------------------

@@ -212,3 +212,11 @@ What was not done
 
 The groups come from names and connections, not from the power tool's own groups, and the logic of a unit is
 the logic whose output first reaches that unit's registers. Power in mode ``shift`` was not computed.
+
+What the gates gave
+-------------------
+
+Release 1.2's layout with the gates draws 14.21 mW of logic power on the same workload (signoff-12), 6.78 mW
+less, where the estimate above gave 5.7 mW. The leaf buffers behind closed gates saved more than the 0.3 uW a
+flop of the estimate: they fell from 3.80 to 2.53 mW. The run record signoff-12 and the README give the groups
+side by side.

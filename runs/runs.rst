@@ -377,3 +377,13 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0 beyond stock
      - 16,596 (cells and SRAMs)
      - signoff-13
+   * - rebuild-1
+     - ``cb2ceb0``, worktree
+     - release 1.1 rebuilt with make signoff and ``--release``: release 1.0's flow, the ECO, views, whole sign-off
+     - +62.0 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 16,486 (cells and SRAMs)
+     - rebuild-1
