@@ -135,16 +135,15 @@ DRC markers that a stock block also has
 
 The kit's DRC deck reports markers on every block that the flow builds from the kit's cells and grid. The sign-off
 passes the DRC check when the layout has no class of marker that a stock block lacks. Each run draws 68 of the
-die's 336 windows at random, and ``--seed`` draws others. Window cCrR is column C from the west and row R from the
-south of the die cut in 21 x 16. Release 1.1's GDS was read in nine runs: signoff-10 (the default draw, which
-signoff-11 repeats) and the seeds 41, 2, 23, 14, 46, 26, 22 and 6, each with its own ``--out``. Together they read
-222 of the 336 windows. Release 1.0's GDS was read in nine runs (signoff-8 and the seeds 42, 41, 14, 15, 3, 4, 1
-and 11), 234 windows. ``make eco_windows`` finds 72 windows within 1 um of a cell or wire that the ECO changed;
-the other 264 hold the same shapes in both GDS files, so 20 windows read only on release 1.0's GDS count for
-release 1.1 as well. The union is 242 of the 336 windows, and no run found a marker outside the stock rules. The
-94 windows never read lie over the SRAMs and along the die's edges, where the check's draw rarely falls: in the 33
-draws seen, 75 windows never came up. They are not checked. The markers of eight of the release 1.1 runs (seed 6
-aside), each counted once by ``scripts/drc_union.py``:
+die's 336 windows at random, weighted by signal wire, and ``--seed`` draws others. Window cCrR is column C from
+the west and row R from the south of the die cut in 21 x 16. Release 1.2's GDS was read in nine runs:
+signoff-12 (the default draw, which signoff-13 repeats) and the seeds 41, 2, 23, 14, 46, 26, 22 and 6, each
+with its own ``--out`` (``signoff run signoff/cfl.toml --only drc --seed S``). A run with seed 3 was stopped
+before it ended and is not counted. Together the nine read 217 of the 336 windows, and every run passed with no
+marker outside the stock rules. Of the 119 windows never read, 63 lie more than half over the SRAMs and 31 along
+the die's edges, where the draw rarely falls, and 25 lie next to them. They are not checked, and release 1.1's
+reads do not count for release 1.2, whose layout is new. The markers of the nine runs, each counted once by
+``scripts/drc_union.py``:
 
 .. list-table::
    :header-rows: 1
@@ -152,44 +151,45 @@ aside), each counted once by ``scripts/drc_union.py``:
    * - Rule
      - Markers
    * - V5.M6.AUX.2
-     - 35,937
-   * - V7.M8.AUX.2
-     - 27,126
+     - 35,094
    * - M8.W.2
-     - 27,114
+     - 27,194
+   * - V7.M8.AUX.2
+     - 27,184
    * - V2.M3.AUX.2
-     - 25,980
+     - 25,974
    * - M1.S.2
-     - 11,921
+     - 12,178
    * - LIG.S.4-5
-     - 11,840
+     - 12,125
    * - M4.S.5
-     - 4,108
+     - 4,028
    * - M5.S.5
-     - 1,122
+     - 1,104
    * - LIG.LISD.S.7
-     - 804
+     - 812
    * - V0.S.1
-     - 216
+     - 245
    * - M4.S.3
-     - 86
-   * - GATE.S.1
-     - 77
+     - 72
    * - M4.S.4
-     - 36
+     - 40
+   * - GATE.S.1
+     - 33
    * - M8.S.8
-     - 21
+     - 22
    * - M9.S.8
      - 2
    * - V1.S.4
      - 2
 
-Windows never read: c0r0 c4r0 c6r0 c9r0 c11r0 c12r0 c13r0 c14r0 c15r0 c17r0 c18r0 c19r0 c0r1 c1r1 c4r1 c5r1 c6r1
-c10r1 c11r1 c13r1 c15r1 c16r1 c17r1 c18r1 c19r1 c20r1 c0r2 c1r2 c4r2 c5r2 c6r2 c11r2 c12r2 c13r2 c15r2 c18r2 c19r2
-c20r2 c5r3 c11r3 c12r3 c13r3 c17r3 c18r3 c4r4 c5r4 c6r4 c11r4 c12r4 c13r4 c17r4 c20r6 c20r7 c20r9 c4r11 c5r11
-c6r11 c14r11 c17r11 c18r11 c6r12 c18r12 c0r13 c1r13 c2r13 c3r13 c4r13 c5r13 c14r13 c17r13 c18r13 c19r13 c20r13
-c0r14 c3r14 c4r14 c5r14 c6r14 c7r14 c14r14 c17r14 c20r14 c0r15 c1r15 c2r15 c3r15 c4r15 c6r15 c8r15 c13r15 c14r15
-c15r15 c19r15 c20r15.
+Windows never read: c0r0 c4r0 c6r0 c8r0 c9r0 c10r0 c11r0 c12r0 c13r0 c14r0 c15r0 c17r0 c18r0 c19r0 c20r0 c0r1 c1r1 c4r1 c5r1 c6r1 c7r1
+c10r1 c11r1 c12r1 c13r1 c14r1 c15r1 c16r1 c17r1 c18r1 c19r1 c20r1 c0r2 c1r2 c4r2 c5r2 c6r2 c11r2 c12r2 c13r2 c14r2
+c15r2 c18r2 c19r2 c20r2 c0r3 c5r3 c11r3 c12r3 c13r3 c14r3 c17r3 c18r3 c19r3 c20r3 c4r4 c5r4 c6r4 c10r4 c11r4 c12r4
+c13r4 c17r4 c20r4 c20r5 c20r6 c14r7 c20r7 c14r10 c4r11 c5r11 c6r11 c14r11 c15r11 c17r11 c18r11 c5r12 c6r12 c14r12
+c15r12 c17r12 c18r12 c0r13 c1r13 c2r13 c3r13 c4r13 c5r13 c6r13 c8r13 c14r13 c17r13 c18r13 c19r13 c20r13 c0r14
+c1r14 c2r14 c3r14 c4r14 c5r14 c6r14 c7r14 c14r14 c17r14 c20r14 c0r15 c1r15 c2r15 c3r15 c4r15 c6r15 c8r15 c13r15
+c14r15 c15r15 c17r15 c19r15 c20r15.
 
 Estimates
 ---------

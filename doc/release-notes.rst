@@ -82,7 +82,10 @@ Known limits
 
 The known limits of release 1.1 below hold for release 1.2 too, with these changes:
 
-- @@DRC@@
+- The drc check reads 68 of the die's 336 windows a run, drawn at random. Nine runs on release 1.2's GDS
+  read 217 windows with no marker outside the stock rules. The other 119, 63 of them over the SRAMs and 31 along
+  the die's edges, where the draw rarely falls, are not checked (hand-off notes, section DRC markers that a
+  stock block also has).
 - Release 1.1's open gcell edge (review row C3) is closed: detailed routing starts with no edge over the
   adjusted capacity. Nearly equal placements ended with 0 to 4 such edges (route-6), so a later change can bring
   one back, and the flow prints each one that is left.

@@ -1,5 +1,5 @@
 power-1: where release 1.1's power goes
-======================================
+=======================================
 
 We broke release 1.1's power down before any change for release 1.2, on its own signed-off layout (the routed
 database of signoff-11, commit ``cb2ceb0``), with the power that its sign-off run computed: the sustained

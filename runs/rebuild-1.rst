@@ -1,5 +1,5 @@
 rebuild-1: release 1.1 rebuilt from its commit in a worktree
-===========================================================
+============================================================
 
 Release 1.1 was rebuilt as the release notes' section Rebuilding earlier releases gives it: a worktree of
 ``cb2ceb0`` (``git worktree add``), whose ``build/`` was a link to an empty folder, and ``make signoff

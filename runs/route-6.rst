@@ -1,5 +1,5 @@
 route-6: release 1.2's layout from the gated RTL, with clean global routing
-==========================================================================
+===========================================================================
 
 Release 1.2 is a new layout of the same macro, built from the RTL with release 1.1's change folded in and with
 the clock gates of the power record power-1. This run record covers the trial layouts that decided the flow's

@@ -1,5 +1,5 @@
 signoff-11: make signoff from a clean checkout of release 1.1, with the release bars
-===================================================================================
+====================================================================================
 
 ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``cb2ceb0`` (release 1.1) with an empty build
 folder: synthesis, every stage of release 1.0's flow to its routed database, the synthesis of the patched RTL and

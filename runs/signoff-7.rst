@@ -1,5 +1,5 @@
 signoff-7: make signoff from a clean checkout at six contexts
-============================================================
+=============================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``f752b73``, with an empty build folder:
 synthesis, every stage of the flow to GDS with the outline fixed since the RTL freeze, the views, then
