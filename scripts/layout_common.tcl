@@ -137,3 +137,112 @@ proc region_fill {} {
   set region_area [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
   return [list [expr {100.0 * $used / $region_area}] [microns [$box getDX]] [microns [$box getDY]]]
 }
+
+# HOLD BUFFERS
+# The flow's hold repair names its buffers hold*. A buffer's end pins are the loads behind it, through further
+# hold buffers.
+proc hold_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc end_pins {inst} {
+  set pins {}
+  set pending [list $inst]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    set net [output_net $current]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match hold* [$load getName]]} {
+        lappend pending $load
+      } else {
+        lappend pins $iterm
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      lappend pins port
+    }
+  }
+  return $pins
+}
+
+proc pin_kind {iterm} {
+  if {$iterm eq "port"} {
+    return output_port
+  }
+  set master [[$iterm getInst] getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[string match SDF* [$master getName]]} {
+    switch $pin {
+      SI {return scan_input}
+      SE {return scan_enable}
+      D {return data_input}
+    }
+  }
+  if {[$master isBlock]} {
+    return sram_input
+  }
+  if {[string match ICG* [$master getName]]} {
+    return clock_gate
+  }
+  return other
+}
+
+# CLOCK GATES
+# The first clock gate on the way back from a clock pin to the root, or "" for a free register.
+proc clock_gate_of {pin} {
+  set visited 0
+  set current $pin
+  while {$visited < 40} {
+    incr visited
+    set net [get_nets -quiet -of_objects $current]
+    if {$net eq ""} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver $candidate
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver instance]
+    set cell [get_property $inst ref_name]
+    if {[string match ICG* $cell]} {
+      return [get_full_name $inst]
+    }
+    if {![regexp {^(BUF|INV|HB)} $cell]} {
+      return ""
+    }
+    set current [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+  }
+  fail "no end to the clock path behind [get_full_name $pin]"
+}
+
+# Gates of one group share their name but for indices.
+proc gate_group {gate} {
+  regsub -all {\[[0-9]+\]} $gate {} name
+  regsub {\.u_cell$} $name {} name
+  return $name
+}
