@@ -2,7 +2,9 @@ DESIGN_NAME = cfl
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACRO_MODELS = model/fakeram7_64x256.sv model/fakeram_256x64.sv
 FUNC_SDC = constraints/cfl_func.sdc
-SIGNOFF_CONFIG = signoff/cfl.toml
+# The 1 GHz grade, which the layout is built for, and the 850 MHz grade of the same layout.
+SIGNOFF_CONFIG = signoff/cfl_1g.toml
+SIGNOFF_CONFIGS = signoff/cfl_1g.toml signoff/cfl.toml
 
 include tools/tools.mk
 include flow/flow.mk
@@ -11,13 +13,13 @@ include scripts/handoff.mk
 include scripts/dropin.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: synth equivalence equivalence_placed flow_check early bench signoff signoff_run \
+.PHONY: synth equivalence equivalence_placed flow_check early bench signoff $(SIGNOFF_RUNS) \
   final_checks ci ci_function ci_tests ci_flow ci_equivalence ci_early ci_layout
 
 # SYNTHESIS
 synth: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc
 
-$(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc &: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc &: $(RTL_FILES) $(FUNC_SDC) $(RESULTS_DIR)/period.txt tools/synth.tcl tools/tools.mk
 	@echo "synthesis: $(RESULTS_DIR)/synth/synth.log"
 	@$(call synthesize,$(RESULTS_DIR)/synth,$(RTL_FILES))
 	@cp $(RESULTS_DIR)/synth/synth.v $(RESULTS_DIR)/1_synth.v
@@ -42,7 +44,10 @@ flow_check: $(RESULTS_DIR)/8_detail_place.odb $(RESULTS_DIR)/1_synth.sdc
 SIGNOFF_CORES = 8
 
 early: $(RESULTS_DIR)/placed.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/placed.def -j $(SIGNOFF_CORES)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run $$config --early $(RESULTS_DIR)/placed.def -j $(SIGNOFF_CORES) \
+	    --out build/signoff/$$(basename $$config .toml).early || exit 1; \
+	done
 
 # The whole sign-off of the routed design, then the project's own checks. Every step runs, and the last line
 # counts the failures. The sign-off command needs most of the machine's memory, so it runs at 6 jobs.
@@ -52,28 +57,32 @@ SIGNOFF_FLAGS =
 # The outline and utilization are judged on the placed design, the rest on the routed one.
 OWN_CHECKS = check_layout check_utilization final_checks check_insertion_delay check_scan_shift check_scan_capture \
   check_reset_state check_sim_cases check_dropin check_lef check_vertices_wrap check_lockstep \
-  check_lockstep_case check_skid_full check_skid_full_case
+  check_lockstep_case check_skid_full check_skid_full_case check_clock_spread check_clock_spread_case check_hold_cause \
+  check_hold_cause_case
 
 final_checks: $(FINAL_DEF)
 	@$(MAKE) --no-print-directory LAYOUT_DEF=$< check_rf_distance check_vt_mix
 
-signoff_run: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS)
+# One whole run a grade, one after the other.
+SIGNOFF_RUNS = $(foreach config,$(SIGNOFF_CONFIGS),signoff_run_$(basename $(notdir $(config))))
+
+$(SIGNOFF_RUNS): signoff_run_%: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_FLAGS)
 
 signoff: views
 	@failed=0; \
-	for step in signoff_run $(OWN_CHECKS); do \
+	for step in $(SIGNOFF_RUNS) $(OWN_CHECKS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step failed"; }; \
 	done; \
-	echo "signoff: $$failed of $(words signoff_run $(OWN_CHECKS)) steps failed"; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_RUNS) $(OWN_CHECKS)) steps failed"; \
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
 # The LEF, both Liberty views and their SDC are committed in handoff/ from the signed-off layout. The sign-off's
 # rebuilt check compares them with the ones that each run builds. The GDS, netlist and SPEF stay build results.
-# The views of earlier releases stay in handoff/release-1.1/ and handoff/release-1.0/.
-HANDOFF_VIEWS = cfl.lef cfl_ss.lib cfl_ff.lib cfl.sdc
+# The views of earlier releases stay in handoff/release-1.2/, handoff/release-1.1/ and handoff/release-1.0/.
+HANDOFF_VIEWS = cfl.lef cfl_ss.lib cfl_ff.lib cfl_1g.sdc cfl.sdc
 handoff_views: views
 	@for view in $(HANDOFF_VIEWS); do cp $(VIEWS_DIR)/$$view handoff/$$view; done
 	@cd $(VIEWS_DIR) && for view in $(HANDOFF_VIEWS) cfl.gds cfl.v cfl.spef; do \

@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-create_clock -name clk_core -period 1176 [get_ports clk_core]
+# The period in ps comes from the speed grade: 1000 for 1 GHz, 1176 for 850 MHz.
+create_clock -name clk_core -period $::env(CORE_PERIOD) [get_ports clk_core]
 
 # The divider flop drives clk_cfg through a kit buffer. The divided clock is defined on that buffer's output,
 # because the tree builder fails on a generated clock at a flop's own output.

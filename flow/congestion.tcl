@@ -6,7 +6,9 @@ load_checkpoint 6_global_place
 # Nothing is saved.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+foreach {layers adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -verbose -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_congestion.rpt
 
 estimate_parasitics -global_routing

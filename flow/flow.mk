@@ -7,6 +7,19 @@ export LOG_DIR = $(RESULTS_DIR)/logs
 export REPORTS_DIR = $(RESULTS_DIR)/reports
 export SDC_FILE = $(RESULTS_DIR)/1_synth.sdc
 export NUM_CORES = 8
+
+# SPEED GRADES
+# The layout is built for the 1 GHz grade and signed off at 850 MHz too. The constraints read the period of
+# clk_core in ps from CORE_PERIOD.
+export CORE_PERIOD = 1000
+SLOW_GRADE_PERIOD = 1176
+GRADE_PERIODS = $(CORE_PERIOD) $(SLOW_GRADE_PERIOD)
+
+# Synthesis reruns when the period changes, through a file that is rewritten only when it differs.
+$(RESULTS_DIR)/period.txt: FORCE
+	@mkdir -p $(RESULTS_DIR)
+	@echo $(CORE_PERIOD) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 OPENROAD = openroad -no_init -no_splash -exit
 
 # LIBRARIES
@@ -25,7 +38,7 @@ liberty = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120
           $(LIB_DIR)/fakeram_256x64.lib
 export LIB_FILES = $(call liberty,SS)
 export FAST_LIB_FILES = $(call liberty,FF)
-LIBRARY_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES
+LIBRARY_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES CORE_PERIOD
 
 # FLOORPLAN
 # The outline was sized from the frozen netlist with scan flops, taps and macros at CORE_UTILIZATION and
@@ -69,8 +82,9 @@ export RF_INPUT_REGISTERS = u_context_rf?read_a_values* u_context_rf?read_b_valu
 export CFG_CLOCK_BUFFER = u_clock_reset?u_cfg_clock_buffer
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-# Release 1.2 keeps release 1.1's pins, layers and shapes; empty, the pin placer places them from the plan.
-export PIN_REFERENCE = handoff/release-1.1/cfl.lef
+# Release 1.3 keeps the pins, layers and shapes of release 1.2, which are release 1.1's; empty, the pin placer
+# places them from the plan.
+export PIN_REFERENCE = handoff/release-1.2/cfl.lef
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGIN PLACE_SITE MAKE_TRACKS BANKS STACK_PLACES \
   RING_PLACES STACK_MACRO RING_MACRO MACRO_PLACE_HALO STACK_PAIR_X STACK_CHANNEL RING_CHANNEL OUTPUT_BAND \
   RF_REGION_SIZE SRAM_CORNER_BLOCKAGE SRAM_CORNER_DENSITY RF_CELLS RF_INPUT_REGISTERS CFG_CLOCK_BUFFER IO_PLACER_H IO_PLACER_V PIN_REFERENCE TAP_CELL_NAME TAPCELL_DISTANCE
@@ -116,11 +130,13 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
-export ROUTING_LAYER_ADJUSTMENT = 0.25
-# The placer's routability mode keeps 35% of each layer where global routing keeps 25%, so that the spots it
-# packs to its limit end below the router's adjusted capacity, whose stop rule leaves such edges a track over.
+# Global routing keeps 25% of M2 and M3 for pin access and 15% of the layers above, where wires run straight over
+# the cells. With 25% on every layer, M6 was left a track over at the pin face of a stack SRAM (route-7).
+export ROUTING_LAYER_ADJUSTMENT = M2-M3 0.25 M4-M7 0.15
+# The placer's routability mode keeps 35% of each layer where global routing keeps 25% or less, so that the spots
+# it packs to its limit end below the router's adjusted capacity, whose stop rule leaves such edges a track over.
 export PLACE_ROUTING_LAYER_ADJUSTMENT = 0.35
-PLACE_SETTINGS = PLACE_DENSITY ROUTING_LAYER_ADJUSTMENT PLACE_ROUTING_LAYER_ADJUSTMENT RF_PULL_DISTANCE RF_CONTEXT_FLOPS RF_PORT_A RF_PORT_B MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+PLACE_SETTINGS = PLACE_DENSITY PLACE_ROUTING_LAYER_ADJUSTMENT RF_PULL_DISTANCE RF_CONTEXT_FLOPS RF_PORT_A RF_PORT_B MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 
 # CLOCK TREE
 # The tree starts from the clk_core pin in the south channel. Its sinks are the flops and the clock gates of the
@@ -233,23 +249,32 @@ gds: $(RESULTS_DIR)/final.gds
 
 # HAND-OFF VIEWS
 # Liberty at SS and FF, each from a session of its own, from the functional constraints without their driving
-# cells, which a timing model would count into every arc. LEF, netlist, SPEF and the resolved SDC come from the
-# slow session, and the GDS is the merged one.
+# cells, which a timing model would count into every arc. LEF, netlist, SPEF and the resolved SDC of the 1 GHz
+# grade come from the slow session, the SDC of the 850 MHz grade from a slow session at its period, and the GDS
+# is the merged one.
 # $(call view_rules,DATABASE,FOLDER,GDS,TARGET)
 define view_rules
 $(2)/cfl_view.sdc: $(FUNC_SDC)
 	@mkdir -p $(2)
 	@grep -v '^set_driving_cell' $$< > $$@
 
-$(2)/cfl_ss.lib $(2)/cfl.lef $(2)/cfl.v $(2)/cfl.spef $(2)/cfl.sdc &: $(1) $(2)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
+$(2)/cfl_ss.lib $(2)/cfl.lef $(2)/cfl.v $(2)/cfl.spef $(2)/cfl_1g.sdc &: $(1) $(2)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
 	@echo "views at SS: $(2)/14_views_ss.log"
-	@VIEW_CORNER=SS VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(2)/cfl_view.sdc VIEW_DATABASE=$(1) VIEWS_DIR=$(2) \
-	  VIEW_TARGET=$(4) $(PNR) $(SCRIPTS_DIR)/views.tcl > $(2)/14_views_ss.log 2>&1 || { tail -n 30 $(2)/14_views_ss.log; exit 1; }
+	@VIEW_CORNER=SS VIEW_KINDS="lib layout sdc" VIEW_SDC_NAME=cfl_1g.sdc VIEW_LIB_FILES="$(LIB_FILES)" \
+	  VIEW_SDC=$(2)/cfl_view.sdc VIEW_DATABASE=$(1) VIEWS_DIR=$(2) VIEW_TARGET=$(4) \
+	  $(PNR) $(SCRIPTS_DIR)/views.tcl > $(2)/14_views_ss.log 2>&1 || { tail -n 30 $(2)/14_views_ss.log; exit 1; }
+
+$(2)/cfl.sdc: $(1) $(2)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
+	@echo "constraints at 850 MHz: $(2)/14_views_850.log"
+	@CORE_PERIOD=$(SLOW_GRADE_PERIOD) VIEW_CORNER=SS VIEW_KINDS="sdc" VIEW_SDC_NAME=cfl.sdc VIEW_LIB_FILES="$(LIB_FILES)" \
+	  VIEW_SDC=$(2)/cfl_view.sdc VIEW_DATABASE=$(1) VIEWS_DIR=$(2) VIEW_TARGET=$(4) \
+	  $(PNR) $(SCRIPTS_DIR)/views.tcl > $(2)/14_views_850.log 2>&1 || { tail -n 30 $(2)/14_views_850.log; exit 1; }
 
 $(2)/cfl_ff.lib: $(1) $(2)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
 	@echo "views at FF: $(2)/14_views_ff.log"
-	@VIEW_CORNER=FF VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_SDC=$(2)/cfl_view.sdc VIEW_DATABASE=$(1) VIEWS_DIR=$(2) \
-	  VIEW_TARGET=$(4) $(PNR) $(SCRIPTS_DIR)/views.tcl > $(2)/14_views_ff.log 2>&1 || { tail -n 30 $(2)/14_views_ff.log; exit 1; }
+	@VIEW_CORNER=FF VIEW_KINDS="lib" VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_SDC=$(2)/cfl_view.sdc \
+	  VIEW_DATABASE=$(1) VIEWS_DIR=$(2) VIEW_TARGET=$(4) \
+	  $(PNR) $(SCRIPTS_DIR)/views.tcl > $(2)/14_views_ff.log 2>&1 || { tail -n 30 $(2)/14_views_ff.log; exit 1; }
 
 $(2)/cfl.gds: $(3)
 	@cp $$< $$@
@@ -258,7 +283,7 @@ endef
 VIEWS_DIR = $(RESULTS_DIR)/views
 $(eval $(call view_rules,$(RESULTS_DIR)/13_final.odb,$(VIEWS_DIR),$(RESULTS_DIR)/final.gds,views))
 
-views: $(VIEWS_DIR)/cfl_ss.lib $(VIEWS_DIR)/cfl_ff.lib $(VIEWS_DIR)/cfl.gds
+views: $(VIEWS_DIR)/cfl_ss.lib $(VIEWS_DIR)/cfl_ff.lib $(VIEWS_DIR)/cfl.sdc $(VIEWS_DIR)/cfl.gds
 	@ls $(VIEWS_DIR)
 .PHONY: views
 
@@ -277,6 +302,65 @@ export HOLD_REPORT_SDC = constraints/cfl_func.sdc
 export HOLD_REPORT_CHAINS = $(REPORTS_DIR)/9_scan_chains.txt
 hold_report: $(RESULTS_DIR)/final.def
 	@$(call layout_check,hold_report,$<)
+
+# CLOCK SPREAD AND HOLD CAUSE
+# Register clock arrival by group at SS, and the hold buffers that stand for clock skew at FF, on the sign-off's
+# parasitics of the 1 GHz grade. Each group's mean must lie within CLOCK_SPREAD_LIMIT ps of the free registers'
+# mean, and at most HOLD_SKEW_BUFFER_LIMIT hold buffers may stand for skew between free and gated registers.
+GRADE_PARASITICS = build/signoff/cfl_1g/parasitics
+check_clock_spread: export CLOCK_SPREAD_LIMIT = 15
+check_hold_cause: export HOLD_SKEW_BUFFER_LIMIT = 100
+check_clock_spread check_clock_spread_case: export SPREAD_SDC = $(FUNC_SDC)
+check_clock_spread check_clock_spread_case: export SPREAD_SPEF = $(GRADE_PARASITICS)/SS.spef
+check_clock_spread check_clock_spread_case: export SPREAD_LIB_FILES = $(LIB_FILES)
+check_hold_cause check_hold_cause_case: export HOLD_SDC = $(FUNC_SDC)
+check_hold_cause check_hold_cause_case: export HOLD_SPEF = $(GRADE_PARASITICS)/FF.spef
+check_hold_cause check_hold_cause_case: export HOLD_LIB_FILES = $(FAST_LIB_FILES)
+
+check_clock_spread: $(RESULTS_DIR)/final.def
+	@$(call layout_check,clock_spread,$<)
+
+check_hold_cause: $(RESULTS_DIR)/final.def
+	@$(call layout_check,hold_cause,$<)
+
+# The same layout held to 3 ps of spread, and to no buffer for skew between free and gated registers, must fail.
+check_clock_spread_case: $(RESULTS_DIR)/final.def
+	@mkdir -p $(REPORTS_DIR)
+	@CLOCK_SPREAD_LIMIT=3 LAYOUT_DEF=$< $(OPENROAD) scripts/clock_spread.tcl > $(REPORTS_DIR)/case_clock_spread.txt 2>&1 \
+	  && { echo "clock_spread: passed a limit of 3 ps"; exit 1; }; \
+	  grep -q '^FAULT clk_core .*: mean .* over 3 ps' $(REPORTS_DIR)/case_clock_spread.txt \
+	    || { echo "clock_spread: no fault on a group's mean"; exit 1; }; \
+	  echo "clock_spread: fails on a limit of 3 ps as it must"
+
+check_hold_cause_case: $(RESULTS_DIR)/final.def
+	@mkdir -p $(REPORTS_DIR)
+	@HOLD_SKEW_BUFFER_LIMIT=0 LAYOUT_DEF=$< $(OPENROAD) scripts/hold_cause.tcl > $(REPORTS_DIR)/case_hold_cause.txt 2>&1 \
+	  && { echo "hold_cause: passed a limit of 0 buffers"; exit 1; }; \
+	  grep -q '^FAULT .* buffers stand for skew between free and gated registers, over 0' $(REPORTS_DIR)/case_hold_cause.txt \
+	    || { echo "hold_cause: no fault on the buffers for skew"; exit 1; }; \
+	  echo "hold_cause: fails on a limit of 0 buffers as it must"
+
+.PHONY: check_clock_spread check_hold_cause check_clock_spread_case check_hold_cause_case
+
+# setup_breakdown: the setup ends at SS under BREAKDOWN_SLACK_MAX ps, by unit and register group, on the routed
+# design with the sign-off's parasitics of the 1 GHz grade, or on the placed design with estimated wires and ideal
+# clocks (setup_breakdown_placed). A record, not a check.
+BREAKDOWN_SLACK_MAX = 0
+setup_breakdown: $(RESULTS_DIR)/final.def
+	@mkdir -p $(REPORTS_DIR)
+	@LAYOUT_DEF=$< BREAKDOWN_SDC=$(FUNC_SDC) BREAKDOWN_SPEF=$(GRADE_PARASITICS)/SS.spef BREAKDOWN_SLACK_MAX=$(BREAKDOWN_SLACK_MAX) \
+	  $(OPENROAD) scripts/setup_breakdown.tcl > $(REPORTS_DIR)/setup_breakdown.txt 2>&1 \
+	  || { tail -n 20 $(REPORTS_DIR)/setup_breakdown.txt; exit 1; }
+	@grep -A 12 '^breakdown:' $(REPORTS_DIR)/setup_breakdown.txt
+
+setup_breakdown_placed: $(RESULTS_DIR)/placed.def
+	@mkdir -p $(REPORTS_DIR)
+	@LAYOUT_DEF=$< BREAKDOWN_SDC=$(FUNC_SDC) BREAKDOWN_SLACK_MAX=$(BREAKDOWN_SLACK_MAX) \
+	  $(OPENROAD) scripts/setup_breakdown.tcl > $(REPORTS_DIR)/setup_breakdown_placed.txt 2>&1 \
+	  || { tail -n 20 $(REPORTS_DIR)/setup_breakdown_placed.txt; exit 1; }
+	@grep -A 12 '^breakdown:' $(REPORTS_DIR)/setup_breakdown_placed.txt
+
+.PHONY: setup_breakdown setup_breakdown_placed
 
 # clock_buildup: where the insertion delay is built, from the sign-off's SS parasitics of the routed design.
 BUILDUP_SPEF = build/signoff/cfl/parasitics/SS.spef

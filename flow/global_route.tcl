@@ -7,7 +7,9 @@ set_wire_rc -clock -layer M5
 # GLOBAL ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+foreach {layers adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 # The router writes its congestion report only where edges are over, so an old one goes first.
 set congestion_report $::env(REPORTS_DIR)/10_congestion.rpt
 file delete -force $congestion_report

@@ -10,6 +10,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set views $::env(VIEWS_DIR)
 set corner [string tolower $::env(VIEW_CORNER)]
+set kinds $::env(VIEW_KINDS)
 
 # Each view's first line says how it is made, in place of the writer's own stamp.
 proc stamp_view {path open close} {
@@ -23,16 +24,25 @@ proc stamp_view {path open close} {
   close $file
 }
 
-# TIMING VIEW
-set lib $views/$::env(DESIGN_NAME)_$corner.lib
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
-stamp_view $lib "/*" " */"
 report_worst_slack -max
 report_worst_slack -min
 
+# TIMING VIEW
+if {"lib" in $kinds} {
+  set lib $views/$::env(DESIGN_NAME)_$corner.lib
+  write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
+  stamp_view $lib "/*" " */"
+}
+
+# CONSTRAINTS OF THE GRADE
+if {"sdc" in $kinds} {
+  write_sdc $views/$::env(VIEW_SDC_NAME)
+  stamp_view $views/$::env(VIEW_SDC_NAME) "#" ""
+}
+
 # LAYOUT, NETLIST AND PARASITICS
 # Written once, from the slow corner's session.
-if {$corner eq "ss"} {
+if {"layout" in $kinds} {
   # Every layer up to M8 is obstructed over the whole outline, because signals use M1 to M7 and the straps' via
   # stacks land on M8. M9 holds nothing but the supply pins, which the chip's grid lands on, so its obstruction
   # is taken out.
@@ -49,8 +59,6 @@ if {$corner eq "ss"} {
   close $file
   stamp_view $lef "#" ""
   write_spef $views/$::env(DESIGN_NAME).spef
-  write_sdc $views/$::env(DESIGN_NAME).sdc
-  stamp_view $views/$::env(DESIGN_NAME).sdc "#" ""
   set physical {}
   foreach master [concat {*}[lmap lib [[ord::get_db] getLibs] { $lib getMasters }]] {
     if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL}} {

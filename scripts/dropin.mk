@@ -19,19 +19,21 @@ DROPIN_LATE = 0
 DROPIN_UNUSED = s_axi_awaddr[0] s_axi_awaddr[1] s_axi_araddr[0] s_axi_araddr[1] \
   s_axi_wdata[28] s_axi_wdata[29] s_axi_wdata[30] s_axi_wdata[31] s_axi_bresp[0] s_axi_rresp[0]
 
-# $(call dropin_session,REPORT,CORNER,LEF,LATE)
-dropin_session = mkdir -p $(DROPIN_DIR) && { DROPIN_CORNER=$(2) DROPIN_LEF=$(3) DROPIN_LATE=$(4) \
+# $(call dropin_session,REPORT,CORNER,LEF,LATE[,PERIOD])
+dropin_session = mkdir -p $(DROPIN_DIR) && { CORE_PERIOD=$(or $(5),$(CORE_PERIOD)) DROPIN_CORNER=$(2) DROPIN_LEF=$(3) DROPIN_LATE=$(4) \
   DROPIN_LIB="$(DROPIN_LIB_$(2))" DROPIN_CELL_LIB="$(DROPIN_CELL_LIB_$(2))" DROPIN_SS_LIB=$(DROPIN_LIB_SS) \
   DROPIN_FLOP=$(DROPIN_FLOP) DROPIN_ARRIVALS="$(DROPIN_ARRIVALS)" DROPIN_UNUSED="$(DROPIN_UNUSED)" \
   DROPIN_DIR=$(DROPIN_DIR) $(OPENROAD) scripts/dropin_check.tcl > $(DROPIN_DIR)/$(1).txt 2>&1; status=$$?; \
   grep -E '^(FAULT|FAIL|PASS)|^[a-z_-]+:' $(DROPIN_DIR)/$(1).txt; \
   test $$status -eq 0 && grep -q '^PASS' $(DROPIN_DIR)/$(1).txt; }
 
+# The LEF once, then each corner at the period of each grade.
 check_dropin:
 	@failed=0; \
-	$(foreach corner,layout SS FF, \
-	  $(call dropin_session,dropin_$(corner),$(corner),$(DROPIN_LEF),$(DROPIN_LATE)) || failed=$$((failed + 1));) \
-	if test $$failed -eq 0; then echo 'PASS check_dropin'; else echo "FAIL check_dropin: $$failed of 3 sessions"; exit 1; fi
+	$(call dropin_session,dropin_layout,layout,$(DROPIN_LEF),$(DROPIN_LATE)) || failed=$$((failed + 1)); \
+	$(foreach period,$(GRADE_PERIODS),$(foreach corner,SS FF, \
+	  $(call dropin_session,dropin_$(corner)_$(period),$(corner),$(DROPIN_LEF),$(DROPIN_LATE),$(period)) || failed=$$((failed + 1));)) \
+	if test $$failed -eq 0; then echo 'PASS check_dropin'; else echo "FAIL check_dropin: $$failed of $(words x $(GRADE_PERIODS) $(GRADE_PERIODS)) sessions"; exit 1; fi
 
 # BAD CASES
 # A LEF with vtx_valid moved to the west edge, made from the committed one, and the neighbours clocked 50 ps
@@ -57,10 +59,10 @@ check_dropin_cases:
 
 .PHONY: check_dropin check_dropin_cases
 
-# LEF AGAINST RELEASE 1.1
-# The chip top swaps its instances without a change of its own, so the built LEF must equal release 1.1's but
+# LEF AGAINST RELEASE 1.2
+# The chip top swaps its instances without a change of its own, so the built LEF must equal release 1.2's but
 # for the generator's first line. The case moves vtx_valid to the west edge and must fail on that pin.
-LEF_REFERENCE = handoff/release-1.1/cfl.lef
+LEF_REFERENCE = handoff/release-1.2/cfl.lef
 check_lef: $(VIEWS_DIR)/cfl.lef
 	@python3 scripts/lef_check.py $< $(LEF_REFERENCE)
 

@@ -26,7 +26,6 @@ set port_groups {
 # in mode shift only and have no view.
 set untimed {clk_core rst_* scan_*}
 
-set core_period 1176
 set setup_uncertainty 35
 set hold_uncertainty 8
 
@@ -36,6 +35,8 @@ proc setting {name} {
   }
   return $::env($name)
 }
+
+set core_period [setting CORE_PERIOD]
 
 proc readable {files} {
   foreach file $files {

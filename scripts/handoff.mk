@@ -1,11 +1,14 @@
 # HAND-OFF REPORTS
-# Timing at SS and FF in both modes, static drop and Vt mix of the routed design, written to handoff/ from the last
-# sign-off run. The inputs are not prerequisites, so the target never starts the flow or the sign-off, and a
-# missing one fails it.
+# Timing at SS and FF in both modes and static drop of each speed grade, and Vt mix of the routed design, written
+# to handoff/ from the last sign-off run of each grade. The inputs are not prerequisites, so the target never
+# starts the flow or the sign-off, and a missing one fails it.
 HANDOFF_DIR = handoff
-HANDOFF_WORK = build/handoff_reports
 HANDOFF_NETLIST = $(RESULTS_DIR)/final.v
-SIGNOFF_RUN = build/signoff/cfl
+# Each grade as name, sign-off configuration and period of clk_core in ps.
+HANDOFF_GRADES = 1g:cfl_1g:$(CORE_PERIOD) 850:cfl:$(SLOW_GRADE_PERIOD)
+HANDOFF_GRADE = 1g
+HANDOFF_WORK = build/handoff_reports/$(HANDOFF_GRADE)
+SIGNOFF_RUN = build/signoff/cfl_1g
 SIGNOFF_REPORT = $(SIGNOFF_RUN)/report.json
 HANDOFF_SPEF_DIR = $(SIGNOFF_RUN)/parasitics
 IR_DIR = $(SIGNOFF_RUN)/ir
@@ -19,6 +22,13 @@ handoff_sdc_shift = $(SHIFT_SDC)
 HANDOFF_SECTIONS = $(foreach corner,SS FF,$(foreach mode,func shift,$(HANDOFF_WORK)/timing_$(corner)_$(mode).tcl))
 
 handoff_reports:
+	@for grade in $(HANDOFF_GRADES); do \
+	  set -- $$(echo $$grade | tr : ' '); \
+	  $(MAKE) --no-print-directory handoff_grade_reports HANDOFF_GRADE=$$1 SIGNOFF_RUN=build/signoff/$$2 \
+	    CORE_PERIOD=$$3 || exit 1; \
+	done
+
+handoff_grade_reports:
 	@for input in $(HANDOFF_NETLIST) $(SIGNOFF_REPORT) $(HANDOFF_SPEF_DIR)/SS.spef $(HANDOFF_SPEF_DIR)/FF.spef \
 	  $(IR_DIR)/VDD.log $(IR_DIR)/VSS.log $(VT_MIX_REPORT) $(FUNC_SDC) $(SHIFT_SDC); do \
 	  test -f $$input || { echo "handoff_reports: no $$input"; exit 1; }; done
@@ -26,7 +36,7 @@ handoff_reports:
 	@rm -f $(HANDOFF_SECTIONS)
 	@start=$$(date +%s); $(MAKE) --no-print-directory -j 4 $(HANDOFF_SECTIONS) \
 	  && echo "handoff_reports: timing took $$(( $$(date +%s) - start )) s"
-	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) SIGNOFF_REPORT=$(SIGNOFF_REPORT) IR_DIR=$(IR_DIR) \
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_GRADE=$(HANDOFF_GRADE) SIGNOFF_REPORT=$(SIGNOFF_REPORT) IR_DIR=$(IR_DIR) \
 	  VT_MIX_REPORT=$(VT_MIX_REPORT) tclsh scripts/handoff_reports.tcl
 
 # One session for each corner and mode, because a derived clock mixes the corners when several are loaded.
@@ -39,4 +49,4 @@ $(HANDOFF_WORK)/timing_%.tcl: FORCE
 	  || { tail -n 20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
 	@echo "timing at $(word 1,$(subst _, ,$*)) in mode $(word 2,$(subst _, ,$*)): $(HANDOFF_WORK)/timing_$*.log"
 
-.PHONY: handoff_reports
+.PHONY: handoff_reports handoff_grade_reports

@@ -53,6 +53,9 @@ set stamp [list \
 set work $::env(HANDOFF_WORK)
 set reports {}
 
+# Timing and drop differ by speed grade, and their reports carry its name.
+set grade $::env(HANDOFF_GRADE)
+
 # TIMING
 # The worst slacks must agree with the run's own figures within a tolerance, because both come from the same
 # layout, parasitics and SDC. A larger difference means that an input differs from the run's.
@@ -129,7 +132,7 @@ foreach corner {SS FF} {
       lappend lines {*}[split [string trim [dict get $group path] \n] \n] ""
     }
   }
-  dict set reports timing_[string tolower $corner].rpt $lines
+  dict set reports timing_[string tolower $corner]_$grade.rpt $lines
 }
 
 # STATIC IR DROP
@@ -226,7 +229,7 @@ dict for {rail found} $sources {
     lappend lines [format "%-5s %-6s %7d  %-22s  %s" $rail [lindex $kind 0] $count [lindex $kind 1] $span]
   }
 }
-dict set reports ir_drop.rpt $lines
+dict set reports ir_drop_$grade.rpt $lines
 
 # VT MIX
 # The count must be of the layout that the run judged, which its report.json names by content.
