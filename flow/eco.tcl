@@ -21,6 +21,19 @@ foreach {clock figure} $::env(CTS_LATENCY) {
 # than on estimated wires, so that the fast corner keeps 10 ps at sign-off, whose extraction reads up to 1 ps
 # worse.
 repair_timing -setup
+
+# OUTPUT HOLD
+# The drop-in check clocks the neighbours at FF where their SS figures land if they scale like the macro's own
+# clock path, about 24 ps after the macro's mean arrival at FF, and adds their flops' hold time. Release 1.3
+# missed there by 3.3 ps on the register port with no pad, and kept 1.2 ps with 20 ps (route-7). Hold at the
+# outputs is repaired here against neighbours clocked ECO_OUTPUT_HOLD_PAD ps after the mean. The sign-off's
+# constraints keep their -min of 0.
+set core_outputs [get_ports {seg_ready seg_slot_ready[*] vtx_valid vtx_data[*]}]
+set cfg_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
+  s_axi_rdata[*] s_axi_rresp[*]}]
+set_output_delay {*}[at_mean_arrival clk_core] -min -$::env(ECO_OUTPUT_HOLD_PAD) $core_outputs
+set_output_delay {*}[at_mean_arrival clk_cfg] -min -$::env(ECO_OUTPUT_HOLD_PAD) $cfg_outputs
+
 # The kit's hold buffers stay on the don't-use list for every other repair and are freed for hold repair alone.
 # One gives about twice the delay of a fast buffer of the same area.
 unset_dont_use $::env(HOLD_CELLS)

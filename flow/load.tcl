@@ -102,7 +102,9 @@ set_thread_count $::env(NUM_CORES)
 # Brings the mean register arrival of a clock at SS as near as it can to the middle of its band, which ends at
 # figure, by delay buffers at the clock's root. Each round tries a new buffer of a few sizes and every size for
 # each delay buffer of the clock already there, and keeps the change that comes nearest the middle without
-# passing the figure. A new buffer adds 15 to 25 ps and a new size of one moves the mean by 1 to 10 ps. update is run after each change, for the parasitics of the new nets.
+# passing the figure. A new buffer adds 15 to 25 ps and a new size of one moves the mean by 1 to 10 ps. Where a
+# mean lies below the band and every new buffer would pass the figure, a new buffer together with a new size of
+# one already there is tried too. update is run after each change, for the parasitics of the new nets.
 proc clock_root_net {clock} {
   if {$clock eq "clk_core"} {
     return [get_full_name [get_nets -of_objects [get_ports clk_core]]]
@@ -111,32 +113,54 @@ proc clock_root_net {clock} {
   return [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
 }
 
+proc arrival_changes {clock pairs} {
+  set delays [get_cells -quiet ${clock}_*delay*]
+  set resizes {}
+  foreach inst $delays {
+    foreach cell $::env(CTS_RESIZE_BUFFERS) {
+      if {$cell ne [get_property $inst ref_name]} {
+        lappend resizes [list resize $cell [get_full_name $inst]]
+      }
+    }
+  }
+  set changes {}
+  foreach cell $::env(CTS_DELAY_BUFFERS) {
+    if {$pairs} {
+      foreach resize $resizes {
+        lappend changes [list [list insert $cell] $resize]
+      }
+    } else {
+      lappend changes [list [list insert $cell]]
+    }
+  }
+  if {!$pairs} {
+    foreach resize $resizes {
+      lappend changes [list $resize]
+    }
+  }
+  return $changes
+}
+
 proc tune_clock_arrival {clock figure band prefix update} {
   set middle [expr {$figure - $band / 2.0}]
   set mean [mean_clock_arrival $clock slow]
   for {set round 0} {$round < 8 && abs($mean - $middle) > 2.0} {incr round} {
     set best ""
     set best_gap [expr {abs($mean - $middle)}]
-    set changes {}
-    foreach cell $::env(CTS_DELAY_BUFFERS) {
-      lappend changes [list insert $cell]
-    }
-    foreach inst [get_cells -quiet ${clock}_*delay*] {
-      foreach cell $::env(CTS_RESIZE_BUFFERS) {
-        if {$cell ne [get_property $inst ref_name]} {
-          lappend changes [list resize $cell [get_full_name $inst]]
-        }
+    foreach pairs {0 1} {
+      if {$pairs && ($best ne "" || $mean >= $figure - $band)} {
+        break
       }
-    }
-    foreach change $changes {
-      begin_trial
-      apply_arrival_change $clock $change ${prefix}_$round
-      eval $update
-      set next [mean_clock_arrival $clock slow]
-      end_trial -undo
-      if {$next <= $figure - 0.5 && abs($next - $middle) < $best_gap} {
-        set best $change
-        set best_gap [expr {abs($next - $middle)}]
+      foreach change [arrival_changes $clock $pairs] {
+        begin_trial
+        apply_arrival_change $clock $change ${prefix}_$round
+        eval $update
+        set next [mean_clock_arrival $clock slow]
+        end_trial -undo
+        if {$next <= $figure - 0.5 && abs($next - $middle) < $best_gap} {
+          set best $change
+          set best_gap [expr {abs($next - $middle)}]
+        }
       }
     }
     if {$best eq ""} {
@@ -151,12 +175,15 @@ proc tune_clock_arrival {clock figure band prefix update} {
     $clock $mean [expr {$figure - $band}] $figure $cells]
 }
 
+# A change is a list of edits: {insert CELL} or {resize CELL INSTANCE}.
 proc apply_arrival_change {clock change name} {
-  lassign $change kind cell inst
-  if {$kind eq "insert"} {
-    insert_buffer -net [clock_root_net $clock] -buffer_cell $cell -buffer_name ${clock}_$name -net_name ${clock}_$name
-  } else {
-    replace_cell $inst $cell
+  foreach edit $change {
+    lassign $edit kind cell inst
+    if {$kind eq "insert"} {
+      insert_buffer -net [clock_root_net $clock] -buffer_cell $cell -buffer_name ${clock}_$name -net_name ${clock}_$name
+    } else {
+      replace_cell $inst $cell
+    }
   }
 }
 
