@@ -3,32 +3,47 @@ Beetleweed-CFL integration notes
 
 The chip carries 12 instances of the ``cfl`` macro, one per stripe channel. Each instance sits between its
 channel's curve preprocessor (west) and rasterizer (east), with the AXI4-Lite fabric and the clock and reset
-pins on the south edge. These notes list what the chip top must provide and what it can rely on. They hold for
-release 1.1, which adds the register ``VERTICES`` and changes nothing at the ports, pins, outline, clocks or
-modes of release 1.0.
+pins on the south edge. These notes list what the chip top must provide and what it can rely on.
 
-Release 1.2 swaps in with no change at the chip top. Its clock gates are inside the macro, and its LEF equals
-release 1.1's but for its first line, with the same outline, pins, pin order and supply straps, so a floorplan
-made for release 1.1 takes it unchanged. Its layout is built again from the RTL, so its Liberty views and their
-SDC replace release 1.1's in the chip's timing. The clock targets and port budgets below stay as they are, and
-the figures below are release 1.2's (sign-off run signoff-12).
+Release 1.3 is one layout for two speed grades: ``clk_core`` at 1 GHz, which it is built for, and at 850 MHz,
+as before. It swaps in for release 1.2 with no change of the floorplan. Its function, ports, outline, pins, pin
+order and supply straps are release 1.2's, and its LEF equals release 1.2's byte for byte. Its Liberty views
+replace release 1.2's in the chip's timing at both grades, and each grade has its own SDC: ``cfl_1g.sdc`` for
+1 GHz and ``cfl.sdc`` for 850 MHz. The figures below are release 1.3's (sign-off run signoff-15, both grades).
 
 Clocks
 ------
 
-- ``clk_core`` is the 850 MHz clock of the stripe channel. The macro's tree is built for an insertion delay of
-  350 ps at SS from the ``clk_core`` pin to the mean of its registers, and the preprocessor and rasterizer are
-  balanced to that figure, so data cross between them unretimed.
+- ``clk_core`` is the clock of the stripe channel: 1.000 ns in the 1 GHz grade, 1.176 ns in the 850 MHz grade.
+  The macro's tree is built for an insertion delay of 350 ps at SS from the ``clk_core`` pin to the mean of its
+  registers in both grades, and the preprocessor and rasterizer are balanced to that figure, so data cross
+  between them unretimed.
 - At FF the neighbours' registers must be clocked where a tree built for these figures at SS lands. The
   drop-in check takes the figures to scale with the macro's own clock path between its SS and FF views, which
   gives about 208 ps and 249 ps. The hold margins of the outputs at FF rest on this (see the hand-off notes).
-- ``clk_cfg`` (425 MHz) is made inside the macro. Its registers see it about 420 ps after the ``clk_core``
-  pin. The fabric must be balanced to that figure and must take its phase from the chip's ``cfg_sync``, as every
-  instance does.
+- ``clk_cfg`` (500 MHz in the 1 GHz grade, 425 MHz in the other) is made inside the macro. Its registers see it
+  about 420 ps after the ``clk_core`` pin. The fabric must be balanced to that figure and must take its phase
+  from the chip's ``cfg_sync``, as every instance does.
 - ``cfg_sync`` is a ``clk_core`` input. The chip asserts it at least once after power-up and before it releases
   ``rst_cfg_n``. An assertion while the phase is already right changes nothing. The macro registers
   ``cfg_sync`` before its divider, so when ``cfg_sync`` is high in cycle t, ``clk_cfg`` is high from the edge
   that ends cycle t + 1. The fabric's divider must take its phase with the same delay.
+
+The 1 GHz grade
+---------------
+
+For the 1 GHz grade the chip top sets, and changes nothing else:
+
+- ``clk_core`` at 1.000 ns with 35 ps of setup and 8 ps of hold uncertainty, as the macro's ``cfl_1g.sdc`` has
+  it, and ``clk_cfg`` at 2.000 ns from the same divider and ``cfg_sync``;
+- the macro's Liberty views, which serve both grades, and ``cfl_1g.sdc`` in place of ``cfl.sdc`` where the
+  top reads the macro's constraints;
+- the neighbours' port delays in absolute time as at 850 MHz (470, 590 and 1,290 ps), so the macro's own share
+  of each port path is smaller, and the preprocessor, rasterizer and fabric must meet those figures at the
+  faster clock;
+- the same insertion delay targets of 350 and 420 ps at SS for the neighbours' trees.
+
+The scan clocks of the test mode stay at 100 and 50 MHz in both grades.
 
 Resets
 ------
@@ -49,13 +64,13 @@ Port timing
      - Input and output delay outside the macro
      - Counted from
    * - ``seg_*``
-     - 470 ps of 1,176
+     - 470 ps of 1,000 or 1,176
      - mean ``clk_core`` arrival at the macro's registers
    * - ``vtx_*``, ``cfg_sync``
-     - 590 ps of 1,176
+     - 590 ps of 1,000 or 1,176
      - mean ``clk_core`` arrival
    * - ``s_axi_*``
-     - 1,290 ps of 2,353
+     - 1,290 ps of 2,000 or 2,353
      - mean ``clk_cfg`` arrival
    * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[7:0]``
      - 40% of the 10 ns shift cycle

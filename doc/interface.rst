@@ -24,7 +24,7 @@ flop's enable, and an output comes straight from a flop.
      - in
      - 1
      -
-     - core clock, 850 MHz (1.176 ns)
+     - core clock, 1 GHz (1.000 ns) or 850 MHz (1.176 ns) by speed grade
    * - ``cfg_sync``
      - in
      - 1
@@ -104,7 +104,7 @@ Clocks
 flop toggles on every ``clk_core`` edge, except that in the cycle after ``cfg_sync`` was high it is set, so when
 ``cfg_sync`` is high in cycle t, ``clk_cfg`` is high after the edge that ends cycle t + 1. If it was in phase
 already, nothing changes. Otherwise ``clk_cfg`` stays high for one more ``clk_core``
-cycle, which is never a short pulse. The AXI fabric and all other instances take their 425 MHz phase from the
+cycle, which is never a short pulse. The AXI fabric and all other instances take their ``clk_cfg`` phase (500 or 425 MHz) from the
 same ``cfg_sync``, which the chip asserts at least once after power-up and before it releases ``rst_cfg_n``. The
 divider has no reset and runs through both resets.
 

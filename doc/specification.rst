@@ -5,7 +5,8 @@ Beetleweed-CFL flattens curved contours for one stripe channel of the mask-write
 arrive from the curve preprocessor, each segment is cut into chords by recursive midpoint subdivision, the chord
 end points are divided out of homogeneous space and snapped to the 0.1 nm write grid, small self-intersections
 are repaired, and the vertices leave for the rasterizer. The block is one hard macro, closed flat on ASAP7 at
-850 MHz and placed 12 times on the chip. What is seen at the ports and registers is in the interface
+1 GHz and signed off at 850 MHz too, so that one layout serves both speed grades of the chip, and placed 12
+times on the chip. What is seen at the ports and registers is in the interface
 specification. This note gives the plan behind it, the arithmetic that the reference model follows bit for bit,
 and the sizes and margins of the layout.
 
@@ -274,8 +275,9 @@ flops of the register map are cleared by ``rst_cfg_n``, taken from its ``clk_cfg
 Clocks, resets and modes
 ------------------------
 
-- ``clk_core`` is the 850 MHz input (1.176 ns) for everything except the register slave.
-- ``clk_cfg`` is ``clk_core`` divided by 2 (2.352 ns). The generated clock is defined on the clock buffer after
+- ``clk_core`` is the input for everything except the register slave: 1 GHz (1.000 ns) in the fast grade and
+  850 MHz (1.176 ns) in the other. The layout is built for the fast grade.
+- ``clk_cfg`` is ``clk_core`` divided by 2 (2.000 or 2.352 ns). The generated clock is defined on the clock buffer after
   the divider flop, never on the flop itself. ``cfg_sync`` has a port register of its own, and the divider acts
   on it a cycle later, because the divider flop sits early in the ``clk_core`` tree to give ``clk_cfg`` its
   insertion delay, 190 ps before the port registers' mean.
@@ -427,10 +429,11 @@ Timing budget
 
 The slow corner is SS at 0.63 V and 100 C, with 5% OCV on cells and nets, 10% on the SRAMs (typical view only),
 and 35 ps of setup uncertainty. Clock-to-output of an LVT flop is about 50 ps and its setup about 20 ps, which
-leaves about 950 ps of logic and wire in each 1.176 ns stage once the derates on data and clock paths are taken.
-The ports use 470 ps (segments), 590 ps (vertices and ``cfg_sync``) and 1,290 ps of 2,353 (registers), counted
-from the mean clock arrival of all registers of their clock, so each port's path inside the block is a flop and
-at most a few gates.
+leaves about 950 ps of logic and wire in each 1.176 ns stage once the derates on data and clock paths are taken,
+and about 800 ps at 1 GHz. The ports use 470 ps (segments), 590 ps (vertices and ``cfg_sync``) and 1,290 ps
+(registers) in both grades, because these are the neighbours' and the wires' delays, counted from the mean clock
+arrival of all registers of their clock. Each port's path inside the block is a flop and at most a few gates, so
+it fits in the 410 ps that the vertex port leaves at 1 GHz.
 
 The stages that bind are L2 (largest of four 30-bit absolute values against a 29-bit tolerance), L3 and L4 (a
 cubic's sums of four 28-bit values and the rounding), the pop path (the SRAM's 218 ps plus wire to L4's
