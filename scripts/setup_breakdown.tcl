@@ -233,4 +233,42 @@ run_check setup_breakdown {
   if {$count > 0} {
     puts "\nworst path: $worst_names"
   }
+
+  # THRESHOLD VOLTAGE BY SLACK
+  # Combinational cells by the worst setup slack at their output, to tell whether SLVT sits where cell delay
+  # binds.
+  set bins {50 100 200 1e9}
+  set lvt_bins {0 0 0 0}
+  set slvt_bins {0 0 0 0}
+  foreach inst [get_cells *] {
+    set cell [get_property $inst ref_name]
+    if {![regexp {_(SL|L)$} $cell -> flavour] || [regexp {^(DFF|SDF|ICG|TAPCELL|FILLER|DECAP|TIE)} $cell]} {
+      continue
+    }
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      continue
+    }
+    set bin 0
+    while {$worst >= [lindex $bins $bin]} {
+      incr bin
+    }
+    if {$flavour eq "SL"} {
+      lset slvt_bins $bin [expr {[lindex $slvt_bins $bin] + 1}]
+    } else {
+      lset lvt_bins $bin [expr {[lindex $lvt_bins $bin] + 1}]
+    }
+  }
+  puts "\nCOMBINATIONAL CELLS BY WORST SETUP SLACK AT THEIR OUTPUT"
+  foreach label {"under 50 ps" "50 to 100 ps" "100 to 200 ps" "200 ps and more"} lvt $lvt_bins slvt $slvt_bins {
+    set total [expr {$lvt + $slvt}]
+    puts [format "vt_by_slack: %-16s %6d cells, %6d SLVT (%.1f%%)" $label $total $slvt \
+      [expr {$total ? 100.0 * $slvt / $total : 0.0}]]
+  }
 }
