@@ -283,9 +283,11 @@ Findings from the sign-off reports of the six-context layout and from the flow's
        partial placement blockage over each stack SRAM's corner at the register file region, a placer
        adjustment 10 points above the router's, and a reroute of the nets across any edge left over, and starts
        detailed routing with no edge over. The flow prints each edge that is left, because nearly equal
-       placements ended with 0 to 4 such edges.
-     - run records route-5 and route-6 (release 1.2: 0 edges over at the start of detailed routing, 0 routing
-       violations at its end)
+       placements ended with 0 to 4 such edges. At 1 GHz release 1.2's flow left one M6 edge a track over at a
+       stack SRAM's pin face; release 1.3 keeps 15% of M4 to M7 in global routing in place of 25%, and starts
+       detailed routing with no edge over.
+     - run records route-5, route-6 and route-7 (release 1.3: 0 edges over at the start of detailed routing, 0
+       routing violations at its end)
    * - C4
      - The surviving mutant (bit 0 of ``size_after`` held at 1 in the repair unit) was said to change no output
        without a proof.

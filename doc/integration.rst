@@ -20,7 +20,7 @@ Clocks
   between them unretimed.
 - At FF the neighbours' registers must be clocked where a tree built for these figures at SS lands. The
   drop-in check takes the figures to scale with the macro's own clock path between its SS and FF views, which
-  gives about 208 ps and 249 ps. The hold margins of the outputs at FF rest on this (see the hand-off notes).
+  gives about 211 ps and 254 ps. The hold margins of the outputs at FF rest on this (see the hand-off notes).
 - ``clk_cfg`` (500 MHz in the 1 GHz grade, 425 MHz in the other) is made inside the macro. Its registers see it
   about 420 ps after the ``clk_core`` pin. The fabric must be balanced to that figure and must take its phase
   from the chip's ``cfg_sync``, as every instance does.
@@ -91,9 +91,9 @@ to M7 inside the macro, and M8 and M9 carry only its power grid. The supply pins
 (``VDD`` and ``VSS``, 0.25 um wide, alternating every 2.5 um), which the chip's bumps or grid must land on. An
 M8 and M9 ring in the die margin ties the straps' ends together. The static drop budget of 3% per rail is shared
 between the chip's grid and the macro's, because their drops add: the macro takes 1.5% (10.5 mV) and the chip's
-grid must keep its own drop to the macro's straps within the other 1.5%. The macro draws about 55 mW on the
-sustained workload at the typical corner (an estimate, since the SRAMs have a typical view only), where release
-1.1 drew about 62 mW.
+grid must keep its own drop to the macro's straps within the other 1.5%. The macro draws about 65 mW on the
+sustained workload at 1 GHz and about 55 mW at 850 MHz at the typical corner, SRAMs included (estimates, since
+the SRAMs have a typical view only).
 
 Test
 ----
@@ -117,9 +117,10 @@ specification gives the edges at which the count, a clear and a read take effect
 Views
 -----
 
-The hand-off views are GDS, LEF, Liberty at SS and at FF, the netlist, SPEF and SDC. ``make views`` writes them
-into ``build/cfl/views``, each Liberty view in a session of its own with only its corner loaded, from an SDC
-without a driving cell on the ports. Release 1.1's and release 1.0's are built from their own commits (release
-notes, section Rebuilding earlier releases). Release 1.1's LEF equals release 1.0's but for its first line, so a
-floorplan made for 1.0 takes it unchanged. The Liberty figures rest on the SRAMs' typical-only timing, so they
-are estimates.
+The hand-off views are GDS, LEF, Liberty at SS and at FF, the netlist, SPEF and an SDC for each grade. ``make
+views`` writes them into ``build/cfl/views``, each Liberty view in a session of its own with only its corner
+loaded, from an SDC without a driving cell on the ports. The Liberty views serve both grades; ``cfl_1g.sdc`` and
+``cfl.sdc`` differ only in the periods. Release 1.3's LEF equals release 1.2's byte for byte, which equals release
+1.1's but for its first line, so a floorplan made for any of them takes it unchanged. Earlier releases are built
+from their own commits (release notes, section Rebuilding earlier releases). The Liberty figures rest on the
+SRAMs' typical-only timing, so they are estimates.

@@ -1,6 +1,91 @@
 Beetleweed-CFL release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 is a speed grade of the ``cfl`` macro: one new layout, built for ``clk_core`` at 1 GHz (1.000 ns,
+``clk_cfg`` 2.000 ns) and signed off at 1 GHz and at 850 MHz, so that one macro serves both grades of the chip.
+The RTL, the testbench and the reference model are release 1.2's byte for byte, so function, ports, the register
+map and ``ID`` (``0x0CF10101``) are unchanged. The outline, the pins and their order, the power grid and the LEF
+are release 1.2's, and the LEF is release 1.2's byte for byte, so the chip top swaps its 12 instances with no
+change of its floorplan.
+
+Before any change we timed release 1.2 at 1 GHz (run record speed-1). Its layout missed by 123.5 ps on 751
+ends, all in long chains of adders and multiplexers in repair, divide and snap, subdivide and ingest, where cell
+delay made 900 to 975 ps of each worst path and wire 5 to 16 ps. Release 1.2's RTL and flow run at 1 ns closed
+it: synthesis and repair at the grade's period cut the worst path's cell delay from 974.7 to 797.3 ps. So no RTL
+change was made. The layout then needed three changes (route-7): 15% of M4 to M7 kept back in global routing in
+place of 25%, which let detailed routing start with no gcell edge over (review row C3); hold at the outputs
+padded by 35 ps in the ECO stage, for the drop-in check at FF; and a clock tuner that pairs a new delay buffer
+with a new size, for the ``clk_cfg`` insertion delay.
+
+``--only`` runs with ``--record`` of both configurations on the layout of ``e68e5a2`` wrote
+``runs/signoff.csv`` (signoff-15). Release 1.3 is commit ``f6035db``: ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of it, beside the locked files, gave SIGNOFF PASS for both configurations with the release bars and nothing
+open, 31 checks each with ``lock`` and ``record`` among them, and every project check passing, in 63 minutes (signoff-16). The commits after it add the
+hand-off reports of that build, the run records and the documents.
+
+At 1 GHz, setup slack at SS is +37.1 ps and hold +12.6 ps at FF. At 850 MHz setup is +213.1 ps, against release
+1.2's +52.5. The logic power on the workload is 14.19 mW at 850 MHz against the goal of 17.5 mW and release
+1.2's 14.21, and 16.65 mW at 1 GHz, where it has no bound. All power figures are estimates.
+
+Views
+~~~~~
+
+The LEF, the Liberty views and the SDC of each grade are committed in ``handoff/``. The Liberty views serve both
+grades. The GDS, the netlist and the SPEF are build results of ``make views`` in ``build/cfl/views``, written
+without time stamps, so their sums hold for every build of this release's commit.
+
+- ``handoff/cfl.lef``: 73,128 bytes, ``1105bb12279bab140ac6dfb00b6fccf2a65d8e3ac1dd681c5710a562af089662``
+- ``handoff/cfl_ss.lib``: 1,226,698 bytes, ``d54f29ae07cd5db7ad3e20373de205012b65edcf192b6e2a169ea4eeb94b16e0``
+- ``handoff/cfl_ff.lib``: 1,217,987 bytes, ``17d80341b3c31b25d57f0f3b1ecc57e320f0ad904bacbeb5699b2b94e054a370``
+- ``handoff/cfl_1g.sdc``: 155,214 bytes, ``4668b79aa11f5076c9f8b093279aab34ef22f84d2bd1be4267e02097d7a9c3b6``
+- ``handoff/cfl.sdc``: 155,214 bytes, ``ab731be7285734466ea247ae8d917048ed9c578241387204d57480d931720d3a``
+- ``build/cfl/views/cfl.gds``: 116,939,572 bytes, ``5a760bb56012e997a00d7252a8551413ec888459ca8bb65035860ec1509e37d3``
+- ``build/cfl/views/cfl.v``: 8,315,064 bytes, ``1ed9a5e2105fdee62823257af410241e87d889ab828c51549c68bf05a2a572d9``
+- ``build/cfl/views/cfl.spef``: 49,501,957 bytes, ``124c63cae4399549919aa0e6575666f8e9bfa00befef48e0ba5a3263b329b240``
+
+Release 1.2's views and reports are in ``handoff/release-1.2/``.
+
+What changed
+~~~~~~~~~~~~
+
+- The functional constraints read the period of ``clk_core`` in ps from ``CORE_PERIOD``, which the flow sets
+  to 1000 and each grade's sign-off mode sets to its own, so there is one SDC for both grades.
+- ``signoff/cfl_1g.toml`` signs off the 1 GHz grade with the locked limits of ``signoff/cfl_1g.limits.toml``,
+  ``signoff/cfl.toml`` the 850 MHz grade. Both include ``signoff/cfl_common.toml``, which now also holds the
+  views that both grades share and the planted faults. The power workload of the 1 GHz grade runs the testbench
+  at 1 ns.
+- ``make signoff`` runs both whole sign-offs in turn and then the project's checks. ``make views`` writes an SDC
+  for each grade, the drop-in check times the views at both periods, and ``make handoff_reports`` writes the
+  timing and drop reports of each grade.
+- Global routing keeps 25% of M2 and M3 and 15% of M4 to M7 (route-7).
+- The ECO stage repairs output hold against neighbours clocked 35 ps after the mean arrival at FF; the sign-off's
+  constraints keep their -min of 0 (route-7).
+- The clock tuner tries a new delay buffer together with a new size of one already there when no single change
+  lands in the band (route-7).
+- ``make setup_breakdown`` breaks the setup ends down by unit and register group and splits each worst path
+  into clock, access, cells and wire; ``make check_clock_spread`` gives the clock arrival of each group of
+  registers against the free ones, and ``make check_hold_cause`` the hold buffers that stand for skew. Both
+  checks run in ``make signoff`` and have cases that must fail.
+- The layout's pins and ``make check_lef`` follow release 1.2's LEF.
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of release 1.2 hold, with these changes:
+
+- The drc check reads 68 of the die's 336 windows a run. Thirteen runs on release 1.3's GDS read 237 windows with
+  no marker outside the stock rules; 99 are not checked, 57 of them over the SRAMs and 29 along the edges
+  (hand-off notes, section DRC markers that a stock block also has).
+- The least output hold margin at FF in the drop-in check is 10.8 ps on ``s_axi_rdata[24]``, against release
+  1.2's 17.3 ps, on the same scaled neighbour arrivals; the vertex port keeps 44.8 ps and the segment port
+  40.8 ps.
+- SLVT is 17.3% of the cells against 9.8%, still under the ceiling of 28%, and sits where cell delay binds.
+- The 850 MHz grade runs the layout built for 1 GHz, so it carries the 1 GHz netlist's extra cells and SLVT at
+  no cost in logic power (14.19 against 14.21 mW).
+
 Release 1.2
 -----------
 
@@ -23,9 +108,9 @@ release 1.1's 20.99 mW and the goal of 17.5 mW, for 9.5 ps of setup slack at SS 
 Views
 ~~~~~
 
-The LEF, the Liberty views and their SDC are committed in ``handoff/``. The GDS, the netlist and the SPEF are
-build results of ``make views`` in ``build/cfl/views``. The GDS is written without time stamps, so its sum holds
-for every build of this release's commit.
+The LEF, the Liberty views and their SDC are committed in ``handoff/release-1.2/`` (in ``handoff/`` at its own
+commit). The GDS, the netlist and the SPEF are build results of ``make views`` in ``build/cfl/views``. The GDS is
+written without time stamps, so its sum holds for every build of this release's commit.
 
 - ``handoff/cfl.lef``: 73,128 bytes, ``1105bb12279bab140ac6dfb00b6fccf2a65d8e3ac1dd681c5710a562af089662``
 - ``handoff/cfl_ss.lib``: 1,209,027 bytes, ``f94595b5ea6ce019b630b89b06e6b2d922d08bb236299f71a245921e29325bba``
@@ -212,34 +297,39 @@ Rebuilding earlier releases
 ---------------------------
 
 Each earlier release is rebuilt from its own commit, in a worktree of its own beside this checkout, with that
-worktree's ``build/`` a link to an empty folder. The committed views of both stay in ``handoff/release-1.1/`` and
-``handoff/release-1.0/`` of this checkout, and ``handoff/`` holds those of the newest release.
+worktree's ``build/`` a link to an empty folder. The committed views of each stay in ``handoff/release-1.2/``,
+``handoff/release-1.1/`` and ``handoff/release-1.0/`` of this checkout, and ``handoff/`` holds those of the newest
+release.
 
-Release 1.1 is commit ``cb2ceb0``:
+Release 1.2 is commit ``4bf84ef``:
 
 .. code-block:: text
 
-   git worktree add ../cfl-1.1 cb2ceb0
-   cd ../cfl-1.1
-   mkdir /var/cache/cfl-1.1
-   ln -s /var/cache/cfl-1.1 build
+   git worktree add ../cfl-1.2 4bf84ef
+   cd ../cfl-1.2
+   mkdir /var/cache/cfl-1.2
+   ln -s /var/cache/cfl-1.2 build
    make signoff SIGNOFF_FLAGS=--release
 
-``make signoff`` there rebuilds release 1.0's routed database, applies the ECO, writes the ECO's GDS and views,
-signs off ``signoff/cfl_eco.toml`` with the release bars and runs the project's checks on the ECO's layout. It
-took 71 minutes in signoff-11 and 36 minutes in rebuild-1. The GDS, netlist and SPEF, whose sums are given in section Release 1.1, are
-then in ``build/cfl_eco/views`` (``make eco_views`` writes them alone).
+That commit's ``make signoff`` builds release 1.2's layout, writes its views, signs off ``signoff/cfl.toml`` at
+850 MHz with the release bars and runs its project checks; it took 41 minutes in signoff-13. rebuild-3 ran
+``make views`` in a worktree of ``4bf84ef`` after its views had moved here, and all seven views equal section
+Release 1.2's sums byte for byte; the sign-off was not run there.
 
-Release 1.0 is commit ``e286df3``, rebuilt the same way in a worktree of its own (``git worktree add ../cfl-1.0
-e286df3``). That commit has no ECO and no ``signoff_release_1_0``. Its ``make signoff`` writes the views, signs
-off ``signoff/cfl.toml`` through ``make signoff_run`` and runs the project's checks, which took 56 minutes
-(signoff-9). It does not apply the release bars, which release-1 applied with ``signoff run signoff/cfl.toml
---release`` in the same checkout afterwards. ``make views`` writes the views into ``build/cfl/views``.
+Release 1.1 is commit ``cb2ceb0``, rebuilt the same way (``git worktree add ../cfl-1.1 cb2ceb0``). Its ``make
+signoff`` rebuilds release 1.0's routed database, applies the ECO, writes the ECO's GDS and views, signs off
+``signoff/cfl_eco.toml`` with the release bars and runs the project's checks on the ECO's layout. It took 71
+minutes in signoff-11 and 36 minutes in rebuild-1, which gave SIGNOFF PASS and all seven views equal to the sums
+of section Release 1.1. The GDS, netlist and SPEF are then in ``build/cfl_eco/views``.
 
-The runs signoff-9, signoff-11 and release-1 were made in fresh clones. Release 1.1 was rebuilt in a worktree
-of ``cb2ceb0`` as above (rebuild-1): SIGNOFF PASS with the release bars in 36 minutes, and all seven views
-equal to the sums of section Release 1.1. That worktree had no locked files beside it, so the ``lock`` check
-was not applicable. Release 1.0 has not been rebuilt in a worktree.
+Release 1.0 is commit ``e286df3``, rebuilt the same way (``git worktree add ../cfl-1.0 e286df3``). That commit
+has no ECO and no ``signoff_release_1_0``. Its ``make signoff`` writes the views, signs off ``signoff/cfl.toml``
+through ``make signoff_run`` and runs the project's checks. rebuild-2 did so in 41 minutes: SIGNOFF PASS with 30
+checks, 0 of 10 project steps failed, and six views byte for byte equal to section Release 1.0's. The GDS differs
+only in its date fields, which release 1.0 still wrote: with them set to the times of signoff-8 and signoff-9 it
+gives those builds' sums. The release bars were not applied in that rebuild.
+
+Both rebuilds lay in cache folders with no locked files beside them, so their ``lock`` check was not applicable.
 
 RTL freeze and later changes
 ----------------------------

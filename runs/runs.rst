@@ -387,3 +387,105 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0 beyond stock
      - 16,486 (cells and SRAMs)
      - rebuild-1
+   * - rebuild-2
+     - ``e286df3``, worktree
+     - release 1.0 rebuilt with make signoff: flow, views, whole sign-off, own checks
+     - +62.0 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 
+     - rebuild-2
+   * - speed-1 b12
+     - ``4bf84ef``'s layout
+     - release 1.2's routed layout timed at 1 GHz on signoff-12's parasitics
+     - -123.5 (SS, 1 GHz)
+     - -46,298
+     - 
+     - 
+     - 
+     - 
+     - speed-1
+   * - speed-1 b12_1g
+     - release 1.2's RTL and flow, period 1 ns
+     - routed; sign-off ``slack`` and ``clocks`` at 1 GHz
+     - +36.9 (sign-off, SS)
+     - 0
+     - +11.6 (sign-off, FF)
+     - 2 / 1 edge
+     - 0
+     - 
+     - speed-1
+   * - route-7 a0
+     - working tree
+     - global route: capacity cut around the left edge, full reroute
+     - 
+     - 
+     - 
+     - 2 / 900 edges
+     - 
+     - 
+     - route-7
+   * - route-7 a1
+     - ``6f205f7``
+     - routed, 15% kept on M4 to M7
+     - +30.2 (flow)
+     - 0
+     - +12.8 (flow)
+     - 1 / 0
+     - 0
+     - 
+     - route-7
+   * - signoff-14
+     - ``6f205f7``
+     - make signoff with ``--record`` on a1: cfl_1g SIGNOFF PASS; stopped in the 850 MHz run; drop-in and
+       insertion delay checks failed on a1
+     - +37.1 (sign-off, SS, 1 GHz)
+     - 0
+     - +12.6 (sign-off, FF)
+     - 0 edges
+     - 0 beyond stock
+     - 16,691 (cells and SRAMs)
+     - route-7
+   * - route-7 a2, a3
+     - ``e68e5a2`` (a3)
+     - routed; output hold pad of 20 and 35 ps in the ECO stage, clock tuner pairs
+     - +30.2 (flow)
+     - 0
+     - +12.9 (flow)
+     - 1 / 0
+     - 0
+     - 
+     - route-7
+   * - signoff-15
+     - ``e68e5a2``
+     - ``--only`` bench, size, placement, routing, power, slack, constrained, exceptions, goals with ``--record``,
+       both grades, on a3
+     - +37.1 (1 GHz), +213.1 (850 MHz)
+     - 0
+     - +12.6 (sign-off, FF)
+     - 0 edges
+     - 
+     - 16,697 (cells and SRAMs)
+     - route-7
+   * - signoff-16
+     - ``f6035db``, clean checkout
+     - make signoff with ``--release``: flow, views, whole sign-off of both grades, own checks; release 1.3
+     - +37.1 (1 GHz), +213.1 (850 MHz), sign-off, SS
+     - 0
+     - +12.6 (sign-off, FF)
+     - 0 edges
+     - 0 beyond stock
+     - 16,697 (cells and SRAMs)
+     - signoff-16
+   * - rebuild-3
+     - ``4bf84ef``, worktree
+     - release 1.2's views rebuilt with make views; no sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rebuild-3
