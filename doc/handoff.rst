@@ -103,8 +103,8 @@ corner (0.63 V, 100 C) at which the targets are set.
        rule violation
    * - power, ir
      - 65.30 mW at 1 GHz (48.66 mW in the SRAMs) and 55.45 mW at 850 MHz (41.27 mW) on the workload at TT;
-       static drop at 1 GHz 0.53% (3.70 mV) on VDD and 0.62% (4.35 mV) on VSS, at 850 MHz 0.45% (3.15 mV) and 0.53% (3.70 mV), fed over the 41 M9 pin
-       shapes of each rail (estimates)
+       static drop at 1 GHz 0.53% (3.70 mV) on VDD and 0.62% (4.35 mV) on VSS, at 850 MHz 0.45% (3.15 mV) and
+       0.53% (3.70 mV), fed over the 41 M9 pin shapes of each rail (estimates)
    * - drc, lvs
      - no marker beyond a stock block's (below); LVS clean
    * - corners, parasitics

@@ -9,7 +9,7 @@ Release 1.3 is one layout for two speed grades: ``clk_core`` at 1 GHz, which it 
 as before. It swaps in for release 1.2 with no change of the floorplan. Its function, ports, outline, pins, pin
 order and supply straps are release 1.2's, and its LEF equals release 1.2's byte for byte. Its Liberty views
 replace release 1.2's in the chip's timing at both grades, and each grade has its own SDC: ``cfl_1g.sdc`` for
-1 GHz and ``cfl.sdc`` for 850 MHz. The figures below are release 1.3's (sign-off run signoff-15, both grades).
+1 GHz and ``cfl.sdc`` for 850 MHz. The figures below are release 1.3's (sign-off run signoff-16, both grades).
 
 Clocks
 ------
