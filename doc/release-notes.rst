@@ -22,9 +22,10 @@ with a new size, for the ``clk_cfg`` insertion delay.
 
 ``--only`` runs with ``--record`` of both configurations on the layout of ``e68e5a2`` wrote
 ``runs/signoff.csv`` (signoff-15). Release 1.3 is commit ``f6035db``: ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout of it, beside the locked files, gave SIGNOFF PASS for both configurations with the release bars and nothing
-open, 31 checks each with ``lock`` and ``record`` among them, and every project check passing, in 63 minutes (signoff-16). The commits after it add the
-hand-off reports of that build, the run records and the documents.
+from a clean checkout of it, beside the locked files, gave SIGNOFF PASS for both configurations with the release
+bars and nothing open, 31 checks each with ``lock`` and ``record`` among them, and every project check passing,
+in 63 minutes (signoff-16). The commits after it add the hand-off reports of that build, the run records and the
+documents.
 
 At 1 GHz, setup slack at SS is +37.1 ps and hold +12.6 ps at FF. At 850 MHz setup is +213.1 ps, against release
 1.2's +52.5. The logic power on the workload is 14.19 mW at 850 MHz against the goal of 17.5 mW and release
