@@ -25,15 +25,15 @@ database at 8 threads in a results folder of its own. The released layout is a3'
      - 
    * - a1
      - 25% kept on M2 and M3, 15% on M4 to M7, as the flow had it before a0
-     - 1 / 0
+     - 0 / 0
      - +30.2, +12.8 ps
    * - a2
      - a1, and the ECO stage repairs output hold against neighbours clocked 20 ps after the mean arrival
-     - 1 / 0
+     - 0 / 0
      - 
    * - a3
      - a2 with 35 ps, and the clock tuner tries a new delay buffer together with a new size of one already there
-     - 1 / 0
+     - 0 / 0
      - 
 
 a0 made things worse in each round: 1 edge became 20, then 341, then 900. The over edges lie in one column of

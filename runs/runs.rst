@@ -433,7 +433,7 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - +30.2 (flow)
      - 0
      - +12.8 (flow)
-     - 1 / 0
+     - 0 / 0
      - 0
      - 
      - route-7
@@ -454,7 +454,7 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - +30.2 (flow)
      - 0
      - +12.9 (flow)
-     - 1 / 0
+     - 0 / 0
      - 0
      - 
      - route-7
