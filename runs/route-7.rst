@@ -24,7 +24,7 @@ database at 8 threads in a results folder of its own. The released layout is a3'
      - 2 / 900 (stopped before detailed routing)
      - 
    * - a1
-     - 25% kept on M2 and M3, 15% on M4 to M7, as the flow had it before a0
+     - b12_1g with 25% kept on M2 and M3 and 15% on M4 to M7 (a0's step taken out)
      - 0 / 0
      - +30.2, +12.8 ps
    * - a2
