@@ -13,9 +13,11 @@ def run_name(plusargs):
 
 def main():
     folder = sys.argv[1]
-    with open("design.json") as source:
+    with open(os.environ.get("BENCH_DESIGN") or "design.json") as source:
         design = json.load(source)
     bench = design["bench"]
+    names = (design.get("defines") or []) + (bench.get("defines") or [])
+    defines = [f"+define+{name}" for name in dict.fromkeys(names)]
     period = design["clocks"][0]["period_ns"]
     sources = os.environ["BENCH_SOURCES"].split() + bench["files"]
     includes = [f"+incdir+{path}" for path in design.get("inc") or []] + \
@@ -27,7 +29,7 @@ def main():
         name = run_name(plusargs)
         command = shlex.split(os.environ["SIM"]) + ["sim", "--top", bench["top"], "--seed", "1",
                                                     "--cache", os.path.join(folder, "cache")]
-        command += includes + sources + shlex.split(plusargs) + [f"+period_ns={period}"]
+        command += includes + defines + sources + shlex.split(plusargs) + [f"+period_ns={period}"]
         start = time.time()
         with open(os.path.join(folder, name + ".log"), "w") as log:
             log.write(shlex.join(command) + "\n")

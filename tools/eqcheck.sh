@@ -13,7 +13,11 @@ mkdir -p "$folder/in"
 
 # REFERENCE
 # The scan outputs are tied low in the RTL and driven by the chains in the netlist, so both lose them.
-$SYNTH ref --top "$EQCHECK_TOP" $(printf -- '--lib %s ' $EQCHECK_LIBERTY) --remove-port scan_out \
+defines=""
+for define in ${EQCHECK_DEFINES:-}; do
+  defines="$defines -D $define"
+done
+$SYNTH ref --top "$EQCHECK_TOP" $(printf -- '--lib %s ' $EQCHECK_LIBERTY) $defines --remove-port scan_out \
   --findings "$folder/in/findings.txt" -o "$folder/in/ref.v" $EQCHECK_SOURCES > "$folder/ref.log" 2>&1 \
   || { tail -n 20 "$folder/ref.log"; exit 1; }
 python3 "$root/tools/strip_ports.py" "$netlist" "$EQCHECK_TOP" "$folder/in/net.v" scan_out

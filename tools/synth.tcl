@@ -19,7 +19,11 @@ set_dont_use {
 
 # RTL
 set_thread_count $env(SYNTH_THREADS)
-read_rtl -top $top {*}$env(SYNTH_FILES)
+set defines {}
+foreach define $env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$env(SYNTH_FILES)
 
 # Registers keep their names and are neither joined nor inverted, so sign-off can pair them with the RTL.
 set_register_policy keep

@@ -29,7 +29,7 @@ SYNTH_LIBERTY = $(foreach vt,LVT SLVT,$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_
 # equivalence check.
 SYNTH_THREADS = 8
 SYNTH_SCRIPT = tools/synth.tcl
-synthesize = mkdir -p $(1) && SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=$(1) SYNTH_FILES="$(2)" \
+synthesize = mkdir -p $(1) && SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=$(1) SYNTH_FILES="$(2)" SYNTH_DEFINES="$(RTL_DEFINES)" \
   SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_THREADS=$(SYNTH_THREADS) TMPDIR=/tmp \
   $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
 
@@ -37,6 +37,7 @@ synthesize = mkdir -p $(1) && SYNTH_TOP=$(DESIGN_NAME) SYNTH_OUT=$(1) SYNTH_FILE
 # $(call equivalence,NAME,NETLIST,STAGES): proves NETLIST equal to the RTL in build/eqcheck/NAME.
 EQCHECK_WALL_S = 1200
 equivalence = EQCHECK_TOP=$(DESIGN_NAME) EQCHECK_LIBERTY="$(SYNTH_LIBERTY)" EQCHECK_SOURCES="$(RTL_FILES)" \
+  EQCHECK_DEFINES="$(RTL_DEFINES)" \
   EQCHECK_THREADS=$(SYNTH_THREADS) EQCHECK_WALL_S=$(EQCHECK_WALL_S) SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" \
   tools/eqcheck.sh $(1) $(2) $(3)
 
@@ -53,9 +54,9 @@ flow_check = CHECK_DATABASE=$(1) CHECK_SDC=$(2) \
 
 # SIMULATION
 # $(call simulate,FOLDER): every run of the testbench, each in FOLDER/RUN.log.
-simulate = SIM="$(SIM)" BENCH_SOURCES="$(RTL_FILES) $(MACRO_MODELS)" python3 tools/bench.py $(1)
+simulate = SIM="$(SIM)" BENCH_DESIGN=$(DESIGN_JSON) BENCH_SOURCES="$(RTL_FILES) $(MACRO_MODELS)" python3 tools/bench.py $(1)
 # $(call simulate_sources,FOLDER,SOURCES): the same on other design sources.
-simulate_sources = SIM="$(SIM)" BENCH_SOURCES="$(2)" python3 tools/bench.py $(1)
+simulate_sources = SIM="$(SIM)" BENCH_DESIGN=$(DESIGN_JSON) BENCH_SOURCES="$(2)" python3 tools/bench.py $(1)
 
 # $(call netlist_sim,FOLDER,FILE_LIST,TOP,PLUSARGS): a netlist in four states from X, without timing.
 NETLIST_SIM_THREADS = 4
