@@ -2,7 +2,13 @@
 package cfl_pkg;
 
   // CONTEXTS
-  parameter int CONTEXTS = 6;                  // 6 or 8
+  // Each part chooses its count at build time: the eight-context part defines CFL_CONTEXTS as 8 in its design
+  // file, and the six-context part leaves it undefined.
+`ifdef CFL_CONTEXTS
+  parameter int CONTEXTS = `CFL_CONTEXTS;      // 6 or 8
+`else
+  parameter int CONTEXTS = 6;
+`endif
   parameter int CONTEXT_BITS = 3;
   parameter int BANKS = CONTEXTS / 2;          // stack and ring SRAMs of each kind
   parameter int BANK_BITS = $clog2(BANKS);

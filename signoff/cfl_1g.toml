@@ -1,4 +1,4 @@
-include = ["signoff/cfl_1g.limits.toml", "signoff/cfl_common.toml"]
+include = ["signoff/cfl_1g.limits.toml", "signoff/cfl_common.toml", "signoff/six_context.toml"]
 design = "design.json"
 
 # A trial layout in another results folder is judged with -D results=FOLDER.
