@@ -369,7 +369,27 @@ set_io_pin_constraint -pin_names $scan_pins -region bottom:*
 
 # A new layout of a released macro keeps its pins: with PIN_REFERENCE, every pin takes the layer and the shape
 # that the released LEF gives it, so that the chip top needs no change. The shapes are copied as they stand,
-# because place_pin rounds a pin's size up to the layer's grid.
+# because place_pin rounds a pin's size up to the layer's grid. In a larger outline the pins keep their edges,
+# layers, pitch and order: those of the west and east edges move up by half the height that the outline gains,
+# rounded to a whole number of pitches of their layers' tracks, the east ones with the east edge, and those of
+# the south edge keep their distance from the south-west corner.
+proc track_lcm {layers} {
+  global block
+  set step 1
+  foreach layer $layers {
+    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    set pitch [lindex [$grid getGridPatternY 0] 2]
+    set a $step
+    set b $pitch
+    while {$b != 0} {
+      set t [expr {$a % $b}]
+      set a $b
+      set b $t
+    }
+    set step [expr {$step / $a * $pitch}]
+  }
+  return $step
+}
 if {$::env(PIN_REFERENCE) eq ""} {
   place_pin -pin_name clk_core -layer [lindex $::env(IO_PLACER_V) 0] -location [list $channel_x 0] -force_to_die_boundary
   place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -exclude top:*
@@ -377,8 +397,15 @@ if {$::env(PIN_REFERENCE) eq ""} {
   set file [open $::env(PIN_REFERENCE)]
   set pin ""
   set placed {}
+  set die [$block getDieArea]
+  set step [track_lcm $::env(IO_PLACER_H)]
   while {[gets $file line] >= 0} {
-    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+    if {[regexp {^  SIZE (\S+) BY (\S+) ;$} $line -> reference_width reference_height]} {
+      set move_x [expr {[$die xMax] - [dbu $reference_width]}]
+      set move_y [expr {$step * round(([$die yMax] - [dbu $reference_height]) / 2.0 / $step)}]
+      puts [format "FLOORPLAN pins of %s moved %.3f um east on the east edge and %.3f um north on the west and east edges" \
+        $::env(PIN_REFERENCE) [microns $move_x] [microns $move_y]]
+    } elseif {[regexp {^  PIN (\S+)$} $line -> name]} {
       set pin $name
       set use ""
       set rects {}
@@ -396,12 +423,24 @@ if {$::env(PIN_REFERENCE) eq ""} {
           error "pin $pin has [llength $rects] shapes in $::env(PIN_REFERENCE)"
         }
         lassign [lindex $rects 0] layer x0 y0 x1 y1
+        set x0 [dbu $x0]
+        set y0 [dbu $y0]
+        set x1 [dbu $x1]
+        set y1 [dbu $y1]
+        if {$x1 == [dbu $reference_width]} {
+          incr x0 $move_x
+          incr x1 $move_x
+        }
+        if {$x0 == 0 || $x1 == [$die xMax]} {
+          incr y0 $move_y
+          incr y1 $move_y
+        }
         set bterm [$block findBTerm $pin]
         if {$bterm eq "NULL"} {
           error "pin $pin of $::env(PIN_REFERENCE) is no port"
         }
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin [[$db getTech] findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+        odb::dbBox_create $bpin [[$db getTech] findLayer $layer] $x0 $y0 $x1 $y1
         $bpin setPlacementStatus PLACED
         lappend placed $pin
       }

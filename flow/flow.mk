@@ -2,17 +2,16 @@
 export DESIGN_NAME = cfl
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export SCRIPTS_DIR = flow
-export RESULTS_DIR = build/cfl
+export RESULTS_DIR = build/$(PART)
 export LOG_DIR = $(RESULTS_DIR)/logs
 export REPORTS_DIR = $(RESULTS_DIR)/reports
 export SDC_FILE = $(RESULTS_DIR)/1_synth.sdc
 export NUM_CORES = 8
 
 # SPEED GRADES
-# The layout is built for the 1 GHz grade and signed off at 850 MHz too. The constraints read the period of
-# clk_core in ps from CORE_PERIOD.
-export CORE_PERIOD = 1000
-SLOW_GRADE_PERIOD = 1176
+# The constraints read the period of clk_core in ps from CORE_PERIOD, the period that the part's layout is built
+# for. GRADE_PERIODS holds every period that it is signed off at.
+export CORE_PERIOD
 GRADE_PERIODS = $(CORE_PERIOD) $(SLOW_GRADE_PERIOD)
 
 # Synthesis reruns when the period changes, through a file that is rewritten only when it differs.
@@ -20,6 +19,7 @@ $(RESULTS_DIR)/period.txt: FORCE
 	@mkdir -p $(RESULTS_DIR)
 	@echo $(CORE_PERIOD) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 OPENROAD = openroad -no_init -no_splash -exit
 
 # LIBRARIES
@@ -42,49 +42,23 @@ LIBRARY_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES CORE
 
 # FLOORPLAN
 # The outline was sized from the frozen netlist with scan flops, taps and macros at CORE_UTILIZATION and
-# CORE_ASPECT_RATIO, and is fixed since the RTL freeze. Distances are in um from the core's west edge (stack
-# columns) and east edge (ring columns).
+# CORE_ASPECT_RATIO, and is fixed since the RTL freeze. Each part's file gives its core and the distances of its
+# macro columns, in um from the core's west edge (stack columns) and east edge (ring columns).
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.76923
-export CORE_WIDTH = 195.426
-export CORE_HEIGHT = 150.120
 export CORE_MARGIN = 3.78
 export PLACE_SITE = asap7sc7p5t
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
-export CONTEXTS := $(shell sed -n 's/^ *parameter int CONTEXTS = \([0-9]*\);.*/\1/p' rtl/cfl_pkg.sv)
-ifeq ($(filter 6 8,$(CONTEXTS)),)
-$(error no context count of 6 or 8 in rtl/cfl_pkg.sv)
-endif
+export CONTEXTS
 export BANKS := $(shell echo $$(($(CONTEXTS) / 2)))
 export STACK_MACRO = fakeram7_64x256
 export RING_MACRO = fakeram_256x64
 export MACRO_PLACE_HALO = 2
-# With three banks the north edge holds one stack SRAM and both north ring SRAMs, and the south edge two stack
-# SRAMs and one ring SRAM, because the north edge is too short for four columns of macros and two bands.
-ifeq ($(BANKS),3)
-export STACK_PLACES = north-west south-west south-east
-export RING_PLACES = north-west north-east south-east
-else
-export STACK_PLACES = north-west north-east south-west south-east
-export RING_PLACES = north-west north-east south-west south-east
-endif
-export STACK_PAIR_X = 36
-export STACK_CHANNEL = 30
-export RING_CHANNEL = 18
-export OUTPUT_BAND = 17
-export RF_REGION_SIZE = 56 50
-# Width from the pin edge, depth along it and reach into the register file region, in um, of each stack SRAM's
-# corner blockage.
-export SRAM_CORNER_BLOCKAGE = 8 8 6
-export SRAM_CORNER_DENSITY = 40
 export RF_CELLS = u_context_rf?*
 export RF_INPUT_REGISTERS = u_context_rf?read_a_values* u_context_rf?read_b_values*
 export CFG_CLOCK_BUFFER = u_clock_reset?u_cfg_clock_buffer
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-# Release 1.3 keeps the pins, layers and shapes of release 1.2, which are release 1.1's; empty, the pin placer
-# places them from the plan.
-export PIN_REFERENCE = handoff/release-1.2/cfl.lef
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGIN PLACE_SITE MAKE_TRACKS BANKS STACK_PLACES \
   RING_PLACES STACK_MACRO RING_MACRO MACRO_PLACE_HALO STACK_PAIR_X STACK_CHANNEL RING_CHANNEL OUTPUT_BAND \
   RF_REGION_SIZE SRAM_CORNER_BLOCKAGE SRAM_CORNER_DENSITY RF_CELLS RF_INPUT_REGISTERS CFG_CLOCK_BUFFER IO_PLACER_H IO_PLACER_V PIN_REFERENCE TAP_CELL_NAME TAPCELL_DISTANCE
@@ -250,26 +224,28 @@ gds: $(RESULTS_DIR)/final.gds
 
 # HAND-OFF VIEWS
 # Liberty at SS and FF, each from a session of its own, from the functional constraints without their driving
-# cells, which a timing model would count into every arc. LEF, netlist, SPEF and the resolved SDC of the 1 GHz
-# grade come from the slow session, the SDC of the 850 MHz grade from a slow session at its period, and the GDS
-# is the merged one.
+# cells, which a timing model would count into every arc. LEF, netlist, SPEF and the resolved SDC of the grade
+# that the layout is built for come from the slow session, the SDC of a slower grade from a slow session at its
+# period, and the GDS is the merged one.
 # $(call view_rules,DATABASE,FOLDER,GDS,TARGET)
 define view_rules
 $(2)/cfl_view.sdc: $(FUNC_SDC)
 	@mkdir -p $(2)
 	@grep -v '^set_driving_cell' $$< > $$@
 
-$(2)/cfl_ss.lib $(2)/cfl.lef $(2)/cfl.v $(2)/cfl.spef $(2)/cfl_1g.sdc &: $(1) $(2)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
+$(2)/cfl_ss.lib $(2)/cfl.lef $(2)/cfl.v $(2)/cfl.spef $(2)/$(VIEW_SDC_NAME) &: $(1) $(2)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
 	@echo "views at SS: $(2)/14_views_ss.log"
-	@VIEW_CORNER=SS VIEW_KINDS="lib layout sdc" VIEW_SDC_NAME=cfl_1g.sdc VIEW_LIB_FILES="$(LIB_FILES)" \
+	@VIEW_CORNER=SS VIEW_KINDS="lib layout sdc" VIEW_SDC_NAME=$(VIEW_SDC_NAME) VIEW_LIB_FILES="$(LIB_FILES)" \
 	  VIEW_SDC=$(2)/cfl_view.sdc VIEW_DATABASE=$(1) VIEWS_DIR=$(2) VIEW_TARGET=$(4) \
 	  $(PNR) $(SCRIPTS_DIR)/views.tcl > $(2)/14_views_ss.log 2>&1 || { tail -n 30 $(2)/14_views_ss.log; exit 1; }
 
+ifneq ($(SLOW_GRADE_PERIOD),)
 $(2)/cfl.sdc: $(1) $(2)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
 	@echo "constraints at 850 MHz: $(2)/14_views_850.log"
 	@CORE_PERIOD=$(SLOW_GRADE_PERIOD) VIEW_CORNER=SS VIEW_KINDS="sdc" VIEW_SDC_NAME=cfl.sdc VIEW_LIB_FILES="$(LIB_FILES)" \
 	  VIEW_SDC=$(2)/cfl_view.sdc VIEW_DATABASE=$(1) VIEWS_DIR=$(2) VIEW_TARGET=$(4) \
 	  $(PNR) $(SCRIPTS_DIR)/views.tcl > $(2)/14_views_850.log 2>&1 || { tail -n 30 $(2)/14_views_850.log; exit 1; }
+endif
 
 $(2)/cfl_ff.lib: $(1) $(2)/cfl_view.sdc $(SCRIPTS_DIR)/views.tcl
 	@echo "views at FF: $(2)/14_views_ff.log"
@@ -308,7 +284,7 @@ hold_report: $(RESULTS_DIR)/final.def
 # Register clock arrival by group at SS, and the hold buffers that stand for clock skew at FF, on the sign-off's
 # parasitics of the 1 GHz grade. Each group's mean must lie within CLOCK_SPREAD_LIMIT ps of the free registers'
 # mean, and at most HOLD_SKEW_BUFFER_LIMIT hold buffers may stand for skew between free and gated registers.
-GRADE_PARASITICS = build/signoff/cfl_1g/parasitics
+GRADE_PARASITICS = build/signoff/$(basename $(notdir $(firstword $(SIGNOFF_CONFIGS))))/parasitics
 check_clock_spread: export CLOCK_SPREAD_LIMIT = 15
 check_hold_cause: export HOLD_SKEW_BUFFER_LIMIT = 100
 check_clock_spread check_clock_spread_case: export SPREAD_SDC = $(FUNC_SDC)
@@ -364,7 +340,7 @@ setup_breakdown_placed: $(RESULTS_DIR)/placed.def
 .PHONY: setup_breakdown setup_breakdown_placed
 
 # clock_buildup: where the insertion delay is built, from the sign-off's SS parasitics of the routed design.
-BUILDUP_SPEF = build/signoff/cfl/parasitics/SS.spef
+BUILDUP_SPEF = build/signoff/$(basename $(notdir $(lastword $(SIGNOFF_CONFIGS))))/parasitics/SS.spef
 clock_buildup: $(RESULTS_DIR)/final.def
 	@mkdir -p $(CHECK_REPORTS_DIR)
 	@LAYOUT_DEF=$< BUILDUP_SDC=$(FUNC_SDC) BUILDUP_SPEF=$(BUILDUP_SPEF) $(OPENROAD) scripts/clock_buildup.tcl \

@@ -2,11 +2,15 @@
 # The committed hand-off views in a chip-side top of kit flops: one session reads the LEF alone, and one for each
 # corner times the top with that corner's Liberty view. The views are not prerequisites, so a missing one fails
 # the check like a crash or a missing PASS line.
-DROPIN_DIR = build/dropin
-DROPIN_LEF = handoff/cfl.lef
-DROPIN_LIB_SS = handoff/cfl_ss.lib
-DROPIN_LIB_FF = handoff/cfl_ff.lib
+DROPIN_DIR = build/dropin/$(PART)
+DROPIN_LEF = $(HANDOFF_VIEW_DIR)/cfl.lef
+DROPIN_LIB_SS = $(HANDOFF_VIEW_DIR)/cfl_ss.lib
+DROPIN_LIB_FF = $(HANDOFF_VIEW_DIR)/cfl_ff.lib
 DROPIN_FLOP = DFFHQNx1_ASAP7_75t_L
+# The part's die as frozen at its RTL freeze, in um.
+DROPIN_OUTLINE_cfl = 202.986 157.680
+DROPIN_OUTLINE_cfl8 = 223.020 173.340
+DROPIN_OUTLINE = $(DROPIN_OUTLINE_$(PART))
 DROPIN_CELL_LIB_SS = $(strip $(foreach lib,$(LIB_FILES),$(if $(findstring _SEQ_LVT_,$(lib)),$(lib))))
 DROPIN_CELL_LIB_FF = $(strip $(foreach lib,$(FAST_LIB_FILES),$(if $(findstring _SEQ_LVT_,$(lib)),$(lib))))
 
@@ -22,7 +26,7 @@ DROPIN_UNUSED = s_axi_awaddr[0] s_axi_awaddr[1] s_axi_araddr[0] s_axi_araddr[1] 
 # $(call dropin_session,REPORT,CORNER,LEF,LATE[,PERIOD])
 dropin_session = mkdir -p $(DROPIN_DIR) && { CORE_PERIOD=$(or $(5),$(CORE_PERIOD)) DROPIN_CORNER=$(2) DROPIN_LEF=$(3) DROPIN_LATE=$(4) \
   DROPIN_LIB="$(DROPIN_LIB_$(2))" DROPIN_CELL_LIB="$(DROPIN_CELL_LIB_$(2))" DROPIN_SS_LIB=$(DROPIN_LIB_SS) \
-  DROPIN_FLOP=$(DROPIN_FLOP) DROPIN_ARRIVALS="$(DROPIN_ARRIVALS)" DROPIN_UNUSED="$(DROPIN_UNUSED)" \
+  DROPIN_FLOP=$(DROPIN_FLOP) DROPIN_OUTLINE="$(DROPIN_OUTLINE)" DROPIN_ARRIVALS="$(DROPIN_ARRIVALS)" DROPIN_UNUSED="$(DROPIN_UNUSED)" \
   DROPIN_DIR=$(DROPIN_DIR) $(OPENROAD) scripts/dropin_check.tcl > $(DROPIN_DIR)/$(1).txt 2>&1; status=$$?; \
   grep -E '^(FAULT|FAIL|PASS)|^[a-z_-]+:' $(DROPIN_DIR)/$(1).txt; \
   test $$status -eq 0 && grep -q '^PASS' $(DROPIN_DIR)/$(1).txt; }
@@ -77,3 +81,22 @@ check_lef_case:
 	  echo "check_lef: fails on a moved pin as it must"
 
 .PHONY: check_lef check_lef_case
+
+# PIN ORDER AGAINST THE SIX-CONTEXT PART
+# The eight-context part's outline is its own, but every pin keeps the six-context part's edge, layer and order
+# along the edge. The case moves vtx_valid to the west edge and must fail on that pin.
+PIN_ORDER_REFERENCE = handoff/cfl.lef
+check_pin_order: $(VIEWS_DIR)/cfl.lef
+	@python3 scripts/pin_order.py $< $(PIN_ORDER_REFERENCE)
+
+check_pin_order_case:
+	@mkdir -p $(DROPIN_CASES_DIR)
+	@python3 tests/dropin_case.py $(DROPIN_LEF) $(DROPIN_CASES_DIR)/pin_order_vtx_valid_west.lef vtx_valid
+	@python3 scripts/pin_order.py $(DROPIN_CASES_DIR)/pin_order_vtx_valid_west.lef $(PIN_ORDER_REFERENCE) \
+	  > $(DROPIN_CASES_DIR)/pin_order.txt 2>&1 && { echo "check_pin_order: passed a moved pin"; exit 1; }; \
+	  grep -E '^FAULT' $(DROPIN_CASES_DIR)/pin_order.txt | head -n 2; \
+	  grep -q '^FAULT pin vtx_valid on the west edge, on the east edge' $(DROPIN_CASES_DIR)/pin_order.txt \
+	    || { echo "check_pin_order: no fault on pin vtx_valid"; exit 1; }; \
+	  echo "check_pin_order: fails on a moved pin as it must"
+
+.PHONY: check_pin_order check_pin_order_case

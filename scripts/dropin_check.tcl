@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] layout_common.tcl]
 
 # RULES
-set outline {202.986 157.680}
 set supply_layer M9
 set blocked_layers {M1 M2 M3 M4 M5 M6 M7 M8}
 set edge_rules {
@@ -37,6 +36,7 @@ proc setting {name} {
 }
 
 set core_period [setting CORE_PERIOD]
+set outline [setting DROPIN_OUTLINE]
 
 proc readable {files} {
   foreach file $files {

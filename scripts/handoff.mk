@@ -1,14 +1,16 @@
 # HAND-OFF REPORTS
 # Timing at SS and FF in both modes and static drop of each speed grade, and Vt mix of the routed design, written
-# to handoff/ from the last sign-off run of each grade. The inputs are not prerequisites, so the target never
-# starts the flow or the sign-off, and a missing one fails it.
-HANDOFF_DIR = handoff
+# to the part's hand-off folder from the last sign-off run of each grade. The inputs are not prerequisites, so the
+# target never starts the flow or the sign-off, and a missing one fails it.
+HANDOFF_DIR = $(HANDOFF_VIEW_DIR)
 HANDOFF_NETLIST = $(RESULTS_DIR)/final.v
 # Each grade as name, sign-off configuration and period of clk_core in ps.
-HANDOFF_GRADES = 1g:cfl_1g:$(CORE_PERIOD) 850:cfl:$(SLOW_GRADE_PERIOD)
-HANDOFF_GRADE = 1g
-HANDOFF_WORK = build/handoff_reports/$(HANDOFF_GRADE)
-SIGNOFF_RUN = build/signoff/cfl_1g
+HANDOFF_GRADES_cfl = 1g:cfl_1g:$(CORE_PERIOD) 850:cfl:$(SLOW_GRADE_PERIOD)
+HANDOFF_GRADES_cfl8 = 850:cfl8:$(CORE_PERIOD)
+HANDOFF_GRADES = $(HANDOFF_GRADES_$(PART))
+HANDOFF_GRADE = $(firstword $(subst :, ,$(firstword $(HANDOFF_GRADES))))
+HANDOFF_WORK = build/handoff_reports/$(PART)/$(HANDOFF_GRADE)
+SIGNOFF_RUN = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_REPORT = $(SIGNOFF_RUN)/report.json
 HANDOFF_SPEF_DIR = $(SIGNOFF_RUN)/parasitics
 IR_DIR = $(SIGNOFF_RUN)/ir
