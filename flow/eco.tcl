@@ -12,6 +12,83 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # they are routed.
 extract_parasitics -for_timing -ext_model_file $rules
 remove_fillers
+
+# CLOCK GATE GROUPS
+# The branches behind clock gates come out later on routed wires than the tree's estimate, where they lie in
+# crowded regions such as the register file. With CTS_GATE_GROUP_LIMIT set, each gate whose registers' mean
+# arrival at SS lies more than that many ps after the mean of the free registers of clk_core takes the size of
+# CTS_GATE_CELLS that brings its mean nearest the free registers'. A larger gate drives its branch faster.
+proc gate_sinks {gate} {
+  set front [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  set sinks {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set inst [$load instance]
+        if {[regexp {^(BUF|INV)} [get_property $inst ref_name]]} {
+          lappend next [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        } else {
+          lappend sinks $load
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+if {$::env(CTS_GATE_GROUP_LIMIT) ne ""} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set gated [dict create]
+  set branches [dict create]
+  foreach gate $gates {
+    set sinks [gate_sinks $gate]
+    dict set branches [get_full_name $gate] $sinks
+    foreach pin $sinks {
+      dict set gated [get_full_name $pin] 1
+    }
+  }
+  set free {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {![string match ICG* $cell] && ![string match fakeram* $cell] && ![dict exists $gated [get_full_name $pin]]} {
+      lappend free $pin
+    }
+  }
+  set free_mean [mean_arrival $free]
+  foreach gate $gates {
+    set sinks [dict get $branches [get_full_name $gate]]
+    set mean [mean_arrival $sinks]
+    if {[llength $sinks] == 0 || $mean - $free_mean <= $::env(CTS_GATE_GROUP_LIMIT)} {
+      continue
+    }
+    set original [get_property $gate ref_name]
+    set best $original
+    set best_gap [expr {abs($mean - $free_mean)}]
+    foreach cell $::env(CTS_GATE_CELLS) {
+      replace_cell $gate $cell
+      set gap [expr {abs([mean_arrival $sinks] - $free_mean)}]
+      if {$gap < $best_gap} {
+        set best $cell
+        set best_gap $gap
+      }
+    }
+    replace_cell $gate $best
+    puts [format "GATE %s: %s to %s, branch mean %+.1f to %+.1f ps from the free registers' %.1f ps" \
+      [get_full_name $gate] $original $best [expr {$mean - $free_mean}] \
+      [expr {[mean_arrival $sinks] - $free_mean}] $free_mean]
+  }
+}
+
 foreach {clock figure} $::env(CTS_LATENCY) {
   tune_clock_arrival $clock $figure $::env(CTS_LATENCY_BAND) routed_delay {}
 }

@@ -129,6 +129,10 @@ export HOLD_MARGIN = 5
 export ECO_HOLD_MARGIN = 12
 export ECO_OUTPUT_HOLD_PAD = 35
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# Sizes that the ECO stage may give a clock gate whose branch lands late on routed wires, where the part's file
+# sets CTS_GATE_GROUP_LIMIT.
+export CTS_GATE_GROUP_LIMIT
+export CTS_GATE_CELLS = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_LATENCY CTS_LATENCY_BAND \
   CTS_DELAY_BUFFERS CTS_RESIZE_BUFFERS CFG_CLOCK_BUFFER HOLD_MARGIN HOLD_CELLS PLACE_SETTINGS
 SCAN_ORDER_SETTINGS = SCAN_CHAINS ASYNC_INPUTS
@@ -184,7 +188,7 @@ $(eval $(call flow_stage,9_2_scan_order,scan_order,$(RESULTS_DIR)/9_1_cts.odb $(
 $(eval $(call flow_stage,9_3_cts_repair,cts_repair,$(RESULTS_DIR)/9_2_scan_order.odb,$(CTS_SETTINGS)))
 $(eval $(call flow_stage,10_global_route,global_route,$(RESULTS_DIR)/9_3_cts_repair.odb,$(ROUTE_SETTINGS)))
 $(eval $(call flow_stage,11_detail_route,detail_route,$(RESULTS_DIR)/10_global_route.odb,$(ROUTE_SETTINGS)))
-$(eval $(call flow_stage,12_eco,eco,$(RESULTS_DIR)/11_detail_route.odb,$(ROUTE_SETTINGS) $(CTS_SETTINGS) ECO_OUTPUT_HOLD_PAD))
+$(eval $(call flow_stage,12_eco,eco,$(RESULTS_DIR)/11_detail_route.odb,$(ROUTE_SETTINGS) $(CTS_SETTINGS) ECO_OUTPUT_HOLD_PAD CTS_GATE_GROUP_LIMIT CTS_GATE_CELLS))
 $(eval $(call flow_stage,13_final,finish,$(RESULTS_DIR)/12_eco.odb,$(ROUTE_SETTINGS), \
   $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v))
 

@@ -27,6 +27,10 @@ export SRAM_CORNER_DENSITY = 40
 # places them from the plan.
 export PIN_REFERENCE = handoff/release-1.2/cfl.lef
 
+# CLOCK TREE
+# Every gate's branch lands within 11 ps of the free registers, so the ECO stage resizes no gate.
+CTS_GATE_GROUP_LIMIT =
+
 # HAND-OFF VIEWS
 # The SDC of the slow session is that of the grade the layout is built for.
 HANDOFF_VIEW_DIR = handoff

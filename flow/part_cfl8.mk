@@ -24,6 +24,12 @@ export SRAM_CORNER_DENSITY = 40
 # The pins of the six-context part, on the same edges and layers and in the same order.
 export PIN_REFERENCE = handoff/cfl.lef
 
+# CLOCK TREE
+# The gates of the register file contexts and of the subdivision unit's load registers came out 16 ps after the
+# free registers on routed wires (layout-8-1), so the ECO stage resizes each gate whose branch lies more than
+# 5 ps after them.
+CTS_GATE_GROUP_LIMIT = 5
+
 # HAND-OFF VIEWS
 HANDOFF_VIEW_DIR = handoff/cfl8
 HANDOFF_VIEWS = cfl.lef cfl_ss.lib cfl_ff.lib cfl.sdc
