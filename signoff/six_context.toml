@@ -1,6 +1,18 @@
 # THE SIX-CONTEXT PART
 # Views and planted faults of the six-context part, which both of its speed grades share.
 
+# BLOCK'S SHARE OF THE BUDGETS
+# The chip's grid adds its drop to the block's, so the block keeps to half of the 3% per rail. The sign-off's
+# size check passes up to 1.5 times the planned cells, so the locked ceiling is held here too.
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+[[goal]]
+figure = "synth_cells"
+max = 100000
+
 # HAND-OFF VIEWS
 # The committed views must equal the ones that this run's layout gives.
 

@@ -1,0 +1,131 @@
+include = ["signoff/cfl8.limits.toml", "signoff/cfl_common.toml"]
+design = "designs/cfl8.json"
+
+# A trial layout in another results folder is judged with -D results=FOLDER.
+[vars]
+results = "build/cfl8"
+
+[files]
+synth = "$results/1_synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cfl_func.sdc"]
+vars = { CORE_PERIOD = "1176" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cfl_shift.sdc"]
+
+# POWER
+# Logic power on the sustained workload, without the SRAMs' specification estimate, is held to the six-context
+# part's bound at 850 MHz, which the gating of release 1.2 set, and recorded beside its figure.
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.5
+
+# BLOCK'S SHARE OF THE BUDGETS
+# The chip's grid adds its drop to the block's, so the block keeps to half of the 3% per rail. The sign-off's
+# size check passes up to 1.5 times the planned cells, so the locked ceiling is held here too.
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+[[goal]]
+figure = "synth_cells"
+max = 100000
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die 223.020 x 173.340 um: 54% utilization of the first synthesis with scan in 1.3:1, wider than tall.
+
+[[goal]]
+figure = "die_area_um2"
+min = 38657.3
+max = 38659.3
+
+# HAND-OFF VIEWS
+
+[[rebuilt]]
+committed = "handoff/cfl8/cfl.lef"
+built = "$results/views/cfl.lef"
+
+[[rebuilt]]
+committed = "handoff/cfl8/cfl_ss.lib"
+built = "$results/views/cfl_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/cfl8/cfl_ff.lib"
+built = "$results/views/cfl_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/cfl8/cfl.sdc"
+built = "$results/views/cfl.sdc"
+
+# PLANTED FAULTS
+# Each brings back the failing case of a high-severity review finding, and the run that the review names must
+# catch it.
+
+# R1: the held first vertex blocks its ring and long contours stop every context
+[[fault]]
+patch = "tests/faults/ring_waits_for_closure.patch"
+fails = "bench:run/test=long"
+
+# R3: one buffer for all slots, so a long segment blocks the others
+[[fault]]
+patch = "tests/faults/one_pending_record.patch"
+fails = "bench:run/test=mixed"
+
+# R4: a core reset alone fragments contours
+[[fault]]
+patch = "tests/faults/ingest_runs_through_core_reset.patch"
+fails = "bench:run/test=core_reset"
+
+# S1: the start point never reaches repair
+[[fault]]
+patch = "tests/faults/start_point_withheld.patch"
+fails = "bench:run/test=repair"
+
+# S2: loop removal reaches back past the window
+[[fault]]
+patch = "tests/faults/loop_removal_reaches_back.patch"
+fails = "bench:run/test=repair"
+
+# S3: translating an arc to its start point wraps 28 bits
+[[fault]]
+patch = "tests/faults/arc_offset_at_start_point.patch"
+fails = "bench:run/test=arcs"
+
+# T1: the L2 verdict tests the context's live state
+[[fault]]
+patch = "tests/faults/verdict_reads_live_state.patch"
+fails = "bench:run/test=slot"
+
+# D3: contexts 6 and 7 push into the lower stack halves and overwrite the pieces of contexts 2 and 3
+[[fault]]
+patch = "tests/faults/stack_half_stops_at_six.patch"
+fails = "bench:run/test=workload"
+
+# VERTEX COUNT
+# Faults of the vertex count. Each must fail the register run, which holds the directed cases of VERTICES.
+
+# E4: a vertex counts without vtx_ready
+[[fault]]
+patch = "tests/faults/vertices_count_without_ready.patch"
+fails = "bench:run/test=registers"
+
+# E13: a clear drops the vertex taken at the edge before it
+[[fault]]
+patch = "tests/faults/vertices_clear_drops_transfer.patch"
+fails = "bench:run/test=registers"
+
+# E12: ID still reads version 1.0
+[[fault]]
+patch = "tests/faults/old_id.patch"
+fails = "bench:run/test=registers"
