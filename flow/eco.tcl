@@ -17,7 +17,8 @@ remove_fillers
 # The branches behind clock gates come out later on routed wires than the tree's estimate, where they lie in
 # crowded regions such as the register file. With CTS_GATE_GROUP_LIMIT set, each gate whose registers' mean
 # arrival at SS lies more than that many ps after the mean of the free registers of clk_core takes the size of
-# CTS_GATE_CELLS that brings its mean nearest the free registers'. A larger gate drives its branch faster.
+# CTS_GATE_CELLS that brings its mean nearest the free registers'. A larger gate drives its branch faster. Where
+# the largest gate is not enough, the buffers of the branch's first levels are resized too.
 proc gate_sinks {gate} {
   set front [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
   set sinks {}
@@ -36,6 +37,26 @@ proc gate_sinks {gate} {
     set front $next
   }
   return $sinks
+}
+
+# The buffers of the first levels of a gate's branch, nearest the gate first.
+proc branch_buffers {gate levels} {
+  set front [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  set buffers {}
+  for {set level 0} {$level < $levels && [llength $front]} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set inst [$load instance]
+        if {[regexp {^BUF} [get_property $inst ref_name]]} {
+          lappend buffers $inst
+          lappend next [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        }
+      }
+    }
+    set front $next
+  }
+  return $buffers
 }
 
 proc mean_arrival {pins} {
@@ -83,8 +104,33 @@ if {$::env(CTS_GATE_GROUP_LIMIT) ne ""} {
       }
     }
     replace_cell $gate $best
-    puts [format "GATE %s: %s to %s, branch mean %+.1f to %+.1f ps from the free registers' %.1f ps" \
-      [get_full_name $gate] $original $best [expr {$mean - $free_mean}] \
+
+    # A branch still late after the gate is resized gets larger buffers in its first three levels, one at a time.
+    set resized 0
+    if {[mean_arrival $sinks] - $free_mean > $::env(CTS_GATE_GROUP_LIMIT)} {
+      foreach buffer [branch_buffers $gate 3] {
+        set original_buffer [get_property $buffer ref_name]
+        set best_buffer $original_buffer
+        set best_gap [expr {abs([mean_arrival $sinks] - $free_mean)}]
+        foreach cell $::env(CTS_RESIZE_BUFFERS) {
+          replace_cell $buffer $cell
+          set gap [expr {abs([mean_arrival $sinks] - $free_mean)}]
+          if {$gap < $best_gap} {
+            set best_buffer $cell
+            set best_gap $gap
+          }
+        }
+        replace_cell $buffer $best_buffer
+        if {$best_buffer ne $original_buffer} {
+          incr resized
+        }
+        if {[mean_arrival $sinks] - $free_mean <= $::env(CTS_GATE_GROUP_LIMIT)} {
+          break
+        }
+      }
+    }
+    puts [format "GATE %s: %s to %s and %d buffers resized, branch mean %+.1f to %+.1f ps from the free registers' %.1f ps" \
+      [get_full_name $gate] $original $best $resized [expr {$mean - $free_mean}] \
       [expr {[mean_arrival $sinks] - $free_mean}] $free_mean]
   }
 }

@@ -419,7 +419,9 @@ check_cases:
 
 # LAYOUT PICTURE
 # Drawn at a width at which cells still show, then reduced in colours for the repository.
-PICTURE = doc/layout.png
+PICTURE_cfl = doc/layout.png
+PICTURE_cfl8 = doc/layout-cfl8.png
+PICTURE = $(PICTURE_$(PART))
 layout_picture: $(LAYOUT_DEF)
 	@mkdir -p $(REPORTS_DIR)
 	@QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$(REPORTS_DIR)/layout.png PICTURE_WIDTH=1000 \
