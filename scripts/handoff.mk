@@ -52,3 +52,12 @@ $(HANDOFF_WORK)/timing_%.tcl: FORCE
 	@echo "timing at $(word 1,$(subst _, ,$*)) in mode $(word 2,$(subst _, ,$*)): $(HANDOFF_WORK)/timing_$*.log"
 
 .PHONY: handoff_reports handoff_grade_reports
+
+# PIN TABLE
+# The integration notes' table of every pin of the eight-context part, written from its committed LEF.
+PIN_TABLE = doc/cfl8-pins.rst
+pin_table:
+	@python3 scripts/pin_table.py handoff/cfl8/cfl.lef "Pins of the eight-context part" > $(PIN_TABLE)
+	@echo "pin_table: $(PIN_TABLE) from handoff/cfl8/cfl.lef"
+
+.PHONY: pin_table
