@@ -9,7 +9,7 @@ SIGNOFF_CONFIGS = signoff/cfl8.toml
 
 # FLOORPLAN
 # Four stack SRAMs in pairs on the north and south edges with the register file between them, and four ring
-# SRAMs in pairs east. The register file region holds four contexts above and four below its input registers.
+# SRAMs in pairs east. The register file region grows with the context flops, by a third.
 export CORE_WIDTH = 215.460
 export CORE_HEIGHT = 165.780
 export STACK_PLACES = north-west north-east south-west south-east

@@ -489,3 +489,75 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 
      - 
      - rebuild-3
+   * - synth-8
+     - ``dea4540``
+     - synthesis of the eight-context part (N = 8)
+     - +17 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 17,807 (cells and SRAMs)
+     - synth-8
+   * - place-8
+     - ``956dd3e``
+     - eight-context part to global route
+     - +21.7
+     - 0
+     - +7.0
+     - 0 edges
+     - 
+     - 
+     - place-8
+   * - function-8
+     - ``956dd3e``
+     - ``--only`` lock, design, bench, coverage, mutants, faults of the eight-context part
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function-8
+   * - signoff-17
+     - ``956dd3e``
+     - layout-8-1: whole sign-off of the eight-context part; fails ``record`` only; clock spread and hold cause
+       fail
+     - +38.1 (sign-off, SS)
+     - 0
+     - +10.4 (sign-off, FF)
+     - 0 edges
+     - 0 beyond stock
+     - 20,096 (cells and SRAMs)
+     - layout-8
+   * - signoff-18
+     - ``f0773bd``
+     - layout-8-2: whole sign-off with ``--record``, SIGNOFF PASS; hold cause fails (123)
+     - +38.1 (sign-off, SS)
+     - 0
+     - +11.6 (sign-off, FF)
+     - 0 edges
+     - 0 beyond stock
+     - 20,088 (cells and SRAMs)
+     - layout-8
+   * - signoff-19
+     - ``a763d40``
+     - layout-8-3: whole sign-off with ``--record``, SIGNOFF PASS; every project check of the part passes
+     - +38.1 (sign-off, SS)
+     - 0
+     - +11.9 (sign-off, FF)
+     - 0 edges
+     - 0 beyond stock
+     - 20,094 (cells and SRAMs)
+     - layout-8
+   * - signoff-20
+     - ``a392183``, clean checkout
+     - make signoff with ``--release``: both parts, flow, views, ``cfl_1g``, ``cfl`` and ``cfl8`` sign-off, own
+       checks; release 1.4
+     - +37.1 (1 GHz), +213.1 (850 MHz), +38.1 (eight-context), sign-off, SS
+     - 0
+     - +12.6, +11.9 (eight-context), sign-off, FF
+     - 0 edges
+     - 0 beyond stock
+     - 16,697; 20,094 (cells and SRAMs)
+     - signoff-20
