@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before design work, and a third time when the context count was set to six, each
 time by readers who had only the requirements and the plan and worked concrete cases through it. The change of
 release 1.1 and its ECO plan, and the clock gating of release 1.2, each had one review of the same kind, with
-the requirements, the specifications and the plan of the change. The tables keep each finding with its failing case, the fix, and the test or run that covers it. Test names are the testbench runs (``test=NAME``) and the project's scripts.
+the requirements, the specifications and the plan of the change. The plan of the eight-context part had one
+review before its work, and its floorplan, clock tree and power grid one more on its first routed layout. The tables keep each finding with its failing case, the fix, and the test or run that covers it. Test names are the testbench runs (``test=NAME``) and the project's scripts.
 
 First review
 ------------
@@ -457,4 +458,116 @@ the power record power-1), found from the requirements, the specifications and t
      - low
      - Six gates each, from ``CONTEXTS``. The saving stays an estimate until the sign-off's power run measures it.
      - sign-off ``power`` and the goal ``logic_power_mw``
+
+The eight-context part
+----------------------
+
+Findings on the plan of the eight-context part and its locked limits, found from the requirements and the plan
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At N = 8 the cells with scan and the SRAMs would fill the six-context part's core to 66%, and four macro
+       pairs on one edge need about 205 um of core width against 195 um. Pin positions move with any new
+       outline.
+     - high
+     - The part has an outline of its own and is no drop-in. Its integration notes give the outline and every
+       pin's position, and the pins keep the six-context part's edges, layers and order.
+     - the part's sign-off (signoff-20: SIGNOFF PASS); ``make PART=cfl8 check_dropin`` on its views at SS and
+       FF against its own budgets, and ``check_dropin_cases``; ``check_pin_order`` and
+       ``check_pin_order_case``; the table Pins of the eight-context part
+   * - D2
+     - The plan's core of 202 x 155 um was an estimate of about 7,900 um2 of cells. At N = 8 it would start at
+       62%.
+     - high
+     - The outline is sized from the part's own first synthesis with scan on today's RTL (synth-8): core
+       215.460 x 165.780 um, die 223.020 x 173.340 um.
+     - the floorplan stage reads 53.99% (place-8); ``check_utilization``; the goal ``die_area_um2`` of 38,657.3
+       to 38,659.3 um2 in the part's configuration
+   * - D3
+     - The shared settings planted a fault in which a missing slot stalls the port. At N = 8 every slot has a
+       context, so the patched design equals the original and the faults check fails. The same file compared
+       the six-context part's views.
+     - high
+     - The shared file keeps only part-neutral settings. Each part's views, planted faults and goals sit in its
+       own file. The eight-context part keeps every other fault and adds one that only contexts 6 and 7
+       expose (``stack_half_stops_at_six``).
+     - sign-off ``faults`` of both parts: 11 of 11 at N = 8 (function-8, signoff-20), 11 of 11 at N = 6 in each
+       grade (signoff-20)
+   * - D4
+     - A part built to the plan's Clocks section would make the divider flop the port register of
+       ``cfg_sync``, which the first layout put 195 ps ahead of the port registers' mean.
+     - medium
+     - The released interface specification holds for both parts: ``cfg_sync`` has its own register, kept out
+       of the chains.
+     - sign-off ``clocks`` (port registers within 4.8 ps of the mean, signoff-20); ``check_scan_shift``;
+       ``test=cfg_sync`` at N = 8, which runs three rounds in phase and three out of phase (function-8)
+   * - D5
+     - A ceiling of 118,000 cells, which the size check passes up to 1.5 times, would have let 177,000 pass.
+     - medium
+     - 100,000, twice the estimate. The part's configuration also holds ``synth_cells`` to 100,000 as a goal.
+     - sign-off ``size`` and ``goals``
+
+Findings on the eight-context part's floorplan, clock tree and power grid, from its first routed layout
+(layout-8-1), looking for failures in operation, at mode changes and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The branches behind the register file's context gates and the subdivision unit's load gates clocked
+       their registers 16.1 and 16.0 ps after the free registers, over the 15 ps bound. The latest register
+       sat 4.8 ps under the 380 ps cap on any sink. The tree's estimate had put the same branches up to 16 ps
+       early, so the tree and its first hold repair could not see it.
+     - medium
+     - The ECO stage reads each gate's branch on extracted wires and resizes the gates, and then the first
+       levels of their branches, that lie more than 5 ps late (layout-8-2, layout-8-3).
+     - ``make PART=cfl8 check_clock_spread`` and its case: -1.5 and +1.2 ps (layout-8-3, signoff-20)
+   * - Q2
+     - With the same cause, 119 hold buffers stood for skew between free and gated registers, over the bound of
+       100. With the gates resized alone it was 123.
+     - medium
+     - The same fix, with the branches' first levels resized.
+     - ``make PART=cfl8 check_hold_cause`` and its case: 100 buffers (layout-8-3, signoff-20), at the bound
+   * - Q3
+     - The plan and the first records said that each input register has four context flops above and four
+       below it. On the layout, 62 of 252 bits have all eight above and 62 all eight below. The distance is held
+       by the detailed placement's pull to 36 um.
+     - low
+     - The specification names the pull as what holds the distance.
+     - ``check_rf_distance``: 36.9 um against 40 um
+   * - Q4
+     - Logic power, the block's 1.5% of the drop budget and the cell ceiling were recorded for the part but not
+       bounded: a layout at 17.6 mW, 2.9% of drop or 120,000 cells would have passed.
+     - low
+     - Goals in the part's configuration: ``logic_power_mw`` at most 17.5, ``ir_drop_pct`` at most 1.5 and
+       ``synth_cells`` at most 100,000. The six-context part's configurations get the last two.
+     - sign-off ``goals`` of all three configurations
+   * - Q5
+     - The integration notes had no section for the part: its outline, its pins, and its neighbours' clock
+       arrival at FF (206 and 247 ps against the six-context part's 211 and 254).
+     - low
+     - The section The eight-context part of the integration notes, and the generated pin table.
+     - ``make pin_table``; the drop-in check with the neighbours clocked 6.3 ps later than the part's own scale
+       holds, least hold 22.7 ps
+
+Worked cases that hold, from the same layout: static drop 0.505% on VDD and 0.544% on VSS at 68.1 mW, against the
+block's 1.5%; up to 79 uA through one via stack over a ring SRAM; the register file region 48% full after
+routing; the SRAM clock pins 329.7 to 340.2 ps against the 380 ps cap; 655 hold buffers on SRAM inputs, with the
+stack channels 31% and 37% full; no gcell edge over the adjusted capacity; the divider's clock slew 47.5 ps
+against 60 ps; every chain flushed in the shift simulation, none ending on a synchronizer's first stage.
 

@@ -5,11 +5,13 @@ The chip carries 12 instances of the ``cfl`` macro, one per stripe channel. Each
 channel's curve preprocessor (west) and rasterizer (east), with the AXI4-Lite fabric and the clock and reset
 pins on the south edge. These notes list what the chip top must provide and what it can rely on.
 
-Release 1.3 is one layout for two speed grades: ``clk_core`` at 1 GHz, which it is built for, and at 850 MHz,
-as before. It swaps in for release 1.2 with no change of the floorplan. Its function, ports, outline, pins, pin
-order and supply straps are release 1.2's, and its LEF equals release 1.2's byte for byte. Its Liberty views
-replace release 1.2's in the chip's timing at both grades, and each grade has its own SDC: ``cfl_1g.sdc`` for
-1 GHz and ``cfl.sdc`` for 850 MHz. The figures below are release 1.3's (sign-off run signoff-16, both grades).
+Release 1.4 keeps the six-context part of release 1.3 and adds the eight-context part, which has a section of
+its own at the end. Release 1.3 is one layout for two speed grades: ``clk_core`` at 1 GHz, which it is built
+for, and at 850 MHz, as before. It swaps in for release 1.2 with no change of the floorplan. Its function,
+ports, outline, pins, pin order and supply straps are release 1.2's, and its LEF equals release 1.2's byte for
+byte. Its Liberty views replace release 1.2's in the chip's timing at both grades, and each grade has its own
+SDC: ``cfl_1g.sdc`` for 1 GHz and ``cfl.sdc`` for 850 MHz. The figures below are release 1.3's (sign-off run
+signoff-16, both grades).
 
 Clocks
 ------
@@ -124,3 +126,32 @@ loaded, from an SDC without a driving cell on the ports. The Liberty views serve
 1.1's but for its first line, so a floorplan made for any of them takes it unchanged. Earlier releases are built
 from their own commits (release notes, section Rebuilding earlier releases). The Liberty figures rest on the
 SRAMs' typical-only timing, so they are estimates.
+
+The eight-context part
+----------------------
+
+The eight-context part is a derivative of the ``cfl`` macro with eight contexts and eight SRAMs, for a chip that
+wants eight contours in flight on each channel. It is closed at 850 MHz only. It is not a drop-in for the
+six-context part: its outline is larger, so every pin position differs, and a chip top must be floorplanned for
+it. Both parts carry the cell name ``cfl``, with the same ports, so a chip uses one of them and never both.
+
+Everything above holds for it, the clocks, ``cfg_sync``, resets, port budgets, test and vertex count included,
+with these differences:
+
+- Outline 223.020 x 173.340 um (38,658.3 um2), fixed at the part's RTL freeze (specification, section The
+  eight-context part).
+- Every pin keeps the six-context part's edge, layer, shape and order along its edge. The west and east pins lie
+  7.872 um further north and the east pins with the east edge, 20.034 um further east. The south pins keep their
+  distance from the south-west corner. The table Pins of the eight-context part gives each pin's position, from
+  the part's LEF.
+- Supply: the same M9 straps (``VDD`` and ``VSS``, 0.25 um wide, alternating every 2.5 um) over the larger die.
+  The drop budget counts 6 mW in each of the eight SRAMs, 48 mW against 36. The part draws about 68 mW on the
+  sustained workload at 850 MHz at the typical corner, SRAMs included, so the chip's grid must carry about
+  13 mW more to each instance than to the six-context part (an estimate).
+- Clocks: the same insertion delay targets of 350 and 420 ps at SS. At FF the drop-in check clocks the
+  neighbours at about 209 ps and 251 ps, where the part's own clock path scales the SS figures.
+- Views in ``handoff/cfl8/``: ``cfl.lef``, ``cfl_ss.lib``, ``cfl_ff.lib`` and ``cfl.sdc``. GDS, netlist and SPEF
+  are written by ``make PART=cfl8 views`` into ``build/cfl8/views``.
+- Test: the same eight chains, with about 2,077 flops on each of chains 0 to 6 and 131 on chain 7, so a load
+  takes 2,078 shift cycles where the six-context part takes 1,787.
+

@@ -179,11 +179,12 @@ Slots and ``seg_slot_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each slot has one context and one pending record. ``seg_slot_ready[s]`` is high while the pending record of slot
-s is free and no record for s is on its way to it. With 6 contexts, slots 6 and 7 have neither, so
-``seg_slot_ready[7:6]`` stay low. A record sent for them anyway is taken, dropped and counted in ``ERR_SLOT``. The preprocessor sends a record for slot s only while the bit
-is high, and must ignore the bit for the two cycles after a transfer for s, because it is registered on both
-sides. From the third cycle after the transfer the bit includes the accepted record. It can be high again at that
-point, if the context was idle and took the record at once.
+s is free and no record for s is on its way to it. In the six-context part, slots 6 and 7 have neither, so
+``seg_slot_ready[7:6]`` stay low, and a record sent for them anyway is taken, dropped and counted in
+``ERR_SLOT``. In the eight-context part every slot has a context, and ``ERR_SLOT`` stays 0. The preprocessor
+sends a record for slot s only while the bit is high, and must ignore the bit for the two cycles after a
+transfer for s, because it is registered on both sides. From the third cycle after the transfer the bit includes
+the accepted record. It can be high again at that point, if the context was idle and took the record at once.
 
 ``seg_ready`` falls only when a record waits for a pending record that is taken, which a preprocessor that keeps
 the rule above never causes, and during a core reset. A record that waits blocks the port for all slots until its
@@ -340,7 +341,7 @@ The table gives the outcome wherever two requests can meet on one address or res
      - the record waits at the port and ``seg_ready`` falls until it can move on
    * - a context whose ring has no free entry reaches an emit
      - the step is cancelled and repeats at that context's next turn, other contexts go on
-   * - a record for a slot without a context (only with 6 contexts)
+   * - a record for a slot without a context (only in the six-context part)
      - the record is dropped, ``ERR_SLOT`` counts and ``STATUS[10]`` is set
    * - ``cfg_sync`` high while ``clk_cfg`` is already in phase
      - nothing changes

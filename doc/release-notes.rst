@@ -1,6 +1,77 @@
 Beetleweed-CFL release notes
 ============================
 
+Release 1.4
+-----------
+
+Release 1.4 adds the eight-context part of the ``cfl`` macro: the same RTL with eight contexts, four stack and
+four ring SRAMs, in an outline of its own (223.020 x 173.340 um), closed at ``clk_core`` 850 MHz, for a chip that
+wants eight contours in flight on each channel. It is not a drop-in for the six-context part, and both carry the
+cell name ``cfl``. The six-context part stays as release 1.3 released it, at 1 GHz and at 850 MHz: its RTL
+elaborates to release 1.3's design, and its netlist, views, GDS and SPEF rebuild byte for byte. ``ID`` reads
+``0x0CF10101`` in both parts.
+
+N is chosen per part at build time, by the define ``CFL_CONTEXTS=8`` in the eight-context part's design file,
+from one set of sources. Its first synthesis at N = 8 gave 57,537 cells (synth-8), and its outline follows at 54%
+in 1.3:1. The flow and settings are the six-context part's with the part's outline and macro places. The first
+routed layout met every sign-off check, but its gated clock branches landed 16 ps after the free registers on
+routed wires, so the ECO stage now resizes late gates and their branches' first levels (layout-8).
+
+Release 1.4 is commit ``a392183``. ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of it, beside
+the locked files, gave SIGNOFF PASS for ``cfl_1g``, ``cfl`` and ``cfl8`` with the release bars and nothing open,
+31 checks each, and every project check of both parts passing (0 of 21 and 0 of 17 steps failed), in 88 minutes
+(signoff-20). The commits after it add the hand-off reports of the eight-context part, the run records and the
+documents.
+
+The eight-context part has setup +38.1 ps at SS and hold +11.9 ps at FF, logic power 14.60 mW on the workload
+against the six-context part's 14.19 mW and the bound of 17.5 mW, and a static drop of 0.544% with its eight
+SRAMs at 6 mW each. Power and drop are estimates.
+
+Views
+~~~~~
+
+The six-context part's views in ``handoff/`` and its build results are release 1.3's, with the sums given there.
+The eight-context part's LEF, Liberty views and SDC are committed in ``handoff/cfl8/``, and ``make PART=cfl8
+views`` writes its GDS, netlist and SPEF into ``build/cfl8/views``:
+
+- ``handoff/cfl8/cfl.lef``: 73,539 bytes, ``88e7801a96a05263229f1e789f558f64aa29ebd179393a2c1d42c7b8b5135d43``
+- ``handoff/cfl8/cfl_ss.lib``: 1,215,157 bytes, ``c39008f2419ae6a6d9cf7135fce5013c4a50661da81b97f3bb8b185648938aef``
+- ``handoff/cfl8/cfl_ff.lib``: 1,183,933 bytes, ``b8a2176a55db6bf22b92d382d8d51ddbe6da916d30473a99dd43c099db2b783d``
+- ``handoff/cfl8/cfl.sdc``: 156,602 bytes, ``09028137fd103a02450300a994122b9b8213bbd2a59d17ba43c9b2963ced0dca``
+- ``build/cfl8/views/cfl.gds``: 134,027,320 bytes, ``971dedd0f000d75031f17fc7998737e02a26eeffcd247c481aa0d60e1b9d0ad0``
+- ``build/cfl8/views/cfl.v``: 9,199,523 bytes, ``ccd6f2fd187313bba2a42a26f27a32439d91f6876c1f1334c7c7f1980feab223``
+- ``build/cfl8/views/cfl.spef``: 55,766,781 bytes, ``731795f01f26672259dafde2c37d943f8ab476d58c7817612c67f868462de8f8``
+
+What changed
+~~~~~~~~~~~~
+
+- The package takes ``CONTEXTS`` from the define ``CFL_CONTEXTS``; synthesis, the equivalence reference and the
+  testbench runs take each part's defines from its design file (``designs/cfl8.json``).
+- ``PART`` (``cfl`` or ``cfl8``) chooses the part that make builds and checks; each part's settings are in
+  ``flow/part_cfl.mk`` and ``flow/part_cfl8.mk``. ``make signoff`` runs both parts and all three configurations,
+  and CI runs the function checks, the flow to placement, equivalence, the early sign-off and the floorplan
+  checks of both.
+- ``signoff/cfl_common.toml`` holds only what names neither part. The six-context part's views and planted
+  faults are in ``signoff/six_context.toml``, the eight-context part's in ``signoff/cfl8.toml`` with a new planted
+  fault through contexts 6 and 7. Both parts hold the drop to 1.5% and the cells to 100,000 as goals.
+- With ``PIN_REFERENCE`` set, a larger outline moves the reference LEF's west and east pins up by half the height
+  it gains, in whole track pitches, and its east pins with the east edge. ``make check_pin_order`` holds a LEF
+  to another's edges, layers and order.
+- The ECO stage resizes clock gates, and the first levels of their branches, whose registers land more than
+  ``CTS_GATE_GROUP_LIMIT`` ps after the free registers on routed wires; only the eight-context part sets it.
+- The drop-in check takes each part's frozen outline; ``make pin_table`` writes the eight-context part's pin table.
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of release 1.3 hold for both parts, with these for the eight-context part:
+
+- 100 hold buffers stand for skew between free and gated registers, exactly at the project's bound of 100.
+- The drc check read 219 of its 414 windows in 5 draws (hand-off notes, section The eight-context part).
+- 353 of its 45,499 compare points of the RTL-to-netlist check rest on random runs.
+- Its least output hold at FF in the drop-in check is 28.3 ps on ``s_axi_rvalid``, on scaled neighbour
+  arrivals.
+
 Release 1.3
 -----------
 
@@ -300,7 +371,8 @@ Rebuilding earlier releases
 Each earlier release is rebuilt from its own commit, in a worktree of its own beside this checkout, with that
 worktree's ``build/`` a link to an empty folder. The committed views of each stay in ``handoff/release-1.2/``,
 ``handoff/release-1.1/`` and ``handoff/release-1.0/`` of this checkout, and ``handoff/`` holds those of the newest
-release.
+release. Release 1.3 is commit ``f6035db``. Its views are the six-context part's in ``handoff/``, which release
+1.4 rebuilds byte for byte, so ``make views`` in this checkout gives release 1.3's six-context views.
 
 Release 1.2 is commit ``4bf84ef``:
 

@@ -4,10 +4,11 @@ Beetleweed-CFL design specification
 Beetleweed-CFL flattens curved contours for one stripe channel of the mask-writer data path. Segment records
 arrive from the curve preprocessor, each segment is cut into chords by recursive midpoint subdivision, the chord
 end points are divided out of homogeneous space and snapped to the 0.1 nm write grid, small self-intersections
-are repaired, and the vertices leave for the rasterizer. The block is one hard macro, closed flat on ASAP7 at
-1 GHz and signed off at 850 MHz too, so that one layout serves both speed grades of the chip, and placed 12
-times on the chip. What is seen at the ports and registers is in the interface
-specification. This note gives the plan behind it, the arithmetic that the reference model follows bit for bit,
+are repaired, and the vertices leave for the rasterizer. The block is one hard macro, placed 12 times on the
+chip, and comes in two parts from one set of sources. The six-context part is closed flat on ASAP7 at 1 GHz and
+signed off at 850 MHz too, so that one layout serves both speed grades of the chip. The eight-context part has
+eight contexts and eight SRAMs in an outline of its own, and is closed at 850 MHz (section The eight-context
+part). What is seen at the ports and registers is in the interface specification. This note gives the plan behind it, the arithmetic that the reference model follows bit for bit,
 and the sizes and margins of the layout.
 
 Units
@@ -53,8 +54,10 @@ Units
 The SRAMs, clock gates and synchronizers sit behind the wrappers ``cfl_sram_stack``, ``cfl_sram_ring``,
 ``cfl_clock_gate`` and ``cfl_reset_sync``. N, the context count, is the package parameter ``CONTEXTS``, 6 or 8,
 with two contexts on each stack SRAM and each ring SRAM. The first synthesis gave 58,987 cells at N = 8 and
-52,032 at N = 6, so N = 6 is chosen, with three stack and three ring SRAMs (run record synth-1). The package
-holds 6, and every layout figure below is for N = 6.
+52,032 at N = 6, so N = 6 was chosen for the released part, with three stack and three ring SRAMs (run record
+synth-1). Each part chooses N at build time: the eight-context part's design file defines ``CFL_CONTEXTS`` as 8,
+and without the define the package holds 6. Every layout figure up to the section The eight-context part is
+for N = 6.
 
 Data flow
 ---------
@@ -554,3 +557,93 @@ The sign-off run signoff-6 feeds the grid over the block's 41 M9 pin shapes of e
 workload's activity and the tree in place, and reads 3.23 mV (0.46%) on VDD and 3.06 mV (0.44%) on VSS, well
 within the block's 1.5%. The SRAMs' 6 mW is the specification's figure and their views are typical only, so
 these figures are estimates.
+
+The eight-context part
+----------------------
+
+The eight-context part is the same RTL at N = 8, with four stack and four ring SRAMs, two contexts each, so that
+contexts c and c + 4 share a macro and the subdivide loop has eight cycles. It keeps the six-context part's
+ports, clocks, modes, port budgets and targets, and is closed at 850 MHz. Its cells and SRAMs do not fit the
+six-context outline: they would fill its core to 66%, and four macro pairs on one edge need about 205 um of core
+width against 195 um. The chip gives it a place of its own, so its pins keep their edges, layers and order but
+not their positions (integration notes, section The eight-context part).
+
+The outline was sized in the same way as the six-context part's, from the first synthesis at N = 8 with scan
+(synth-8), and is fixed since that part's RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - standard cells with scan flops
+     - 10,055.5 um2 (14,671 scan flops)
+   * - SRAMs (four 64x256, four 256x64)
+     - 9,033.4 um2
+   * - taps (estimate)
+     - 196.6 um2
+   * - core at 54%, 1.3 to 1
+     - (10,055.5 + 9,033.4 + 196.6) / 0.54 = 35,714 um2, so 165.75 um tall, rounded to 307 row pairs
+   * - core
+     - 215.460 x 165.780 um (1.300 to 1)
+   * - die
+     - 223.020 x 173.340 um, 38,658.3 um2
+   * - register file region
+     - 60 x 54 um, 44.5% full at the floorplan
+
+The arrangement is the six-context part's with both pairs of each kind complete. Each stack pair stands on the
+north or south edge, 36 um from the west edge with a 30 um channel, and each ring pair on the north or south
+edge 17 um from the east edge with an 18 um channel. The wider core leaves 14.5 um between the stack and ring
+columns. The register file region sits in the stack channel between the north and south stack pairs, 60 x 54 um
+for a third more context flops, and stays under 60% full (48% after routing). The placer puts a bit's eight
+context flops around its input registers as it finds best, often all on one side, and detailed placement pulls
+any flop beyond 36 um onto the line to its port A register, which holds the 40 um distance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+     - Lower left (um)
+   * - stack bank 0 (contexts 0 and 4)
+     - north-west
+     - MY
+     - 39.780, 122.736
+   * - stack bank 1 (contexts 1 and 5)
+     - north-east
+     - R0
+     - 103.030, 122.736
+   * - stack bank 2 (contexts 2 and 6)
+     - south-west
+     - R180
+     - 39.780, 3.816
+   * - stack bank 3 (contexts 3 and 7)
+     - south-east
+     - MX
+     - 103.030, 3.816
+   * - ring bank 0
+     - north-west
+     - MY
+     - 150.800, 127.536
+   * - ring bank 1
+     - north-east
+     - R0
+     - 185.520, 127.536
+   * - ring bank 2
+     - south-west
+     - R180
+     - 150.800, 3.816
+   * - ring bank 3
+     - south-east
+     - MX
+     - 185.520, 3.816
+
+- Pins: each pin keeps the six-context part's edge, layer, shape and order. Those of the west and east edges
+  move 7.872 um north, half the height that the outline gains rounded to whole pitches of the M4 and M6 tracks,
+  and those of the east edge move 20.034 um east with that edge. Those of the south edge keep their distance
+  from the south-west corner, so ``clk_core`` still enters the stack channel under the register file and the
+  register port stays under its slave.
+- Power grid: the six-context part's grid, M9 straps every 5 um a net, over the larger core. The eight SRAMs take
+  6 mW each, 48 mW against 36.
+- Scan: eight chains, 2,076 to 2,078 flops on each of chains 0 to 6 and 131 on chain 7.
