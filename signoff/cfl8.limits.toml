@@ -66,3 +66,10 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_step_rate_pct" # FIGURE step_rate_pct of the sustained workload
 min = 99.0
+
+# OUTLINE, FIXED AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"        # die 223.020 x 173.340 um: 54% utilization of the first synthesis in 1.3:1, wider than tall
+min = 38657.3
+max = 38659.3

@@ -42,14 +42,6 @@ max = 1.5
 figure = "synth_cells"
 max = 100000
 
-# OUTLINE, FIXED AT RTL FREEZE
-# Die 223.020 x 173.340 um: 54% utilization of the first synthesis with scan in 1.3:1, wider than tall.
-
-[[goal]]
-figure = "die_area_um2"
-min = 38657.3
-max = 38659.3
-
 # HAND-OFF VIEWS
 
 [[rebuilt]]
