@@ -4,7 +4,7 @@ load_checkpoint_corners 9_2_scan_order
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_wire_rc -clock -layer M5
+estimate_clock_wires
 
 # TIMING REPAIR
 # Setup and hold at SS and FF together. The hold margin covers the wires to come.

@@ -38,7 +38,11 @@ liberty = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120
           $(LIB_DIR)/fakeram_256x64.lib
 export LIB_FILES = $(call liberty,SS)
 export FAST_LIB_FILES = $(call liberty,FF)
-LIBRARY_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES CORE_PERIOD
+LIBRARY_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES CORE_PERIOD WIRE_ESTIMATE_HOOK
+
+# WIRE ESTIMATES
+# The platform's values per length, or a hook that the part's file names.
+export WIRE_ESTIMATE_HOOK
 
 # FLOORPLAN
 # The outline was sized from the frozen netlist with scan flops, taps and macros at CORE_UTILIZATION and
@@ -94,6 +98,16 @@ SCAN_SWAP_SETTINGS = CFG_CLOCK_BUFFER SCAN_INVERTER SCAN_EXCLUDE
 SCAN_STITCH_SETTINGS = CFG_CLOCK_BUFFER SCAN_CHAINS SCAN_BAND SCAN_FANOUT SCAN_ENABLE_BUFFER SCAN_OUT_GATE SCAN_OUT_BUFFER ASYNC_INPUTS \
   IO_PLACER_V PIN_REFERENCE
 
+# SPARE CELLS
+# Where the part's file sets SPARE_PITCH, clusters of spare cells are placed and fixed after the scan swap, so that
+# global placement starts from them.
+export SPARE_PITCH
+export SPARE_CORNER
+export SPARE_REACH_TARGET
+export SPARE_REACH_STEP = 1
+export PLACE_START = $(if $(SPARE_PITCH),5_1_spares,5_scan_swap)
+SPARE_SETTINGS = SPARE_PITCH SPARE_CORNER SPARE_REACH_TARGET SPARE_REACH_STEP CFG_CLOCK_BUFFER MACRO_PLACE_HALO
+
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export RF_PULL_DISTANCE = 36
@@ -118,7 +132,7 @@ PLACE_SETTINGS = PLACE_DENSITY PLACE_ROUTING_LAYER_ADJUSTMENT RF_PULL_DISTANCE R
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
-export CTS_MAX_SKEW = 30
+export CTS_MAX_SKEW
 export CTS_LATENCY = clk_core 350 clk_cfg 420
 export CTS_LATENCY_BAND = 15
 export CTS_DELAY_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -132,10 +146,13 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L 
 # Sizes that the ECO stage may give a clock gate whose branch lands late on routed wires, where the part's file
 # sets CTS_GATE_GROUP_LIMIT.
 export CTS_GATE_GROUP_LIMIT
+export DIVIDER_CLOCK_BUFFER
 export CTS_GATE_CELLS = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
 CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_LATENCY CTS_LATENCY_BAND \
-  CTS_DELAY_BUFFERS CTS_RESIZE_BUFFERS CFG_CLOCK_BUFFER HOLD_MARGIN HOLD_CELLS PLACE_SETTINGS
-SCAN_ORDER_SETTINGS = SCAN_CHAINS ASYNC_INPUTS
+  CTS_DELAY_BUFFERS CTS_RESIZE_BUFFERS CFG_CLOCK_BUFFER HOLD_MARGIN HOLD_CELLS PLACE_SETTINGS CTS_GATE_GROUP_LIMIT CTS_GATE_CELLS \
+  DIVIDER_CLOCK_BUFFER
+export SCAN_ORDER_WINDOW
+SCAN_ORDER_SETTINGS = SCAN_CHAINS ASYNC_INPUTS SCAN_ORDER_WINDOW
 
 # ROUTING
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
@@ -161,7 +178,7 @@ FORCE:
 define flow_stage
 $(RESULTS_DIR)/$(1).sum: $(3) FORCE
 	@mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
-	@{ md5sum $(3) $(SCRIPTS_DIR)/load.tcl $(SCRIPTS_DIR)/$(2).tcl $(SDC_FILE); \
+	@{ md5sum $(3) $(SCRIPTS_DIR)/load.tcl $(SCRIPTS_DIR)/$(2).tcl $(SDC_FILE) $(WIRE_ESTIMATE_HOOK); \
 	   echo '$(foreach name,$(LIBRARY_SETTINGS) $(4),$(name)=$($(name)))'; } | md5sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -177,7 +194,8 @@ $(eval $(call flow_stage,2_floorplan,floorplan,$(RESULTS_DIR)/1_synth.v,$(FLOORP
 $(eval $(call flow_stage,3_tapcell,tapcell,$(RESULTS_DIR)/2_floorplan.odb,$(TAPCELL_SETTINGS)))
 $(eval $(call flow_stage,4_pdn,pdn,$(RESULTS_DIR)/3_tapcell.odb,$(PDN_SETTINGS)))
 $(eval $(call flow_stage,5_scan_swap,scan_swap,$(RESULTS_DIR)/4_pdn.odb,$(SCAN_SWAP_SETTINGS)))
-$(eval $(call flow_stage,6_global_place,global_place,$(RESULTS_DIR)/5_scan_swap.odb,$(PLACE_SETTINGS)))
+$(eval $(call flow_stage,5_1_spares,spares,$(RESULTS_DIR)/5_scan_swap.odb,$(SPARE_SETTINGS)))
+$(eval $(call flow_stage,6_global_place,global_place,$(RESULTS_DIR)/$(PLACE_START).odb,$(PLACE_SETTINGS)))
 $(eval $(call flow_stage,7_scan_stitch,scan_stitch,$(RESULTS_DIR)/6_global_place.odb,$(SCAN_STITCH_SETTINGS), \
   $(REPORTS_DIR)/7_scan_chains.txt))
 $(eval $(call flow_stage,8_detail_place,detail_place,$(RESULTS_DIR)/7_scan_stitch.odb,$(PLACE_SETTINGS), \
@@ -418,15 +436,22 @@ check_cases:
 .PHONY: check_layout check_rf_distance check_utilization check_vt_mix layout_checks check_cases check_insertion_delay check_insertion_case
 
 # LAYOUT PICTURE
-# Drawn at a width at which cells still show, then reduced in colours for the repository.
+# Drawn at a width at which cells still show, then reduced in colours for the repository. The eight-context part's
+# spare clusters are marked in yellow.
 PICTURE_cfl = doc/layout.png
 PICTURE_cfl8 = doc/layout-cfl8.png
 PICTURE = $(PICTURE_$(PART))
+export PICTURE_MARK = $(if $(SPARE_PITCH),spare_*)
 layout_picture: $(LAYOUT_DEF)
 	@mkdir -p $(REPORTS_DIR)
 	@QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$(REPORTS_DIR)/layout.png PICTURE_WIDTH=1000 \
+	  PICTURE_MARKED=$(REPORTS_DIR)/layout_marked.png PICTURE_UNMARKED=$(REPORTS_DIR)/layout_unmarked.png \
 	  $(OPENROAD) scripts/layout_picture.tcl > $(REPORTS_DIR)/layout_picture.txt 2>&1 \
 	  || { tail -n 5 $(REPORTS_DIR)/layout_picture.txt; exit 1; }
+	@$(if $(PICTURE_MARK),convert $(REPORTS_DIR)/layout_marked.png $(REPORTS_DIR)/layout_unmarked.png -compose difference \
+	  -composite -threshold 5% -morphology Dilate Disk:3 -fill yellow -opaque white -transparent black \
+	  $(REPORTS_DIR)/layout_mark.png && convert $(REPORTS_DIR)/layout.png $(REPORTS_DIR)/layout_mark.png -composite \
+	  $(REPORTS_DIR)/layout.png)
 	@convert $(REPORTS_DIR)/layout.png -resize 800x -colors 32 PNG8:$(PICTURE)
 	@echo "layout_picture: $(PICTURE) from $<"
 

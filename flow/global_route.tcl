@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_checkpoint_corners 9_3_cts_repair
 set_dont_use $::env(DONT_USE_CELLS)
-set_wire_rc -clock -layer M5
+estimate_clock_wires
 
 # GLOBAL ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -8,6 +8,23 @@ proc read_libraries {} {
   }
 }
 
+# WIRE ESTIMATES
+# The platform's values per length, or the hook that WIRE_ESTIMATE_HOOK names. The platform prices clock wires at
+# its lowest layers; the stages from the tree on give them M5's values (estimate_clock_wires).
+proc load_wire_estimate {} {
+  if {$::env(WIRE_ESTIMATE_HOOK) eq ""} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  } else {
+    source $::env(WIRE_ESTIMATE_HOOK)
+  }
+}
+
+proc estimate_clock_wires {} {
+  if {$::env(WIRE_ESTIMATE_HOOK) eq ""} {
+    set_wire_rc -clock -layer M5
+  }
+}
+
 # CHECKPOINTS
 proc load_checkpoint {name} {
   foreach lib $::env(LIB_FILES) {
@@ -15,7 +32,7 @@ proc load_checkpoint {name} {
   }
   read_db $::env(RESULTS_DIR)/$name.odb
   read_sdc $::env(SDC_FILE)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  load_wire_estimate
 }
 
 # From the clock tree on, repairs see the slow and the fast corner together.
@@ -29,7 +46,7 @@ proc load_checkpoint_corners {name} {
   }
   read_db $::env(RESULTS_DIR)/$name.odb
   read_sdc $::env(SDC_FILE)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  load_wire_estimate
 }
 
 proc save_checkpoint {name} {
@@ -187,3 +204,133 @@ proc apply_arrival_change {clock change name} {
   }
 }
 
+# CLOCK GATE GROUPS
+# With a limit, each gate whose registers' mean arrival at SS lies more than limit ps after the mean of the free
+# registers of clk_core takes the size of CTS_GATE_CELLS that brings its mean nearest the free registers'. A larger
+# gate drives its branch faster. Where the largest gate is not enough, the buffers of the branch's first levels
+# are resized too.
+proc gate_sinks {gate} {
+  set front [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  set sinks {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set inst [$load instance]
+        if {[regexp {^(BUF|INV)} [get_property $inst ref_name]]} {
+          lappend next [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        } else {
+          lappend sinks $load
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+# The buffers of the first levels of a gate's branch, nearest the gate first.
+proc branch_buffers {gate levels} {
+  set front [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  set buffers {}
+  for {set level 0} {$level < $levels && [llength $front]} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set inst [$load instance]
+        if {[regexp {^BUF} [get_property $inst ref_name]]} {
+          lappend buffers $inst
+          lappend next [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        }
+      }
+    }
+    set front $next
+  }
+  return $buffers
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc balance_gate_groups {limit} {
+  if {$limit eq ""} {
+    return
+  }
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set gated [dict create]
+  set branches [dict create]
+  foreach gate $gates {
+    set sinks [gate_sinks $gate]
+    dict set branches [get_full_name $gate] $sinks
+    foreach pin $sinks {
+      dict set gated [get_full_name $pin] 1
+    }
+  }
+  set free {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {![string match ICG* $cell] && ![string match fakeram* $cell] && ![dict exists $gated [get_full_name $pin]]} {
+      lappend free $pin
+    }
+  }
+  set free_mean [mean_arrival $free]
+  set gates_resized 0
+  set buffers_resized 0
+  foreach gate $gates {
+    set sinks [dict get $branches [get_full_name $gate]]
+    set mean [mean_arrival $sinks]
+    if {[llength $sinks] == 0 || $mean - $free_mean <= $limit} {
+      continue
+    }
+    set original [get_property $gate ref_name]
+    set best $original
+    set best_gap [expr {abs($mean - $free_mean)}]
+    foreach cell $::env(CTS_GATE_CELLS) {
+      replace_cell $gate $cell
+      set gap [expr {abs([mean_arrival $sinks] - $free_mean)}]
+      if {$gap < $best_gap} {
+        set best $cell
+        set best_gap $gap
+      }
+    }
+    replace_cell $gate $best
+    if {$best ne $original} {
+      incr gates_resized
+    }
+
+    # A branch still late after the gate is resized gets larger buffers in its first three levels, one at a time.
+    set resized 0
+    if {[mean_arrival $sinks] - $free_mean > $limit} {
+      foreach buffer [branch_buffers $gate 3] {
+        set original_buffer [get_property $buffer ref_name]
+        set best_buffer $original_buffer
+        set best_gap [expr {abs([mean_arrival $sinks] - $free_mean)}]
+        foreach cell $::env(CTS_RESIZE_BUFFERS) {
+          replace_cell $buffer $cell
+          set gap [expr {abs([mean_arrival $sinks] - $free_mean)}]
+          if {$gap < $best_gap} {
+            set best_buffer $cell
+            set best_gap $gap
+          }
+        }
+        replace_cell $buffer $best_buffer
+        if {$best_buffer ne $original_buffer} {
+          incr resized
+        }
+        if {[mean_arrival $sinks] - $free_mean <= $limit} {
+          break
+        }
+      }
+    }
+    puts [format "GATE %s: %s to %s and %d buffers resized, branch mean %+.1f to %+.1f ps from the free registers' %.1f ps" \
+      [get_full_name $gate] $original $best $resized [expr {$mean - $free_mean}] \
+      [expr {[mean_arrival $sinks] - $free_mean}] $free_mean]
+    incr buffers_resized $resized
+  }
+  puts "GATE $gates_resized gates and $buffers_resized branch buffers resized, limit $limit ps"
+}

@@ -27,9 +27,27 @@ export SRAM_CORNER_DENSITY = 40
 # places them from the plan.
 export PIN_REFERENCE = handoff/release-1.2/cfl.lef
 
+# SPARE CELLS
+# None: the part stays as release 1.3 released it. The settings are empty here, so that a call for both parts
+# from the other part's settings does not hand its values on.
+SPARE_PITCH =
+SPARE_CORNER =
+SPARE_REACH_TARGET =
+
+# WIRE ESTIMATES
+# The platform's values per length, with clock wires on M5.
+WIRE_ESTIMATE_HOOK =
+
 # CLOCK TREE
-# Every gate's branch lands within 11 ps of the free registers, so the ECO stage resizes no gate.
+CTS_MAX_SKEW = 30
+# Every gate's branch lands within 11 ps of the free registers, so neither the tree stage nor the ECO stage
+# resizes a gate.
 CTS_GATE_GROUP_LIMIT =
+DIVIDER_CLOCK_BUFFER =
+
+# SCAN ORDER
+# Leaf clusters keep their order along each chain.
+SCAN_ORDER_WINDOW =
 
 # HAND-OFF VIEWS
 # The SDC of the slow session is that of the grade the layout is built for.

@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_checkpoint_corners 9_1_cts
 set block [ord::get_db_block]
-set_wire_rc -clock -layer M5
+estimate_clock_wires
 estimate_parasitics -placement
 
 # CHAINS AS STITCHED
@@ -86,6 +86,78 @@ proc is_first_stage {inst} {
   return 0
 }
 
+# CLUSTER ORDER
+# A step from one cluster to the next runs from the earliest flop of the first to the latest of the second, and
+# needs hold buffers where the second is clocked later, most often where it crosses from a gated branch to the free
+# tree or back. With SCAN_ORDER_WINDOW above 1, the next cluster is taken from the next SCAN_ORDER_WINDOW along the
+# chain: one on the same branch as the last flop so far where there is one, else one behind another gate where the
+# last is gated, or on the free tree where it is free, and of those the one clocked least after it. The chain so
+# keeps its way across the die, and the first and the last cluster keep their places.
+proc branch_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return free
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return free
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return free
+}
+
+proc cluster_order {clusters} {
+  set window $::env(SCAN_ORDER_WINDOW)
+  if {$window eq "" || $window <= 1 || [llength $clusters] <= 2} {
+    return $clusters
+  }
+  set branches [dict create]
+  foreach cluster $clusters {
+    dict set branches [lindex $cluster 0 1 end] [branch_of [lindex $cluster 0 1 end]]
+  }
+  set ordered [list [lindex $clusters 0]]
+  set last [lindex $clusters end]
+  set waiting [lrange $clusters 1 end-1]
+  while {[llength $waiting]} {
+    set earliest [lindex [lindex $ordered end] end 0]
+    set branch [dict get $branches [lindex [lindex $ordered end] 0 1 end]]
+    set best 0
+    set best_key ""
+    for {set index 0} {$index < min($window, [llength $waiting])} {incr index} {
+      set candidate [lindex $waiting $index]
+      set late [expr {max(0.0, [lindex $candidate 0 0] - $earliest)}]
+      set next_branch [dict get $branches [lindex $candidate 0 1 end]]
+      if {$next_branch eq $branch} {
+        set other 0
+      } elseif {($next_branch eq "free") == ($branch eq "free")} {
+        set other 1
+      } else {
+        set other 2
+      }
+      if {$best_key eq "" || $other < [lindex $best_key 0]
+          || ($other == [lindex $best_key 0] && $late < [lindex $best_key 1])} {
+        set best $index
+        set best_key [list $other $late]
+      }
+    }
+    lappend ordered [lindex $waiting $best]
+    set waiting [lreplace $waiting $best $best]
+  }
+  lappend ordered $last
+  return $ordered
+}
+
 # NEW ORDER
 proc reorder {chain} {
   set units {}
@@ -105,9 +177,13 @@ proc reorder {chain} {
   foreach unit $units {
     dict lappend clusters [leaf [lindex $unit end]] [list [arrival [lindex $unit 0]] $unit]
   }
-  set ordered {}
+  set sorted {}
   dict for {name members} $clusters {
-    foreach member [lsort -real -decreasing -index 0 $members] {
+    lappend sorted [lsort -real -decreasing -index 0 $members]
+  }
+  set ordered {}
+  foreach members [cluster_order $sorted] {
+    foreach member $members {
       lappend ordered {*}[lindex $member 1]
     }
   }
