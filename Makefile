@@ -20,6 +20,7 @@ include flow/flow.mk
 include scripts/sim_checks.mk
 include scripts/handoff.mk
 include scripts/dropin.mk
+include scripts/spares.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: synth equivalence equivalence_placed flow_check early bench signoff signoff_part $(SIGNOFF_RUNS) \
@@ -73,11 +74,11 @@ OWN_CHECKS_cfl = check_layout check_utilization final_checks check_insertion_del
   check_hold_cause_case
 OWN_CHECKS_cfl8 = check_layout check_utilization final_checks check_insertion_delay check_scan_shift check_scan_capture \
   check_reset_state check_sim_cases check_dropin check_dropin_cases check_pin_order check_pin_order_case \
-  check_clock_spread check_clock_spread_case check_hold_cause check_hold_cause_case
+  check_clock_spread check_clock_spread_case check_hold_cause check_hold_cause_case check_spares check_spares_case
 OWN_CHECKS = $(OWN_CHECKS_$(PART))
 
 final_checks: $(FINAL_DEF)
-	@$(MAKE) --no-print-directory LAYOUT_DEF=$< check_rf_distance check_vt_mix
+	@$(MAKE) --no-print-directory LAYOUT_DEF=$< check_rf_distance check_vt_mix $(if $(SPARE_PITCH),check_spares)
 
 # One whole run a grade, one after the other.
 SIGNOFF_RUNS = $(foreach config,$(SIGNOFF_CONFIGS),signoff_run_$(basename $(notdir $(config))))
@@ -155,5 +156,5 @@ ci_equivalence: equivalence_placed
 ci_early: early
 
 ci_layout_cfl = layout_checks check_cases check_dropin check_dropin_cases check_lef_case
-ci_layout_cfl8 = layout_checks check_dropin check_dropin_cases check_pin_order_case
+ci_layout_cfl8 = layout_checks check_dropin check_dropin_cases check_pin_order_case check_spares check_spares_case
 ci_layout: $(ci_layout_$(PART))

@@ -157,6 +157,8 @@ proc check_keepouts {} {
       }
     }
   }
+  # Spare cells are fixed on every part of the grid, the region included, and belong to no group.
+  set spares 0
   foreach cell $cells {
     if {[$cell getGroup] ne "NULL" || [is_physical $cell]} {
       continue
@@ -164,11 +166,16 @@ proc check_keepouts {} {
     set bound [$cell getBBox]
     if {[$bound xMax] > [$box xMin] && [$bound xMin] < [$box xMax] && [$bound yMax] > [$box yMin]
         && [$bound yMin] < [$box yMax]} {
+      if {[string match spare_* [$cell getName]] && [$cell getPlacementStatus] in {FIRM LOCKED COVER}} {
+        incr spares
+        continue
+      }
       fault "[$cell getName] lies in the register file region but is not of its group"
     }
   }
   lassign [region_fill] fill width height
-  puts [format "keep-outs: register file region %.1f x %.1f um, %d cells, %.1f%% used" $width $height $members $fill]
+  puts [format "keep-outs: register file region %.1f x %.1f um, %d cells and %d fixed spare cells, %.1f%% used" \
+    $width $height $members $spares $fill]
   if {$fill >= 60.0} {
     fault [format "register file region %.1f%% full, limit 60%%" $fill]
   }

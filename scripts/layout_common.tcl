@@ -100,14 +100,20 @@ proc core_utilization {} {
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set used 0.0
+  set spares 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
       continue
     }
-    set used [expr {$used + [area $inst]}]
+    if {[string match spare_* [$inst getName]]} {
+      set spares [expr {$spares + [area $inst]}]
+    } else {
+      set used [expr {$used + [area $inst]}]
+    }
   }
-  return [list [expr {100.0 * $used / $core_area}] [microns [$core dx]] [microns [$core dy]]]
+  return [list [expr {100.0 * $used / $core_area}] [microns [$core dx]] [microns [$core dy]] \
+    [expr {100.0 * $spares / $core_area}]]
 }
 
 # Area of all cells inside the register file region over its area.

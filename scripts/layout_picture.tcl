@@ -20,3 +20,40 @@ if {![file exists $::env(PICTURE)]} {
   fail "no picture written to $::env(PICTURE)"
 }
 puts "wrote $::env(PICTURE)"
+
+# MARKED CELLS
+# Where PICTURE_MARK is set, two more pictures of the same die are drawn without layers: one with only the cells
+# that it matches, one with none. Their difference marks those cells on the first picture.
+if {$::env(PICTURE_MARK) ne ""} {
+  set block [ord::get_db_block]
+  set hidden {}
+  foreach layer [[$block getTech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      lappend hidden -display_option [list Layers/[$layer getName] false]
+    }
+  }
+  set marked 0
+  foreach inst [$block getInsts] {
+    if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
+      incr marked
+    } else {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {$marked == 0} {
+    fail "no cell matches $::env(PICTURE_MARK)"
+  }
+  save_image -width $::env(PICTURE_WIDTH) {*}$hidden -display_option {Misc/Instances/Names false} \
+    $::env(PICTURE_MARKED)
+  foreach inst [$block getInsts] {
+    odb::dbInst_destroy $inst
+  }
+  save_image -width $::env(PICTURE_WIDTH) {*}$hidden -display_option {Misc/Instances/Names false} \
+    $::env(PICTURE_UNMARKED)
+  foreach file [list $::env(PICTURE_MARKED) $::env(PICTURE_UNMARKED)] {
+    if {![file exists $file]} {
+      fail "no picture written to $file"
+    }
+  }
+  puts "marked $marked cells matching $::env(PICTURE_MARK)"
+}
