@@ -31,10 +31,14 @@ check_scan_shift:
 # The chains are loaded, given one capture edge and unloaded, and each bit is compared with the synthesized
 # netlist started from the same state in a second run. Pattern 0 is random. Each later one loads the stack pop
 # and the ring read of one SRAM bank, so that the capture takes SRAM read data, and every bank gets two
-# patterns with inverse read data.
+# patterns with inverse read data. A spare flop is compared with its tie. A metal-only change gives its name
+# list, one line a used spare with its register, as SPARE_CHANGE_MAP and its changed RTL's synthesized netlist
+# as CAPTURE_REFERENCE.
 CAPTURE_BENCH = tests/scan_capture_tb.sv
 CAPTURE_REFERENCE = $(RESULTS_DIR)/1_synth.v
-CAPTURE_OPTIONS = --chains $(SCAN_REPORT) --reference $(CAPTURE_REFERENCE)
+SPARE_CHANGE_MAP =
+CAPTURE_OPTIONS = --chains $(SCAN_REPORT) --reference $(CAPTURE_REFERENCE) \
+  $(if $(SPARE_CHANGE_MAP),--spare-map $(SPARE_CHANGE_MAP))
 check_scan_capture:
 	@$(call netlist_check,check_scan_capture,$(SIM_CHECKS_DIR)/scan_capture,$(SIM_NETLIST),$(CAPTURE_BENCH),$(CAPTURE_OPTIONS))
 
@@ -62,6 +66,13 @@ CUT_NETLIST = $(SIM_CASES_DIR)/inputs/core_reset_cut.v
 TIED_NETLIST = $(SIM_CASES_DIR)/inputs/core_reset_tied.v
 TIED_FLOP = u_clock_reset.u_core_reset_sync.first_stage*
 
+# The spare cases take the report's first spare flop that no name list uses. With its cluster's tie cells
+# swapped, its tie net carries the other value, which the capture must find. With its D tied to a constant, it
+# is on no tie net and in no name list, which the preparation must refuse. A part whose file sets SPARE_PITCH must
+# have spares, and the other part skips these cases.
+SWAPPED_TIES_NETLIST = $(SIM_CASES_DIR)/inputs/spare_ties_swapped.v
+SPARE_TIED_NETLIST = $(SIM_CASES_DIR)/inputs/spare_tied_high.v
+
 check_sim_cases:
 	@mkdir -p $(SIM_CASES_DIR)/inputs
 	@python3 tests/sim_cases.py length $(SCAN_REPORT) $(SHORT_REPORT) 3 -1
@@ -74,6 +85,20 @@ check_sim_cases:
 	@python3 tests/sim_cases.py tie $(SIM_NETLIST) $(TIED_NETLIST) '$(TIED_FLOP)' D 0
 	@chain=$$(python3 tests/sim_cases.py chain $(SCAN_REPORT) '$(TIED_FLOP)') || { echo "$$chain"; exit 1; }; \
 	  $(call sim_case,core_reset_tied,check_scan_capture,$(TIED_NETLIST),$(CAPTURE_BENCH),$(CAPTURE_OPTIONS),,chain $$chain: .*u_core_reset_sync.first_stage)
+	@spare=$$(python3 tests/sim_cases.py spare $(SIM_NETLIST) $(SCAN_REPORT) $(SPARE_CHANGE_MAP)) \
+	  || { echo "$$spare"; exit 1; }; \
+	  if test -z "$$spare"; then \
+	    if test -n "$(SPARE_PITCH)"; then \
+	      echo "FAULT no spare flops in $(SIM_NETLIST), which part $(PART) must hold"; exit 1; \
+	    fi; \
+	    echo "check_scan_capture: no spare flops in this part"; exit 0; \
+	  fi; \
+	  chain=$$(python3 tests/sim_cases.py chain $(SCAN_REPORT) $$spare) || { echo "$$chain"; exit 1; }; \
+	  python3 tests/sim_cases.py ties $(SIM_NETLIST) $(SWAPPED_TIES_NETLIST) $$(echo $$spare | cut -d _ -f 2) \
+	  || exit 1; \
+	  $(call sim_case,spare_ties_swapped,check_scan_capture,$(SWAPPED_TIES_NETLIST),$(CAPTURE_BENCH),$(CAPTURE_OPTIONS),,chain $$chain: spare $$spare captured); \
+	  python3 tests/sim_cases.py tie $(SIM_NETLIST) $(SPARE_TIED_NETLIST) $$spare D 1 || exit 1; \
+	  $(call sim_case,spare_tied_high,check_scan_capture,$(SPARE_TIED_NETLIST),$(CAPTURE_BENCH),$(CAPTURE_OPTIONS),,spare flop $$spare has D on 1.b1)
 
 .PHONY: check_scan_shift check_scan_capture check_reset_state check_sim_cases
 

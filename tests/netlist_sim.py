@@ -102,6 +102,53 @@ def read_chains(path):
     return chains
 
 
+# SPARE FLOPS
+# A spare flop has D on a tie net of its own cluster and no register in the synthesized netlist. A metal-only
+# change that uses one carries a name list, one line a spare, naming the spare and its register.
+SPARE_FLOP = re.compile(r"spare_(\d+)_flop_\d+")
+
+
+def spare_flops(instances):
+    spares = {}
+    for name, (master, _) in instances.items():
+        match = SPARE_FLOP.fullmatch(name)
+        if not match:
+            continue
+        if not master.startswith("SDF"):
+            fail(f"spare flop {name} is a {master}, not a scan flop")
+        spares[name] = match.group(1)
+    return spares
+
+
+def read_spare_map(path):
+    spare_map = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"name list: {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 2 or not SPARE_FLOP.fullmatch(fields[0]):
+            fail(f"name list {path} line {number} not understood: {line}")
+        if fields[0] in spare_map:
+            fail(f"name list {path} gives {fields[0]} twice")
+        spare_map[fields[0]] = plain_name(fields[1])
+    if not spare_map:
+        fail(f"no spare in the name list {path}")
+    return spare_map
+
+
+def tied_value(name, cluster, pins):
+    net = plain_name(pins.get("D", ""))
+    ties = {f"spare_{cluster}_low": 0, f"spare_{cluster}_high": 1}
+    if net not in ties:
+        fail(f"spare flop {name} has D on {net or 'no net'}, not on spare_{cluster}_low or spare_{cluster}_high, "
+             f"and is in no name list")
+    return ties[net]
+
+
 # POLARITY
 # The trace runs from scan_out back to scan_in through buffers, inverters, the scan_out gate and the flops' QN
 # to SI. Every flop and every inverter on the way inverts the shift data. For each flop it also counts the
@@ -152,15 +199,18 @@ def output_drivers(instances, outputs):
 
 
 # CAPTURE REFERENCE
-# Registers are matched by instance name. Every chain flop must be a register of the synthesized netlist, and
-# every register of that netlist a flop of the routed one, in a chain or held out of the chains. Clock gates
-# hold no state across the capture, because their latches are open while the clock is low.
+# Registers are matched by instance name, and a spare in the name list by its register there. Every other chain
+# flop that is not a spare must be a register of the synthesized netlist, and every register of that netlist a
+# flop of the routed one, in a chain or held out of the chains. A spare that is not listed is compared with its
+# tie. Clock gates hold no state across the capture, because their latches are open while the clock is low.
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)")
 KIT_CELL = re.compile(r"_ASAP7_75t_\w+$")
 
 
-def match_registers(chains, instances, reference):
+def match_registers(chains, instances, reference, spares, spare_map):
     chain_flops = set()
+    registers = {}
+    tied = {}
     for chain in chains:
         index = chain["index"]
         if chain["length"] != len(chain["flops"]):
@@ -170,10 +220,27 @@ def match_registers(chains, instances, reference):
                              if traced != listed), min(len(chain["traced"]), len(chain["flops"])))
             fail(f"chain {index}: the netlist leaves the report's order at position {position}")
         for name in chain["flops"]:
-            master = reference.get(name, ("", {}))[0]
+            if name in spares and name not in spare_map:
+                tied[name] = tied_value(name, spares[name], instances[name][1])
+                continue
+            register = spare_map.get(name, name)
+            master = reference.get(register, ("", {}))[0]
+            if name in spare_map and not master.startswith("DFFHQN"):
+                fail(f"chain {index}: spare flop {name} is listed for {register}, which is no register of the "
+                     f"synthesized netlist")
             if not master.startswith("DFFHQN"):
                 fail(f"chain {index}: flop {name} has no register in the synthesized netlist")
+            registers[name] = register
         chain_flops.update(chain["flops"])
+
+    unused = sorted(set(spare_map) - set(registers))
+    if unused:
+        fail(f"the name list gives {', '.join(unused)}, which are no spare flops in the chains")
+    matched = {}
+    for name, register in registers.items():
+        if register in matched:
+            fail(f"register {register} is matched by both {matched[register]} and {name}")
+        matched[register] = name
 
     held = []
     for name, (master, _) in sorted(reference.items()):
@@ -181,7 +248,7 @@ def match_registers(chains, instances, reference):
             continue
         if not master.startswith("DFFHQN"):
             fail(f"register {name} of the synthesized netlist is a {master}, which the capture can't load")
-        if name in chain_flops:
+        if name in matched:
             continue
         if not instances.get(name, ("", {}))[0].startswith("DFFHQN"):
             fail(f"register {name} of the synthesized netlist has no flop in the routed netlist")
@@ -195,12 +262,15 @@ def match_registers(chains, instances, reference):
                               if not KIT_CELL.search(master))
     if macros != reference_macros:
         fail(f"the macros differ: {len(macros)} in the routed netlist, {len(reference_macros)} in the synthesized")
-    return held, [name for name, _ in macros]
+    return held, [name for name, _ in macros], registers, tied
 
 
 # A chain's clock is watched at its first flop whose clock in the synthesized netlist comes from no clock gate.
-def ungated_flop(chain, reference, reference_drivers):
+# Spares are passed over, because the bench watches the same name in both netlists.
+def ungated_flop(chain, reference, reference_drivers, registers):
     for name in chain["flops"]:
+        if registers.get(name) != name:
+            continue
         net = reference[name][1].get("CLK", "")
         while net in reference_drivers:
             driver, _ = reference_drivers[net]
@@ -212,7 +282,7 @@ def ungated_flop(chain, reference, reference_drivers):
             net = pins.get("A", "")
         else:
             return name
-    fail(f"chain {chain['index']}: every flop is behind a clock gate")
+    fail(f"chain {chain['index']}: every flop but the spares is behind a clock gate")
 
 
 def escaped(name):
@@ -228,8 +298,9 @@ def string_list(names):
     return "'{\n      " + ",\n      ".join(f'"{name}"' for name in names) + "}"
 
 
-def write_capture_files(folder, note, chains, held, macros, clock_flops):
+def write_capture_files(folder, note, chains, held, macros, clock_flops, registers, tied):
     flops = [name for chain in chains for name in chain["flops"]]
+    listed = [name for name, register in registers.items() if name != register]
     first, load_invert, unload_invert = [], [], []
     for chain in chains:
         first.append(len(load_invert))
@@ -245,9 +316,13 @@ def write_capture_files(folder, note, chains, held, macros, clock_flops):
         target.write("package scan_capture_pkg;\n")
         target.write(f"  localparam int FLOPS = {len(flops)};\n")
         target.write(f"  localparam int HELD = {len(held)};\n")
+        target.write(f"  localparam int TIED_SPARES = {len(tied)};\n")
+        target.write(f"  localparam int LISTED_SPARES = {len(listed)};\n")
         target.write(f"  localparam int FIRST [{len(chains)}] = '{{{', '.join(map(str, first))}}};\n")
         target.write(f"  localparam bit LOAD_INVERT [FLOPS] = {bit_list(load_invert)};\n")
         target.write(f"  localparam bit UNLOAD_INVERT [FLOPS] = {bit_list(unload_invert)};\n")
+        target.write(f"  localparam bit TIED [FLOPS] = {bit_list([int(name in tied) for name in flops])};\n")
+        target.write(f"  localparam bit TIED_QN [FLOPS] = {bit_list([1 - tied.get(name, 1) for name in flops])};\n")
         target.write(f"  localparam string FLOP_NAME [FLOPS] = {string_list(flops)};\n")
         target.write(f"  localparam string HELD_NAME [HELD] = {string_list(held)};\n")
         target.write(f"  localparam int MACROS = {len(macros)};\n")
@@ -263,8 +338,8 @@ def write_capture_files(folder, note, chains, held, macros, clock_flops):
         target.write("  always @(posedge CLK) QN <= !D;\n")
         target.write("endmodule\n")
 
-    # Each netlist runs on its own and has its own access tasks under the same names.
-    registers = flops + held
+    # Each netlist runs on its own and has its own access tasks under the same names. The synthesized netlist
+    # has nothing for a tied spare, and a listed spare is its register there.
     for scope in ("dut", "reference"):
         with open(os.path.join(folder, f"scan_capture_{scope}.svh"), "w") as target:
             target.write(f"// Written by tests/netlist_sim.py from {note}.\n")
@@ -274,7 +349,10 @@ def write_capture_files(folder, note, chains, held, macros, clock_flops):
 
             target.write("\ntask automatic read_flops(ref logic state [FLOPS]);\n")
             for index, name in enumerate(flops):
-                target.write(f"  state[{index}] = {scope}.{escaped(name)}.QN;\n")
+                if scope == "dut":
+                    target.write(f"  state[{index}] = {scope}.{escaped(name)}.QN;\n")
+                elif name in registers:
+                    target.write(f"  state[{index}] = {scope}.{escaped(registers[name])}.QN;\n")
             target.write("endtask\n")
 
             # The read data is drawn afresh or is the inverse of the last.
@@ -297,12 +375,14 @@ def write_capture_files(folder, note, chains, held, macros, clock_flops):
 
             target.write("\ntask automatic read_data(ref logic state [FLOPS]);\n")
             for index, name in enumerate(flops):
-                target.write(f"  state[{index}] = {scope}.{escaped(name)}.D;\n")
+                if name in registers:
+                    target.write(f"  state[{index}] = {scope}.{escaped(registers[name])}.D;\n")
             target.write("endtask\n")
 
             target.write("\ntask automatic load(const ref logic state [FLOPS + HELD]);\n")
-            for index, name in enumerate(registers):
-                target.write(f"  {scope}.{escaped(name)}.QN = state[{index}];\n")
+            for index, name in enumerate(flops + held):
+                if name not in tied:
+                    target.write(f"  {scope}.{escaped(registers.get(name, name))}.QN = state[{index}];\n")
             target.write("endtask\n")
 
             target.write("\ntask automatic invert_read_data(int macro);\n")
@@ -323,9 +403,12 @@ def main():
     parser.add_argument("--sources", nargs="*", default=[])
     parser.add_argument("--chains")
     parser.add_argument("--reference", help="synthesized netlist without scan, for the capture test")
+    parser.add_argument("--spare-map", help="name list of a metal-only change, from used spare flops to registers")
     arguments = parser.parse_args()
     if arguments.reference and not arguments.chains:
         parser.error("--reference needs --chains")
+    if arguments.spare_map and not arguments.reference:
+        parser.error("--spare-map needs --reference")
 
     os.makedirs(arguments.folder, exist_ok=True)
     netlist_copy = os.path.join(arguments.folder, "netlist.v")
@@ -333,6 +416,7 @@ def main():
         fail(f"no netlist {arguments.netlist}")
     instances, aliases, physical = read_netlist(arguments.netlist, netlist_copy)
     masters = [master for master, _ in instances.values()]
+    spares = spare_flops(instances)
     print(f"netlist: {arguments.netlist}, {len(instances)} cells, "
           f"{sum(physical.values())} without function left out ({', '.join(sorted(physical))})")
 
@@ -354,7 +438,7 @@ def main():
         drivers = output_drivers(instances, outputs)
         chains = read_chains(arguments.chains)
         package = os.path.join(arguments.folder, "scan_chains_pkg.sv")
-        lengths, divides, inverting = [], [], []
+        lengths, divides, inverting, spare_counts = [], [], [], []
         for chain in chains:
             start, flops, inverters, inverters_after = trace_chain(chain["index"], instances, dict(aliases),
                                                                    drivers)
@@ -367,11 +451,19 @@ def main():
                 print(f"chain {chain['index']}: the report gives {chain['length']} flops and lists "
                       f"{len(chain['flops'])}")
             order = "as in the report" if flops == chain["flops"] else "not as in the report"
-            print(f"chain {chain['index']}: {chain['clock']}, {chain['length']} flops in the report, "
-                  f"{len(flops)} flops and {inverters} inverters from {start} in the netlist, {order}")
+            spare_counts.append(sum(name in spares for name in chain["flops"]))
+            print(f"chain {chain['index']}: {chain['clock']}, {chain['length']} flops in the report "
+                  f"({spare_counts[-1]} spare), {len(flops)} flops and {inverters} inverters from {start} in the "
+                  f"netlist, {order}")
             lengths.append(chain["length"])
             divides.append(2 if chain["clock"] == "clk_cfg" else 1)
             inverting.append((len(flops) + inverters) % 2)
+
+        # Every spare flop of the netlist must be flushed with the chains.
+        outside = sorted(set(spares) - {name for chain in chains for name in chain["flops"]})
+        if outside:
+            fail(f"spare flop {outside[0]} and {len(outside) - 1} more of the netlist are in no chain of the report")
+        print(f"chains: {len(chains)}, {sum(lengths)} flops in the report, {sum(spare_counts)} of them spare")
         with open(package, "w") as target:
             target.write(f"// Written by tests/netlist_sim.py from {arguments.chains} and {arguments.netlist}.\n")
             target.write("package scan_chains_pkg;\n")
@@ -379,6 +471,7 @@ def main():
             target.write(f"  localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
             target.write(f"  localparam int DIVIDE [CHAINS] = '{{{', '.join(map(str, divides))}}};\n")
             target.write(f"  localparam bit INVERTING [CHAINS] = '{{{', '.join(map(str, inverting))}}};\n")
+            target.write(f"  localparam int SPARES [CHAINS] = '{{{', '.join(map(str, spare_counts))}}};\n")
             target.write("endpackage\n")
         sources.insert(0, package)
 
@@ -387,11 +480,15 @@ def main():
     # record that the first run writes.
     lists = {"files.f": ([], [netlist_copy], sources)}
     if arguments.reference:
-        held, macros = match_registers(chains, instances, reference)
+        spare_map = read_spare_map(arguments.spare_map) if arguments.spare_map else {}
+        held, macros, registers, tied = match_registers(chains, instances, reference, spares, spare_map)
         reference_drivers = output_drivers(reference, outputs)
-        clock_flops = [ungated_flop(chain, reference, reference_drivers) for chain in chains]
+        clock_flops = [ungated_flop(chain, reference, reference_drivers, registers) for chain in chains]
         note = f"{arguments.chains}, {arguments.netlist} and {arguments.reference}"
-        package, model = write_capture_files(arguments.folder, note, chains, held, macros, clock_flops)
+        if arguments.spare_map:
+            note += f" with {arguments.spare_map}"
+        package, model = write_capture_files(arguments.folder, note, chains, held, macros, clock_flops, registers,
+                                             tied)
         folder = os.path.abspath(arguments.folder)
         record = os.path.join(folder, "capture_record.txt")
         if os.path.exists(record):
@@ -400,8 +497,10 @@ def main():
         lists["files.f"] = (options, [netlist_copy], sources[:1] + [package] + sources[1:])
         lists["reference.f"] = (options + ["+define+REFERENCE_NETLIST"], [reference_copy],
                                 sources[:1] + [package, model] + sources[1:])
-        print(f"reference: {sum(len(chain['flops']) for chain in chains)} chain flops and {len(held)} held "
-              f"registers ({', '.join(held)}) matched by name, {len(macros)} macros")
+        listed = sum(name != register for name, register in registers.items())
+        print(f"reference: {len(registers) - listed} chain flops and {len(held)} held registers "
+              f"({', '.join(held)}) matched by name, {listed} spare flops by the name list, {len(macros)} macros")
+        print(f"reference: {len(tied)} spare flops to compare with their tie, {sum(tied.values())} of them tied high")
     elif os.path.exists(os.path.join(arguments.folder, "reference.f")):
         os.remove(os.path.join(arguments.folder, "reference.f"))
 

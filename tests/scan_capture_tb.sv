@@ -527,6 +527,11 @@ module scan_capture_tb;
       counting = 1'b0;
       clock_enable = 1'b0;
       read_flops(expected);
+
+      // A tied spare has no register here, and its QN after the capture is the inverse of its tie.
+      for (int index = 0; index < FLOPS; index++) begin
+        if (TIED[index]) expected[index] = TIED_QN[index];
+      end
       check(pattern);
     end
     $fclose(record);
@@ -535,7 +540,9 @@ module scan_capture_tb;
   end
 
   // CHECK
-  // A bit that is unknown in either netlist fails.
+  // A bit that is unknown in either netlist fails. A spare that is wrong is named once.
+  bit spare_wrong [FLOPS];
+
   task automatic check(int pattern);
     int pattern_changed = 0;
     int pattern_wrong = 0;
@@ -559,6 +566,13 @@ module scan_capture_tb;
         end
         if (expected[index] !== loaded[index]) begin
           changed++;
+        end
+        if (TIED[index] && unloaded[index] !== expected[index] && !spare_wrong[index]) begin
+          $display("FAULT pattern %0d chain %0d: spare %s captured QN %b, expected %b from D tied %s (position %0d)",
+                   pattern, chain, FLOP_NAME[index], unloaded[index], expected[index], TIED_QN[index] ? "low" : "high",
+                   position);
+          spare_wrong[index] = 1'b1;
+          faults++;
         end
       end
 
@@ -618,6 +632,8 @@ module scan_capture_tb;
       $display("CAPTURE %s: read data reaches %s flops in patterns 0 to %0d", MACRO_NAME[macro], counts,
                PATTERNS - 1);
     end
+    $display("CAPTURE spare flops: %0d compared with their tie in %0d patterns, %0d wrong, %0d by the name list",
+             TIED_SPARES, PATTERNS, spare_wrong.sum() with (int'(item)), LISTED_SPARES);
     $display("CAPTURE %0d patterns, %0d chains, %0d flops, %0d held registers, %0d faults", PATTERNS, CHAINS, FLOPS,
              HELD, faults);
     if (faults > 0) begin

@@ -128,8 +128,8 @@ module scan_shift_tb;
           end
         end
       end
-      $display("SCAN chain %0d: %s, %0d flops, %s, %0d bits shifted, %0d checked from cycle %0d, %0d wrong",
-               chain, DIVIDE[chain] == 2 ? "clk_cfg" : "clk_core", LENGTH[chain],
+      $display("SCAN chain %0d: %s, %0d flops (%0d spare), %s, %0d bits shifted, %0d checked from cycle %0d, %0d wrong",
+               chain, DIVIDE[chain] == 2 ? "clk_cfg" : "clk_core", LENGTH[chain], SPARES[chain],
                INVERTING[chain] ? "inverting" : "not inverting", shifts(chain), CHECKED_BITS, LENGTH[chain],
                mismatches);
       if (mismatches > 0) begin

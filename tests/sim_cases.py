@@ -96,6 +96,38 @@ def tie(arguments):
     print(f"pin {arguments.pin} of {name} tied to {arguments.value}")
 
 
+# A cluster's tie cells are given each other's net, so its spare flops' tie nets carry the other value.
+def ties(arguments):
+    cluster = arguments.cluster
+    changes = {(f"spare_{cluster}_tielo", "L"): f"spare_{cluster}_high",
+               (f"spare_{cluster}_tiehi", "H"): f"spare_{cluster}_low"}
+    rewrite_pins(arguments.netlist, arguments.target, changes)
+    print(f"tie cells of spare cluster {cluster} swapped")
+
+
+SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+")
+
+
+# A spare in a change's name list stands for a register and is passed over.
+def spare(arguments):
+    count = 0
+    for line in open(arguments.netlist):
+        name = instance_name(line)
+        if name is not None and SPARE_FLOP.fullmatch(name):
+            count += 1
+    used = set()
+    if arguments.name_list:
+        used = {line.split()[0] for line in open(arguments.name_list) if line.strip()}
+    spares = [name for flops in chain_flops(arguments.report) for name in flops if SPARE_FLOP.fullmatch(name)]
+    if count and not spares:
+        fail(f"{arguments.netlist} holds {count} spare flops and {arguments.report} lists none")
+    free = [name for name in spares if name not in used]
+    if spares and not free:
+        fail(f"every spare flop of {arguments.report} is in {arguments.name_list}")
+    if free:
+        print(free[0])
+
+
 def chain_of(arguments):
     places = [(index, name) for index, flops in enumerate(chain_flops(arguments.report)) for name in flops
               if fnmatch.fnmatchcase(name, arguments.instance)]
@@ -141,6 +173,18 @@ def main():
     command.add_argument("pin")
     command.add_argument("value", choices=("0", "1"))
     command.set_defaults(run=tie)
+
+    command = commands.add_parser("ties", help="swap the nets of one spare cluster's tie cells")
+    command.add_argument("netlist")
+    command.add_argument("target")
+    command.add_argument("cluster", type=int)
+    command.set_defaults(run=ties)
+
+    command = commands.add_parser("spare", help="print the report's first spare flop, or nothing without spares")
+    command.add_argument("netlist")
+    command.add_argument("report")
+    command.add_argument("name_list", nargs="?")
+    command.set_defaults(run=spare)
 
     command = commands.add_parser("chain", help="print the chain of one flop of the report")
     command.add_argument("report")
