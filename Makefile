@@ -21,6 +21,7 @@ include scripts/sim_checks.mk
 include scripts/handoff.mk
 include scripts/dropin.mk
 include scripts/spares.mk
+include eco/metal_change.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: synth equivalence equivalence_placed flow_check early bench signoff signoff_part $(SIGNOFF_RUNS) \

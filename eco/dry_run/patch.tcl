@@ -1,0 +1,27 @@
+# STATUS[11], LOOP REMOVED
+# Sticky like the other flags, and cleared by writing 1 to it. The clear strobe is a clk_cfg flop, the flag a
+# clk_core flop, each named after its register in the changed RTL's netlist. Nets of the base:
+#   _017043_  write to STATUS with byte 1 (write_status)
+#   _016506_  loop_removed
+#   _016499_  cfg_phase
+#   _016616_  low when the read address is STATUS
+
+# clear strobe: write_status and wdata_q[11], held low through the cfg reset
+gate status_write_n nand2 {A _017043_ B {u_clock_reset.u_cfg_reset_sync.reset$_DFF_P_ QN} Y status_write_n}
+gate loop_clear_next nor2 {A status_write_n B {u_regs.wdata_q[11]$_DFF_P_ QN} Y loop_clear_next}
+flop {u_regs.flag_clear[3]$_DFF_P_} clk_cfg {D loop_clear_next QN loop_clear_n}
+
+# flag: kept unless cleared in the first clk_core cycle of the strobe, set by a removed loop, low in the cfg reset
+gate loop_drop oai21 {A1 loop_clear_n A2 {u_clock_reset.cfg_phase$_DFF_P_ QN}
+  B {u_clock_reset.u_cfg_reset_sync.reset$_DFF_P_ QN} Y loop_drop}
+gate loop_keep inv {A loop_drop Y loop_keep}
+gate loop_flag inv {A loop_flag_n Y loop_flag}
+gate loop_flag_next ao22 {A1 loop_flag A2 loop_keep B1 _016506_
+  B2 {u_clock_reset.u_cfg_reset_sync.reset$_DFF_P_ QN} Y loop_flag_next}
+flop {u_regs.flag[3]$_DFF_P_} clk_core {D loop_flag_next QN loop_flag_n}
+
+# read value: bit 11 of the snapshot also takes the flag at a STATUS read
+gate loop_read nor2 {A _016616_ B loop_flag_n Y loop_read}
+gate snapshot_11_next ao22 {A1 loop_read A2 _016499_ B1 {u_regs.read_snapshot[11]$_DFFE_PP_ D}
+  B2 {u_regs.read_snapshot[11]$_DFFE_PP_ D} Y snapshot_11_next}
+move_d {u_regs.read_snapshot[11]$_DFFE_PP_} snapshot_11_next
