@@ -19,20 +19,20 @@ cfl,wire_length_um,440813
 cfl8,bench_cycles,4022
 cfl8,bench_mixed_step_rate_pct,100
 cfl8,bench_step_rate_pct,100
-cfl8,cell_area_um2,11060.7
+cfl8,cell_area_um2,11099.7
 cfl8,core_area_um2,35719
 cfl8,die_area_um2,38658.3
 cfl8,excepted_endpoints,8
 cfl8,exceptions,5
-cfl8,hold_slack_ns,0.011914
-cfl8,logic_power_mw,14.602
+cfl8,hold_slack_ns,0.011404
+cfl8,logic_power_mw,14.8118
 cfl8,max_delays_ns,0.6
 cfl8,period_ns,1.176
-cfl8,power_mw,68.1321
-cfl8,setup_slack_ns,0.038149
+cfl8,power_mw,68.3389
+cfl8,setup_slack_ns,0.030942
 cfl8,synth_cells,57529
-cfl8,timed_endpoints,75786
-cfl8,wire_length_um,511406
+cfl8,timed_endpoints,76260
+cfl8,wire_length_um,521685
 cfl_1g,bench_cycles,3023
 cfl_1g,bench_mixed_step_rate_pct,100
 cfl_1g,bench_step_rate_pct,100
