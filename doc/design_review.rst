@@ -5,7 +5,10 @@ The plan was reviewed twice before design work, and a third time when the contex
 time by readers who had only the requirements and the plan and worked concrete cases through it. The change of
 release 1.1 and its ECO plan, and the clock gating of release 1.2, each had one review of the same kind, with
 the requirements, the specifications and the plan of the change. The plan of the eight-context part had one
-review before its work, and its floorplan, clock tree and power grid one more on its first routed layout. The tables keep each finding with its failing case, the fix, and the test or run that covers it. Test names are the testbench runs (``test=NAME``) and the project's scripts.
+review before its work, and its floorplan, clock tree and power grid one more on its first routed layout. The
+spare cells of release 1.5 and their metal-only changes had one review of their plan, together with a finding on
+release 1.4's clock tree. The tables keep each finding with its failing case, the fix, and the test or run that
+covers it. Test names are the testbench runs (``test=NAME``) and the project's scripts.
 
 First review
 ------------
@@ -571,3 +574,69 @@ routing; the SRAM clock pins 329.7 to 340.2 ps against the 380 ps cap; 655 hold 
 stack channels 31% and 37% full; no gcell edge over the adjusted capacity; the divider's clock slew 47.5 ps
 against 60 ps; every chain flushed in the shift simulation, none ending on a synchronizer's first stage.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Findings on the plan of release 1.5's spare cells and metal-only changes, looking for failures in operation, at
+limits and mode changes and against the budgets, and one finding on release 1.4's clock tree. Figures are from
+layout-9 and signoff-21 unless named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Release 1.4 met the bound of 100 hold buffers for skew between free and gated registers at exactly 100,
+       by resizing late gates in the ECO stage. The cause stayed in the tree stage: its estimate put the free
+       registers 47 ps late and the gated branches of the register file and the load registers about 30 ps
+       early against their routed arrivals, so those branches landed 11 to 18 ps late once routed.
+     - medium
+     - The eight-context part's stages estimate every wire from the kit's extraction rules (2.7 ps rms from the
+       routed arrivals on release 1.4's layout, against 17.5 ps), the tree is built to a 15 ps skew limit, the
+       tree stage resizes gates whose branch lies over 5 ps late, and the chains step from one leaf cluster to
+       a cluster of the same branch, or of the same kind, where one of the next four is. The ECO stage's
+       resizing stays as a backstop: 6 gates and 1 buffer on layout-9-6, against 37 gates and 27 buffers on
+       layout-8-3.
+     - ``check_clock_spread``: every group within 4.3 ps of the free registers; ``check_hold_cause``: 62 of 100
+       (layout-9-6); run record layout-9
+   * - K1
+     - 120 to 200 spare flops on the free tree stitched among gated registers, whose branches came out late,
+       would need hold buffers on their scan hops, which the plan forbade at a spare, and leave hold misses in
+       ``shift`` at FF.
+     - medium
+     - Hold repair may buffer the scan nets into and out of a spare; only the spare gates, tie cells and tie
+       nets are don't-touch, and the spare flops are fixed but free. Chain order puts a spare with the flops of
+       its own branch where one of the next four clusters allows.
+     - sign-off ``slack`` in ``shift`` at FF (signoff-21); the shift simulation through every chain, 158 spares
+       among them
+   * - K2
+     - The scan capture simulation matches each chain flop by name to a register of the synthesized netlist,
+       so a spare in a chain fails it, as does a used spare that keeps its ``spare_`` name.
+     - medium
+     - The capture simulation loads the spares and compares each with the value that its tie net gives, and a
+       change's name list matches each used spare to its register.
+     - ``check_scan_capture`` (158 spares compared) and ``check_sim_cases``, which must fail with a cluster's
+       tie cells swapped and with a spare's D tied high; the dry run's capture with its name list
+       (dry-run-1)
+   * - K3
+     - The locked testbench reads ``ID`` as ``0x0CF10101`` and expects ``SLVERR`` at every free offset, so a
+       dry run that raises ``ID`` or adds a register fails its register run, and a raised minor version would
+       read as a new interface.
+     - low
+     - The dry run leaves ``ID`` alone and carries its RTL, testbench and model patches. Its sign-off runs on a
+       scratch copy, where ``lock`` fails on the changed testbench.
+     - dry-run-1
+   * - K4
+     - With every corner spare on ``clk_cfg``, a counter or ``STATUS`` fix finds no ``clk_core`` spare within
+       25 um; release 1.1's ``VERTICES`` change put 34 of its 35 flops on ``clk_core``. One AO22 a cluster
+       makes only one of its two flops a register bit with a load enable.
+     - medium
+     - The corner's clusters sit at half the pitch with one flop on each clock, every cluster has an AO22 for
+       each flop, and the specification says that a change as large as ``VERTICES`` needs a new base.
+     - ``check_spares`` (9 corner clusters, 10.50 um of reach in the corner) and its case, which must fail
+       with the corner moved; dry-run-1, which takes a spare flop on each clock

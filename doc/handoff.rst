@@ -251,12 +251,15 @@ The eight-context part
 The eight-context part (level ``cfl8``, ``signoff/cfl8.toml``) is the same RTL with eight contexts, four stack
 and four ring SRAMs, in a die of 223.020 x 173.340 um, closed at 850 MHz (specification, section The
 eight-context part). It is no drop-in for the six-context part: the integration notes give its outline and, in
-the table Pins of the eight-context part, every pin's position. Its layout is layout-8-3, and the picture
-``doc/layout-cfl8.png`` shows it.
+the table Pins of the eight-context part, every pin's position. Its layout from release 1.5 is layout-9-6, with
+79 clusters of spare cells, and the picture ``doc/layout-cfl8.png`` shows it with the clusters in yellow. The
+integration notes, section Spare cells and metal-only changes, say what a metal-only change can hold.
 
 Its LEF, Liberty views at SS and FF and SDC are committed in ``handoff/cfl8/``, each written as the six-context
 part's are, and ``make PART=cfl8 views`` writes them with the GDS, netlist and SPEF into ``build/cfl8/views``.
-The timing, drop and Vt reports in ``handoff/cfl8/`` come from the release build of ``a392183`` (signoff-20).
+The LEF is release 1.4's byte for byte: the spares lie inside the outline and change no pin or obstruction.
+The Liberty views and the SDC are new, from the new layout. The timing, drop and Vt reports in ``handoff/cfl8/``
+come from the release build of ``ba3f4fb`` (signoff-22).
 
 .. list-table::
    :header-rows: 1
@@ -269,26 +272,26 @@ The timing, drop and Vt reports in ``handoff/cfl8/`` come from the release build
      - 73,539
      - ``88e7801a96a05263229f1e789f558f64aa29ebd179393a2c1d42c7b8b5135d43``
    * - ``handoff/cfl8/cfl_ss.lib``
-     - 1,215,157
-     - ``c39008f2419ae6a6d9cf7135fce5013c4a50661da81b97f3bb8b185648938aef``
+     - 1,226,055
+     - ``0016b99eb7de65c8a0e51b7c8b5a456fface06f61d84769f9db0ef7ff2fba8c5``
    * - ``handoff/cfl8/cfl_ff.lib``
-     - 1,183,933
-     - ``b8a2176a55db6bf22b92d382d8d51ddbe6da916d30473a99dd43c099db2b783d``
+     - 1,187,376
+     - ``1092d191d9025099c023578ffa0c62f5753984ca7b71cc47ae0dacb11d7e1953``
    * - ``handoff/cfl8/cfl.sdc``
-     - 156,602
-     - ``09028137fd103a02450300a994122b9b8213bbd2a59d17ba43c9b2963ced0dca``
+     - 163,224
+     - ``0ae33c277c7b1016602357ade978045ba7c00ee5a62566457583bf9c4aaccc52``
    * - ``build/cfl8/views/cfl.gds``
-     - 134,027,320
-     - ``971dedd0f000d75031f17fc7998737e02a26eeffcd247c481aa0d60e1b9d0ad0``
+     - 136,282,440
+     - ``c4cfd82c5d83d8c93f00bec76bed906dcab6c6c1830d4f7d7ef42f8c78dd445e``
    * - ``build/cfl8/views/cfl.v``
-     - 9,199,523
-     - ``ccd6f2fd187313bba2a42a26f27a32439d91f6876c1f1334c7c7f1980feab223``
+     - 9,249,055
+     - ``c78cec349b3ddcb89aa75ece50613a9af772a25482c882a9c2d89da769721c9f``
    * - ``build/cfl8/views/cfl.spef``
-     - 55,766,781
-     - ``731795f01f26672259dafde2c37d943f8ab476d58c7817612c67f868462de8f8``
+     - 56,302,589
+     - ``3f427cd70644d71e7ff85424c88e3769d5011c6dfca9c32417e3152aec5d9ae8``
 
-``signoff run signoff/cfl8.toml`` in signoff-20 passed 31 checks, with ``frozen``, ``antenna`` and ``levels`` not
-applicable as for the six-context part. Its figures, where they differ from the six-context part's:
+``signoff run signoff/cfl8.toml`` in signoff-22 passed 31 checks, with ``frozen``, ``antenna`` and ``levels`` not
+applicable as for the six-context part. No check flagged a spare cell, so the configuration lists none. Its figures, where they differ from the six-context part's:
 
 .. list-table::
    :header-rows: 1
@@ -298,40 +301,42 @@ applicable as for the six-context part. Its figures, where they differ from the 
      - Result
    * - lock, goals
      - the locked ``cfl8.limits.toml`` equals its copy; die area 38,658.3 um2 within 38,657.3 to 38,659.3 um2;
-       step rate 100% with eight contours in flight; logic power 14.602 mW (at most 17.5); drop 0.544% (at most
+       step rate 100% with eight contours in flight; logic power 14.812 mW (at most 17.5); drop 0.434% (at most
        1.5); 57,529 synthesized cells (at most 100,000)
    * - bench, coverage, mutants
      - 12 of 12 runs; 100% of lines (831) and 282 of 283 branches, the one left out built only at N = 6; 29 of
        30 and 20 of 20 mutants, the survivor the six-context part's
    * - size, equiv, rtl
-     - 57,326 cells, buffers and ties aside; against the RTL 353 of 45,499 compare points over random runs
+     - 57,326 cells, buffers and ties aside; against the RTL 354 of 45,617 compare points over random runs; the
+       spare flops with their tied data and the spare gates with open outputs were taken without an entry
    * - macros, grid, routing
      - eight SRAMs in R0, MX, MY and R180; every supply pin connected; no open, short or rule violation
    * - power, ir
-     - 68.13 mW on the workload at TT, 53.53 mW of it in the SRAMs; static drop 0.505% (3.53 mV) on VDD and
-       0.544% (3.81 mV) on VSS over the 45 M9 pin shapes of each rail (estimates)
+     - 68.34 mW on the workload at TT, 53.53 mW of it in the SRAMs; static drop 0.397% (2.78 mV) on VDD and
+       0.434% (3.04 mV) on VSS over the 45 M9 pin shapes of each rail (estimates)
    * - slack
-     - mode ``func``: setup +38.1 ps at SS, +310.0 at TT, +359.6 at FF; hold +35.1 ps at SS, +19.8 at TT, +11.9
-       at FF; mode ``shift`` +554.1 ps setup at SS
+     - mode ``func``: setup +30.9 ps at SS, +331.0 at TT, +378.8 at FF; hold +31.1 ps at SS, +19.8 at TT, +11.4
+       at FF; mode ``shift`` +554.2 ps setup at SS, hold +11.4 ps at FF, +47.3 ps at ``scan_out[4]`` behind a
+       spare flop
    * - clocks
-     - port registers within 4.8 ps of the mean in mode ``func`` (limit 58.8 ps) and 13.2 ps in ``shift``; clock
-       slew 47.2 ps at the divider's clock pin (limit 60 ps); mean arrival 347.1 ps on ``clk_core`` and 415.5 ps
-       on ``clk_cfg`` at SS
+     - port registers within 7.0 ps of the mean in mode ``func`` (limit 58.8 ps) and 11.7 ps in ``shift``; worst
+       clock slew 30.3 ps at a register pin at TT (limit 60 ps), the divider behind its own buffer; mean arrival
+       343.3 ps on ``clk_core`` and 413.8 ps on ``clk_cfg`` at SS
    * - drc, lvs
-     - no marker beyond a stock block's: 61,404 markers in 13 stock rules in the run's 83 of 414 windows; LVS
-       clean
+     - no marker beyond a stock block's: 66,485 markers in 15 stock rules in the run's 83 of 414
+       windows; LVS clean
    * - faults
      - 11 of 11: the six-context part's faults but R2, which needs a missing slot, and
        ``stack_half_stops_at_six``, caught by the workload run
    * - record
-     - every figure within 2% of the part's rows in ``runs/signoff.csv``, which signoff-19 wrote on the same
+     - every figure within 2% of the part's rows in ``runs/signoff.csv``, which signoff-21 wrote on the same
        layout
 
 The drc check draws 83 of the eight-context die's 414 windows a run (23 columns by 18 rows, named as for the
-six-context part). After signoff-20, four more draws read the same GDS, the seeds 2, 3, 5 and 7, each with its own
+six-context part). On release 1.5's GDS, the default draw and the seeds 2, 3, 5 and 7 each ran with its own
 ``--out`` (``signoff run signoff/cfl8.toml --only drc --seed S``). Every run passed with no marker outside the
-stock rules, and together the five read 219 of the 414 windows. The other 195, 58 of them along the die's edges
-and most of the rest over the SRAMs, are not checked. The markers of the five runs, each counted once by
+stock rules, and together the five read 220 of the 414 windows. The other 194, most of them along the die's
+edges and over the SRAMs, are not checked. The markers of the five runs, each counted once by
 ``scripts/drc_union.py``:
 
 .. list-table::
@@ -340,29 +345,29 @@ and most of the rest over the SRAMs, are not checked. The markers of the five ru
    * - Rule
      - Markers
    * - V5.M6.AUX.2
-     - 37,531
+     - 41,745
    * - M8.W.2
-     - 27,721
+     - 27,982
    * - V7.M8.AUX.2
-     - 27,588
+     - 27,832
    * - V2.M3.AUX.2
-     - 26,588
+     - 26,888
    * - M1.S.2
-     - 13,026
+     - 13,051
    * - LIG.S.4-5
-     - 12,963
+     - 12,972
    * - M4.S.5
-     - 4,482
+     - 5,575
    * - M5.S.5
-     - 1,190
+     - 1,596
    * - LIG.LISD.S.7
-     - 586
+     - 974
    * - V0.S.1
-     - 186
+     - 285
    * - M4.S.3
-     - 78
+     - 85
    * - M4.S.4
-     - 38
+     - 31
    * - GATE.S.1
      - 22
    * - M8.S.8
@@ -370,27 +375,28 @@ and most of the rest over the SRAMs, are not checked. The markers of the five ru
    * - M9.S.8
      - 2
 
-Windows never read: c0r0 c3r0 c5r0 c6r0 c7r0 c8r0 c9r0 c10r0 c11r0 c12r0 c13r0 c14r0 c15r0 c17r0 c18r0 c19r0
-c20r0 c21r0 c22r0 c0r1 c3r1 c4r1 c5r1 c6r1 c7r1 c8r1 c9r1 c10r1 c11r1 c13r1 c15r1 c16r1 c17r1 c18r1 c19r1 c20r1
-c21r1 c22r1 c0r2 c1r2 c3r2 c4r2 c5r2 c6r2 c11r2 c12r2 c13r2 c15r2 c16r2 c18r2 c20r2 c21r2 c22r2 c0r3 c1r3 c5r3
-c6r3 c11r3 c12r3 c13r3 c14r3 c16r3 c19r3 c20r3 c21r3 c22r3 c0r4 c4r4 c5r4 c6r4 c10r4 c11r4 c12r4 c13r4 c14r4
-c16r4 c19r4 c20r4 c21r4 c22r4 c1r5 c11r5 c16r5 c22r5 c5r6 c14r6 c16r6 c22r6 c5r7 c22r7 c14r8 c12r9 c18r9 c22r9
-c12r10 c17r10 c22r10 c1r11 c2r11 c12r11 c22r11 c3r12 c4r12 c5r12 c11r12 c4r13 c5r13 c6r13 c7r13 c11r13 c12r13
-c13r13 c14r13 c15r13 c16r13 c19r13 c20r13 c4r14 c5r14 c6r14 c9r14 c11r14 c12r14 c13r14 c14r14 c15r14 c16r14
-c17r14 c19r14 c20r14 c21r14 c22r14 c0r15 c1r15 c4r15 c5r15 c6r15 c7r15 c8r15 c9r15 c10r15 c11r15 c12r15 c13r15
-c14r15 c15r15 c16r15 c17r15 c19r15 c20r15 c21r15 c22r15 c0r16 c1r16 c2r16 c3r16 c4r16 c5r16 c6r16 c7r16 c8r16
-c9r16 c10r16 c11r16 c12r16 c13r16 c14r16 c15r16 c16r16 c17r16 c18r16 c19r16 c20r16 c21r16 c22r16 c0r17 c1r17
-c2r17 c3r17 c4r17 c6r17 c7r17 c8r17 c9r17 c10r17 c11r17 c12r17 c13r17 c14r17 c15r17 c16r17 c18r17 c19r17 c20r17
-c22r17.
+Windows never read: c0r0 c3r0 c5r0 c6r0 c7r0 c8r0 c9r0 c10r0 c11r0 c12r0 c13r0 c14r0 c15r0 c17r0 c18r0 c20r0 c21r0
+c22r0 c0r1 c4r1 c5r1 c6r1 c7r1 c9r1 c10r1 c11r1 c13r1 c15r1 c16r1 c17r1 c18r1 c19r1 c20r1 c21r1 c22r1 c0r2 c1r2
+c3r2 c4r2 c5r2 c6r2 c11r2 c12r2 c13r2 c15r2 c16r2 c20r2 c21r2 c22r2 c0r3 c1r3 c5r3 c6r3 c7r3 c10r3 c11r3 c12r3
+c13r3 c14r3 c16r3 c19r3 c20r3 c21r3 c22r3 c0r4 c4r4 c5r4 c6r4 c10r4 c11r4 c12r4 c13r4 c14r4 c16r4 c19r4 c20r4 c21r4
+c22r4 c1r5 c6r5 c11r5 c16r5 c22r5 c5r6 c14r6 c22r6 c5r7 c22r7 c13r8 c14r8 c12r9 c22r9 c12r10 c22r10 c1r11 c2r11
+c12r11 c22r11 c3r12 c4r12 c5r12 c11r12 c15r12 c4r13 c5r13 c6r13 c7r13 c11r13 c12r13 c13r13 c14r13 c15r13 c16r13
+c19r13 c20r13 c0r14 c4r14 c5r14 c6r14 c9r14 c10r14 c11r14 c12r14 c13r14 c14r14 c15r14 c16r14 c17r14 c19r14 c20r14
+c21r14 c22r14 c0r15 c1r15 c4r15 c5r15 c6r15 c7r15 c9r15 c10r15 c11r15 c12r15 c13r15 c14r15 c15r15 c16r15 c17r15
+c19r15 c20r15 c21r15 c22r15 c0r16 c1r16 c2r16 c3r16 c4r16 c5r16 c6r16 c7r16 c8r16 c9r16 c10r16 c11r16 c12r16 c13r16
+c14r16 c15r16 c16r16 c17r16 c18r16 c19r16 c20r16 c21r16 c22r16 c0r17 c1r17 c2r17 c3r17 c4r17 c6r17 c7r17 c8r17
+c9r17 c10r17 c11r17 c12r17 c13r17 c14r17 c15r17 c16r17 c18r17 c19r17 c20r17 c22r17.
 
-The project's 16 checks of the part in signoff-20 passed: floorplan, utilization (53.99% at the floorplan),
-register file distance 36.9 um, SLVT 6.8%, insertion delay, scan shift of all eight chains and capture of nine
-patterns, reset state, the drop-in check of the views at SS and FF and its cases, pin order against the
-six-context part's LEF and its case, the clock spread (every group of gated registers within -2.6 to +4.9 ps of
-the free registers, the SRAMs 6.9 ps early) and the
-hold cause (100 buffers for skew between free and gated registers, at the bound), each case failing as it
-must. The least output hold at FF in the drop-in check is 28.3 ps on ``s_axi_rvalid``, with the neighbours
-clocked at 209.4 and 251.3 ps, where the part's own clock path scales the SS figures.
+The project's 18 checks of the part in signoff-22 passed: floorplan, utilization (53.99% at the floorplan, the
+spares 0.37% beside), register file distance 37.0 um, SLVT 8.8%, the spare check (1,027 cells in 79 clusters,
+1.22% of the cell area, every site within 21.52 um of a cluster, the corner's flops on both clocks), insertion
+delay, scan shift of all eight chains with their 158 spare flops and capture of nine patterns with each spare
+compared with its tie, reset state, the drop-in check of the views at SS and FF and its cases, pin order against
+the six-context part's LEF and its case, the clock spread (every group of gated registers within -4.3 to +2.7 ps
+of the free registers, the SRAMs 3.2 ps early) and the hold cause (62 buffers for skew between free and gated
+registers, against 100), each case failing as it must. The least output hold at FF in the drop-in check is
+23.9 ps on ``s_axi_rdata[26]``, with the neighbours clocked at 203.2 and 243.9 ps, where the part's own clock
+path scales the SS figures.
 
 
 Chip top

@@ -152,6 +152,28 @@ with these differences:
   neighbours at about 209 ps and 251 ps, where the part's own clock path scales the SS figures.
 - Views in ``handoff/cfl8/``: ``cfl.lef``, ``cfl_ss.lib``, ``cfl_ff.lib`` and ``cfl.sdc``. GDS, netlist and SPEF
   are written by ``make PART=cfl8 views`` into ``build/cfl8/views``.
-- Test: the same eight chains, with about 2,077 flops on each of chains 0 to 6 and 131 on chain 7, so a load
-  takes 2,078 shift cycles where the six-context part takes 1,787.
+- Test: the same eight chains, with 2,098 or 2,099 flops on each of chains 0 to 6 and 140 on chain 7, spare
+  flops included, so a load takes 2,099 shift cycles where the six-context part takes 1,787.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.5 the eight-context part carries spare cells, so that a fault found after the masks are made
+can be mended in the metal layers alone, on the same base. The six-context part has none: a fix there needs a
+new layout.
+
+- 79 clusters of 13 cells on a grid of about 20 um, 1,027 cells and 133.6 um2 in all: two INVx1, a BUFx2, a
+  NAND2x1, a NOR2x1, an OAI21x1, an XOR2x2, two SDFHx1 scan flops, an AO22x1 for each flop, and a tie-low and a
+  tie-high cell. Their instance names start with ``spare_``.
+- No standard-cell site lies more than 25 um in x plus y from a cluster. Around a typical spot, three clusters lie
+  within that reach, so a change there can take about 6 flops and 20 gates. The register slave's corner has
+  clusters at half the pitch, 7 or 8 of them within reach of the slave, each with a flop on ``clk_cfg`` and one
+  on ``clk_core``, so a change of a few register bits fits there.
+- Spare flops are clocked by the free tree and sit in the scan chains with their data tied low, so a used spare
+  keeps full scan. The tester's patterns expect a 1 on each spare's output after capture, and a change ships a
+  list of the spares that it used with their registers.
+- A change as large as release 1.1's ``VERTICES`` register (35 flops, 174 gates) does not fit and needs a new
+  base.
+- A metal-only change keeps the LEF, the outline, the pins and every base layer, so the chip's floorplan and
+  base masks stay. Only the metal and via masks of the changed nets change, and the timing views and the netlist
+  are issued again with it.

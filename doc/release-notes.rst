@@ -1,6 +1,83 @@
 Beetleweed-CFL release notes
 ============================
 
+Release 1.5
+-----------
+
+Release 1.5 lays the eight-context part out again with spare cells: 79 clusters of 13 cells on a grid of about
+20 um, 1,027 cells and 133.6 um2, fixed before global placement, with no standard-cell site more than 21.52 um
+from a cluster in x plus y (specification, section Spare cells). A fault found after the masks are made can then
+be mended by a metal-only change on the same base, and one dry run proved that (dry-run-1). The part's RTL,
+testbench, model, outline, pins and LEF are release 1.4's, and every target of release 1.4 holds. The
+six-context part stays as release 1.3 released it, without spares, and its netlist, views, GDS and SPEF
+rebuild byte for byte. ``ID`` reads ``0x0CF10101`` in both parts.
+
+Release 1.4 met its bound on hold buffers for skew between free and gated registers at exactly 100, by
+resizing late gates after routing. The cause was the tree stage's estimate, which put the gated branches about
+30 ps early against their routed arrivals. The eight-context part's stages now estimate every wire from the
+kit's extraction rules, its tree has a skew limit of 15 ps, and its chains keep to their clock branch, so the
+first routed layout of release 1.5 had every gated group within 4.3 ps of the free registers and 62 such
+buffers (layout-9).
+
+Release 1.5 is commit ``ba3f4fb``. ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of it, beside
+the locked files, gave SIGNOFF PASS for ``cfl_1g``, ``cfl`` and ``cfl8`` with the release bars and nothing open,
+31 checks each, and every project check of both parts passing (0 of 21 and 0 of 19 steps failed), in 86 minutes
+(signoff-22). The commits after it add the hand-off reports of the eight-context part, the run records and the
+documents.
+
+The eight-context part has setup +30.9 ps at SS and hold +11.4 ps at FF, logic power 14.81 mW on the workload
+against the bound of 17.5 mW, and a static drop of 0.434%. Power and drop are estimates.
+
+Views
+~~~~~
+
+The six-context part's views in ``handoff/`` and its build results are release 1.3's, with the sums given there.
+The eight-context part's views:
+
+- ``handoff/cfl8/cfl.lef``: 73,539 bytes, ``88e7801a96a05263229f1e789f558f64aa29ebd179393a2c1d42c7b8b5135d43``,
+  release 1.4's byte for byte
+- ``handoff/cfl8/cfl_ss.lib``: 1,226,055 bytes, ``0016b99eb7de65c8a0e51b7c8b5a456fface06f61d84769f9db0ef7ff2fba8c5``
+- ``handoff/cfl8/cfl_ff.lib``: 1,187,376 bytes, ``1092d191d9025099c023578ffa0c62f5753984ca7b71cc47ae0dacb11d7e1953``
+- ``handoff/cfl8/cfl.sdc``: 163,224 bytes, ``0ae33c277c7b1016602357ade978045ba7c00ee5a62566457583bf9c4aaccc52``
+- ``build/cfl8/views/cfl.gds``: 136,282,440 bytes, ``c4cfd82c5d83d8c93f00bec76bed906dcab6c6c1830d4f7d7ef42f8c78dd445e``
+- ``build/cfl8/views/cfl.v``: 9,249,055 bytes, ``c78cec349b3ddcb89aa75ece50613a9af772a25482c882a9c2d89da769721c9f``
+- ``build/cfl8/views/cfl.spef``: 56,302,589 bytes, ``3f427cd70644d71e7ff85424c88e3769d5011c6dfca9c32417e3152aec5d9ae8``
+
+What changed
+~~~~~~~~~~~~
+
+- A spare stage after the scan swap places and fixes the clusters where the part's file sets ``SPARE_PITCH``,
+  with the register slave's corner (``SPARE_CORNER``) at half the pitch and one flop on each clock there.
+- ``make check_spares`` measures the spares on a placed or routed layout, in CI and in sign-off, and
+  ``check_spares_case`` must fail. The floorplan check counts fixed spare cells in the register file region apart,
+  and the utilization check reports the spares beside the design's cells.
+- The scan shift simulation flushes the spare flops, and the capture simulation compares each with its tie, or,
+  with a change's name list (``SPARE_CHANGE_MAP``), with its register. ``check_sim_cases`` adds two cases.
+- The eight-context part's stages take their wire estimates from ``WIRE_ESTIMATE_HOOK``, its tree has a 15 ps
+  skew limit (``CTS_MAX_SKEW``, now set in each part's file), the tree stage resizes late gates as the ECO stage
+  already did, the divider flop takes its clock through a buffer of its own (``DIVIDER_CLOCK_BUFFER``), and each
+  chain takes its next leaf cluster from the next four by clock branch (``SCAN_ORDER_WINDOW``). The six-context
+  part's file leaves each of these empty or as it was.
+- ``make PART=cfl8 metal_change CHANGE=NAME`` applies the patches in ``eco/NAME`` to a scratch copy, synthesizes
+  the changed RTL there and runs the metal-only stage (``flow/metal_change.tcl``) on the part's routed database;
+  ``metal_change_checks``, ``change_case`` and ``metal_change_signoff`` check and sign it off in the copy. The dry
+  run is ``eco/dry_run``.
+- The locked limits of the eight-context part hold its outline as a goal, so its configuration no longer does.
+- The layout picture marks the spare clusters.
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of release 1.4 hold, with these changes for the eight-context part:
+
+- The hold-cause bound is met with margin, 62 of 100; nearly equal layouts gave 195 and 240 before the chain
+  order by branch (layout-9), so a later layout can move it.
+- A metal-only change is bounded by the spares within reach: about 6 flops and 20 gates around a typical spot,
+  7 flops on each clock in the register slave's corner. Release 1.1's ``VERTICES`` change would need a new base.
+- The dry run's sign-off fails ``lock`` in its copy, as it must, because its testbench carries the change.
+- The drc check reads 83 of the die's 414 windows a run; five draws on release 1.5's GDS read 220 of them, and
+  the other 194 are not checked (hand-off notes).
+
 Release 1.4
 -----------
 

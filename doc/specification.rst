@@ -314,8 +314,22 @@ The neighbours are balanced to a mean register arrival at SS of 350 ps on ``clk_
 mean, and no sink, SRAM clock pins included, more than 30 ps above the figure. After the tree is built, delay
 buffers at each root move the mean into the middle of that band, ``clk_core`` first, because ``clk_cfg``'s
 arrival includes the way to the divider flop. The constraints are then read again, so that the port budgets
-count from the built tree's mean, and setup and hold are repaired at SS and FF together. Clock wires are
-estimated on M5 and routed on M4 to M7.
+count from the built tree's mean, and setup and hold are repaired at SS and FF together. Clock wires are routed
+on M4 to M7. The six-context part's tree estimates them on M5. The eight-context part's estimates every wire from
+the kit's extraction rules from release 1.5 on, because on M5 the tree came out with its gated branches 11 to
+18 ps after the free registers once routed (layout-8-1). The estimate on M5 put the long free trunks 47 ps late
+and the gated branches of the register file and the load registers about 30 ps early, while the rules' estimate
+follows the routed arrivals within 2.7 ps rms on the same layout. Its tree is built to a skew limit of 15 ps in
+place of 30, which narrowed the free registers' arrivals from 20 to 13 ps. The tree stage then resizes each clock
+gate whose branch lies more than 5 ps after the free registers, and the ECO stage repeats that on extracted wires
+as a backstop. The divider flop takes its clock through a buffer of its own, because on the root net its clock
+pin's slew was 63.6 ps at TT, over the 60 ps limit.
+
+A scan step between two leaf clusters runs from the earliest flop of one to the latest of the next, and needs
+hold buffers where it crosses between a gated branch and the free tree. In the eight-context part each chain
+therefore takes its next cluster from the next four along its way: one on the same branch where there is one,
+else one on a branch of the same kind, gated or free, and of those the one clocked least late. That took the hold
+buffers that stand for skew between free and gated registers from 97 to 62 (layout-9).
 
 Clock gates by enable
 ~~~~~~~~~~~~~~~~~~~~~
@@ -646,4 +660,88 @@ any flop beyond 36 um onto the line to its port A register, which holds the 40 u
   register port stays under its slave.
 - Power grid: the six-context part's grid, M9 straps every 5 um a net, over the larger core. The eight SRAMs take
   6 mW each, 48 mW against 36.
-- Scan: eight chains, 2,076 to 2,078 flops on each of chains 0 to 6 and 131 on chain 7.
+- Scan: eight chains, 2,098 or 2,099 flops on each of chains 0 to 6 and 140 on chain 7, with the 158 spare
+  flops of release 1.5 (2,076 to 2,078 and 131 in release 1.4).
+
+Spare cells
+-----------
+
+The eight-context part carries spare cells from release 1.5, so that a fault found after the masks are made can
+be mended by a change of the metal layers alone. The six-context part has none. The spares are plain library
+cells, in clusters on a grid over the standard-cell area, placed and fixed at the floorplan before global
+placement, so that every later stage works round them. Their instance names start with ``spare_``.
+
+A cluster holds what a register or control fix needs most, in the sizes that the design itself uses most and in
+its own threshold voltage, LVT (synth-8 netlist: 9,968 INVx1, 903 NAND2x1, 564 NOR2x1, 818 OAI21x1, 987 XOR2x2,
+215 AO22x1 and 14,585 SDFHx1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a cluster
+     - Count
+     - Width (um)
+   * - INVx1
+     - 2
+     - 0.324
+   * - BUFx2
+     - 1
+     - 0.270
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - 0.648
+   * - OAI21x1
+     - 1
+     - 0.432
+   * - XOR2x2
+     - 1
+     - 0.594
+   * - SDFHx1, the chains' scan flop
+     - 2
+     - 2.700
+   * - AO22x1, one for each flop, so that it can become a register bit with a load enable
+     - 2
+     - 0.972
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - 0.324
+   * - cluster, in one row
+     - 13
+     - 6.264 (1.69 um2)
+
+Every spare input is tied in its own cluster. The tie-low cell drives 12 inputs (the flops' data, the
+inverters, the buffer, NOR2, OAI21 and XOR2) and the tie-high cell 10 (NAND2 and both AO22), well inside the
+fanout limit. Gate outputs stay open. The gates, the tie cells and the tie nets are don't-touch, so that no
+repair sizes, buffers or removes them.
+
+The clusters stand on a grid of about 20 um, offset by half a step from the core's edges. On a square grid of
+pitch p the site farthest from every cluster lies p away in x plus y, so 20 um leaves room below the limit of
+25 um for the clusters that the rows and taps push aside. Grid points over an SRAM or its halo are dropped, and
+the sites that this leaves far from a cluster, mostly along the SRAMs' edges, get clusters of their own until
+none lies more than 22 um from one. The register slave's corner, west of the south-west stack SRAM (3.78 to
+37.78 um by 3.78 to 33.78 um of the die), has clusters at half the pitch.
+
+- Count: 79 clusters, 9 in the corner, 62 on the grid and 8 for reach, so 1,027 cells and 133.6 um2. That is
+  1.29% of the placed cell area (10,384.2 um2) and 1.22% of the routed one (10,966.1 um2), within the plan's 1%
+  to 2%.
+- Reach: no site lies more than 21.52 um in x plus y from a cluster that holds every spare function, inside the
+  register file region and the port bands included, and none in the corner more than 10.50 um from a corner
+  cluster (spare check on place-9).
+- Utilization at the floorplan: 53.88% of the core for the design's cells with taps and macros, as before, and
+  54.26% with the spares beside them.
+
+Both spare flops of a cluster are clocked by ``clk_core`` on the free, ungated tree, except in the register
+slave's corner, where each cluster has one flop on ``clk_cfg`` and one on ``clk_core``, because the slave runs on
+``clk_cfg`` while its counters count on ``clk_core``. The tree balances the spare flops like any other sink. They
+sit in the scan chains with their data tied low, so a change that uses one keeps full scan and needs no clock
+change. The chains are stitched by location and ordered by leaf after the tree, so a spare lies next to flops of
+its own clock branch where it can, and hold repair may buffer the scan nets into and out of a spare. The spare
+flops are not don't-touch, because the chains are stitched through them. They are fixed, so no stage moves them,
+and the spare check fails on any spare that a repair resized or removed.
+
+A metal-only change takes free spares within reach of the logic that it changes. Around a typical site there are
+3 clusters within 25 um (2 at the tenth percentile, 1 at the least), so 6 flops, 6 AO22s, 6 inverters and 3 of
+each two-input gate. Around the register slave there are 7 or 8 clusters within 25 um, so 7 flops on each clock
+with their AO22s and about 50 gates. A register change of a few bits fits there. Release 1.1's ``VERTICES``
+change (35 flops and 174 gates, 34 of the flops on ``clk_core``) is larger than the corner holds, and needs a
+new base.

@@ -561,3 +561,78 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0 beyond stock
      - 16,697; 20,094 (cells and SRAMs)
      - signoff-20
+   * - place-9
+     - ``ba3f4fb``
+     - eight-context part with 79 spare clusters to detailed placement
+     - +17.7
+     - 0
+     - +3.0
+     - 
+     - 
+     - 19,543 (design, SRAMs and spares, as placed by the flow)
+     - place-9
+   * - layout-9-1
+     - ``ba3f4fb`` without the divider buffer, tree limit and chain order
+     - spares and estimates from the extraction rules, to GDS; whole sign-off fails ``clocks`` (divider slew
+       63.6 ps) and ``rebuilt``; hold cause fails (195)
+     - +37.6 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 0 edges
+     - 0 beyond stock
+     - 20,131 (cells and SRAMs)
+     - layout-9
+   * - layout-9-2 to layout-9-5
+     - scratch copies
+     - trials from place-9 to GDS, judged on the sign-off's parasitics: divider buffer, tree limit 15 ps, chain
+       orders; hold cause 240, 124, 162, 97
+     - +16.4 to +10.1 (flow)
+     - 0
+     - 
+     - 0 edges
+     - 
+     - 
+     - layout-9
+   * - layout-9-6
+     - ``ba3f4fb``
+     - the released layout; whole sign-off fails ``rebuilt`` (views not yet committed) and ``record`` (wire
+       length 2% over release 1.4's row); every project check passes, hold cause 62
+     - +30.9 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0 edges
+     - 0 beyond stock
+     - 20,133 (cells and SRAMs)
+     - layout-9
+   * - signoff-21
+     - ``ba3f4fb``
+     - layout-9-6: whole sign-off with ``--record``, SIGNOFF PASS
+     - +30.9 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0 edges
+     - 0 beyond stock
+     - 20,133 (cells and SRAMs)
+     - layout-9
+   * - signoff-22
+     - ``ba3f4fb``, clean checkout
+     - make signoff with ``--release``: both parts, flow, views, ``cfl_1g``, ``cfl`` and ``cfl8`` sign-off, own
+       checks; release 1.5
+     - +37.1 (1 GHz), +213.1 (850 MHz), +30.9 (eight-context), sign-off, SS
+     - 0
+     - +12.6, +11.4 (eight-context), sign-off, FF
+     - 0 edges
+     - 0 beyond stock
+     - 16,697; 20,133 (cells and SRAMs)
+     - signoff-22
+   * - dry-run-1
+     - ``ba3f4fb`` and the patches in ``eco/dry_run``, scratch copy
+     - metal-only change on layout-9-6: 10 spares, 22 nets routed again; whole sign-off of its own
+       configuration fails ``lock`` as planned
+     - +30.9 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 20,133 (cells and SRAMs)
+     - dry-run-1

@@ -33,6 +33,23 @@ cfl8,setup_slack_ns,0.030942
 cfl8,synth_cells,57529
 cfl8,timed_endpoints,76260
 cfl8,wire_length_um,521685
+cfl8_dry_run,bench_cycles,4022
+cfl8_dry_run,bench_mixed_step_rate_pct,100
+cfl8_dry_run,bench_step_rate_pct,100
+cfl8_dry_run,cell_area_um2,11099.7
+cfl8_dry_run,core_area_um2,35719
+cfl8_dry_run,die_area_um2,38658.3
+cfl8_dry_run,excepted_endpoints,8
+cfl8_dry_run,exceptions,5
+cfl8_dry_run,hold_slack_ns,0.011404
+cfl8_dry_run,logic_power_mw,14.8123
+cfl8_dry_run,max_delays_ns,0.6
+cfl8_dry_run,period_ns,1.176
+cfl8_dry_run,power_mw,68.3394
+cfl8_dry_run,setup_slack_ns,0.030942
+cfl8_dry_run,synth_cells,57656
+cfl8_dry_run,timed_endpoints,76264
+cfl8_dry_run,wire_length_um,521745
 cfl_1g,bench_cycles,3023
 cfl_1g,bench_mixed_step_rate_pct,100
 cfl_1g,bench_step_rate_pct,100
