@@ -240,15 +240,15 @@ bit is set, except where the table says that any write acts. A read of an addres
    * - 0x00
      - ``ID``
      - RO
-     - ``0x0CF10101``
-     - block code ``0x0CF1`` in [31:16], major version 1 in [15:8] and minor version 1 in [7:0]; writes are
+     - ``0x0CF10102``
+     - block code ``0x0CF1`` in [31:16], major version 1 in [15:8] and minor version 2 in [7:0]; writes are
        ignored
    * - 0x04
      - ``STATUS``
      - RO, W1C
      - 0
-     - [7:0] context busy (live), [8] stack overflow, [9] closure error, [10] record for a missing slot, each
-       flag sticky and cleared by writing 1 to it
+     - [7:0] context busy (live), [8] stack overflow, [9] closure error, [10] record for a missing slot,
+       [11] loop removed, each flag sticky and cleared by writing 1 to it with byte 1 strobed
    * - 0x08
      - ``TOLERANCE``
      - RW
@@ -301,6 +301,10 @@ leave out the vertices taken between E - 3 and C - 2, so it then compares differ
 After a core reset, which also resets the rasterizer, it clears ``VERTICES`` before traffic starts again. Release
 1.0 has no ``VERTICES``: its ``ID`` reads ``0x0CF10100``, and offset 0x20 answers ``SLVERR`` there.
 
+``STATUS[11]`` is set by every loop that repair removes, the same events that ``LOOPS`` counts, so software that
+only needs to know whether a stripe had a loop polls one bit and does not clear the counter. Like the other
+flags it is cleared by ``rst_cfg_n`` and kept through ``rst_core_n``.
+
 Requests that meet
 ------------------
 
@@ -323,8 +327,9 @@ The table gives the outcome wherever two requests can meet on one address or res
      - the read returns the count of the vertices taken up to edge E - 3; those taken later show in the next read
    * - a read and a write of ``VERTICES`` accepted in the same ``clk_cfg`` cycle
      - the read returns the count from before the clear
-   * - a ``STATUS`` write of 1 to a flag in the cycle of a new event of that flag
-     - the flag stays set
+   * - a ``STATUS`` write of 1 to a flag (bits 8 to 11) whose clear reaches the ``clk_core`` domain at the edge
+       at which a new event of that flag sets it
+     - the set wins and the flag stays set, so the event is never lost; this holds for all four flags
    * - a ``clk_cfg`` strobe (a register write or clear) seen by the ``clk_core`` domain
      - it is high for two ``clk_core`` cycles and acts exactly once
    * - a ``TOLERANCE`` or ``DEPTH_LIMIT`` write while segments are in flight
@@ -355,3 +360,24 @@ The table gives the outcome wherever two requests can meet on one address or res
      - as in section Resets; segments in flight keep the tolerance and depth limit they loaded; ``VERTICES`` holds
        0 at every edge at which the synchronized reset is high, though vertices go on leaving, and counts at the
        first edge after it ends the vertex taken at the edge before
+
+Revision history
+----------------
+
+``ID[7:0]`` is the interface revision. It moves whenever the register map changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - Releases
+     - Change
+   * - ``0x0CF10100``
+     - 1.0
+     - first register map
+   * - ``0x0CF10101``
+     - 1.1 to 1.5
+     - ``VERTICES`` at offset 0x20
+   * - ``0x0CF10102``
+     - 1.6
+     - ``STATUS[11]``, a sticky flag of removed loops

@@ -124,6 +124,7 @@ package cfl_model;
     bit contour_open[CONTEXTS];
 
     int unsigned loops;
+    bit loop_flag;                                   // STATUS[11], sticky
     int unsigned closure_errors;
     int unsigned stack_errors;
     int unsigned slot_errors;
@@ -148,6 +149,11 @@ package cfl_model;
         window[slot].delete();
         contour_open[slot] = 0;
       end
+    endfunction
+
+    // on a cfg reset or a write of 1 to STATUS[11]
+    function void clear_loop_flag();
+      loop_flag = 0;
     endfunction
 
     function void clear_counts();
@@ -192,6 +198,7 @@ package cfl_model;
         void'(window[slot].pop_back());
         window[slot].push_back(v);
         loops++;
+        loop_flag = 1;
       end
       else begin
         if (size == 3)

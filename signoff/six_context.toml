@@ -85,7 +85,12 @@ fails = "bench:run/test=registers"
 patch = "tests/faults/vertices_clear_drops_transfer.patch"
 fails = "bench:run/test=registers"
 
-# E12: ID still reads version 1.0
+# M5: ID still reads 0x0CF10101, the interface revision before the loop flag
 [[fault]]
-patch = "tests/faults/old_id.patch"
+patch = "tests/faults/id_left_at_0101.patch"
+fails = "bench:run/test=registers"
+
+# The loop flag ignores its clear
+[[fault]]
+patch = "tests/faults/loop_flag_ignores_clear.patch"
 fails = "bench:run/test=registers"
