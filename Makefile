@@ -18,6 +18,7 @@ FUNC_SDC = constraints/cfl_func.sdc
 include tools/tools.mk
 include flow/flow.mk
 include scripts/sim_checks.mk
+include scripts/flag_edge.mk
 include scripts/handoff.mk
 include scripts/dropin.mk
 include scripts/spares.mk
@@ -71,7 +72,7 @@ SIGNOFF_FLAGS =
 # eight-context part's pins keep the six-context part's edges, layers and order.
 OWN_CHECKS_cfl = check_layout check_utilization final_checks check_insertion_delay check_scan_shift check_scan_capture \
   check_reset_state check_sim_cases check_dropin check_lef check_vertices_wrap check_lockstep \
-  check_lockstep_case check_skid_full check_skid_full_case check_clock_spread check_clock_spread_case check_hold_cause \
+  check_lockstep_case check_lockstep_enable_case check_skid_full check_skid_full_case check_clock_spread check_clock_spread_case check_hold_cause \
   check_hold_cause_case
 OWN_CHECKS_cfl8 = check_layout check_utilization final_checks check_insertion_delay check_scan_shift check_scan_capture \
   check_reset_state check_sim_cases check_dropin check_dropin_cases check_pin_order check_pin_order_case \
@@ -148,7 +149,7 @@ ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))).function
 
-ci_tests: check_vertices_wrap check_vertices_wrap_case
+ci_tests: check_vertices_wrap check_vertices_wrap_case check_flag_edge check_flag_edge_case
 
 ci_flow: $(RESULTS_DIR)/placed.def flow_check
 

@@ -303,7 +303,9 @@ After a core reset, which also resets the rasterizer, it clears ``VERTICES`` bef
 
 ``STATUS[11]`` is set by every loop that repair removes, the same events that ``LOOPS`` counts, so software that
 only needs to know whether a stripe had a loop polls one bit and does not clear the counter. Like the other
-flags it is cleared by ``rst_cfg_n`` and kept through ``rst_core_n``.
+flags it is cleared by ``rst_cfg_n`` and kept through ``rst_core_n``. A write of 1 to a flag clears it at edge C,
+the first ``clk_core`` edge after the one at which ``s_axi_bvalid`` rises, as a write clears ``VERTICES``. An
+event at edge C sets the flag again, so it stays set, and an event up to edge C - 1 is cleared.
 
 Requests that meet
 ------------------

@@ -142,52 +142,75 @@ check_vertices_wrap_case:
 
 .PHONY: check_vertices_wrap check_vertices_wrap_case
 
-# LOCKSTEP WITH RELEASE 1.1
-# Every run of the testbench goes once on release 1.1's RTL and once on the design's, with a trace of every port
-# of the top at every clk_core edge, and the two traces of each run must be equal line by line. The testbench
-# reacts to the ports alone, so equal outputs keep its stimulus equal as well. Release 1.1's RTL is taken from
-# the commit that folded the vertex count into rtl/, because every earlier commit holds release 1.0's RTL.
-LOCKSTEP_DIR = build/lockstep
-LOCKSTEP_REFERENCE = f0b5efd
+# LOCKSTEP WITH RELEASE 1.5
+# Every run of the testbench goes on the design's RTL with a trace of every port of the top at every clk_core
+# edge. Release 1.5's RTL then runs without a testbench. A replay top drives its inputs from the run's trace, one
+# cycle at a time, and the same trace module records its ports. The locked testbench expects ID 0x0CF10102 and
+# STATUS[11], so on release 1.5 it would fail several runs and stop after 12 errors, cutting its trace short. Every
+# output is compared at every edge, except STATUS[11] and ID[1:0] while the data of a read of that offset is on
+# s_axi_rdata.
+LOCKSTEP_DIR = build/lockstep/$(PART)
+LOCKSTEP_RELEASE = ba3f4fbbd53f9893d3aca86f8fe9d46a1219c47d
 LOCKSTEP_TRACE = tests/lockstep_trace.sv
+LOCKSTEP_REPLAY = tests/lockstep_replay.sv
+LOCKSTEP_JOBS = 4
+LOCKSTEP_SECONDS = 900
+
+# Release 1.1's commit, which the skid test below runs
+LOCKSTEP_REFERENCE = f0b5efd
+
+# Replays run four at a time, so each gets one simulator thread.
+check_lockstep check_lockstep_case check_lockstep_enable_case: NETLIST_SIM_THREADS = 1
+
+# $(call lockstep_replays,FOLDER): the replay of every run on release 1.5, each in its own folder.
+lockstep_replay_folder = $(1)/release-1.5/runs/{}
+lockstep_replays = xargs -P $(LOCKSTEP_JOBS) -I {} sh -c 'timeout $(LOCKSTEP_SECONDS) \
+    $(call netlist_sim,$(lockstep_replay_folder),$(1)/release-1.5/files.f,cfl_lockstep_replay,\
+      $$(cat $(lockstep_replay_folder)/plusargs.txt)) \
+    > $(lockstep_replay_folder)/replay.txt 2>&1; echo $$? > $(lockstep_replay_folder)/replay.status' < $(1)/runs.txt
 
 # $(call lockstep,FOLDER,DESIGN_ROOT): DESIGN_ROOT holds the rtl/ folder of the design under test.
 lockstep = mkdir -p $(1) && start=$$(date +%s); \
-  { python3 tests/lockstep.py prepare $(1) --reference $(LOCKSTEP_REFERENCE) --design $(2) \
-      --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --trace $(LOCKSTEP_TRACE) \
-    && { for side in release-1.1 release-1.2; do \
-           { $(call simulate_sources,$(1)/$$side,$$(cat $(1)/$$side/sources.txt)) > $(1)/$$side/bench.txt 2>&1; \
-             echo $$? > $(1)/$$side/bench.status; } & \
-         done; \
-         wait; \
-         python3 tests/lockstep.py compare $(1); }; } > $(1)/check_lockstep.log 2>&1; \
+  { python3 tests/lockstep.py prepare $(1) --release $(LOCKSTEP_RELEASE) --design-file $(DESIGN_JSON) \
+      --design $(2) --defines "$(RTL_DEFINES)" --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
+      --trace $(LOCKSTEP_TRACE) --replay $(LOCKSTEP_REPLAY) \
+    && { $(call simulate_sources,$(1)/design,$$(cat $(1)/design/sources.txt)) > $(1)/design/bench.txt 2>&1; \
+         echo $$? > $(1)/design/bench.status; \
+         $(call lockstep_replays,$(1)); \
+         python3 tests/lockstep.py compare $(1) --design-file $(DESIGN_JSON); }; } > $(1)/check_lockstep.log 2>&1; \
   status=$$?; \
-  grep -E '^(lockstep|DIFFERENCE|RESETS|bench|FAULT)' $(1)/check_lockstep.log; \
+  grep -E '^(lockstep|DIFFERENCE|RESETS|MASKED|bench|FAULT)' $(1)/check_lockstep.log; \
   echo "check_lockstep: $$(( $$(date +%s) - start )) s, $(1)/check_lockstep.log"; \
   if test $$status -eq 0 && grep -qx 'PASS check_lockstep' $(1)/check_lockstep.log; then echo 'PASS check_lockstep'; \
   else echo 'FAIL check_lockstep'; exit 1; fi
 
 check_lockstep:
-	@$(call lockstep,$(LOCKSTEP_DIR)/design,.)
+	@$(call lockstep,$(LOCKSTEP_DIR)/checkout,.)
 
-# The case must fail on a port difference, not on a run that broke. Its wrong enable lets every pending record
-# load when any record reaches the last ingest stage, so a record that waits for its context is overwritten.
-LOCKSTEP_FAULT = tests/faults/lockstep_wrong_enable.patch
-LOCKSTEP_CASE = $(LOCKSTEP_DIR)/wrong_enable
+# BAD CASES
+# Each case must fail on a port difference, not on a run that broke.
+# $(call lockstep_case,NAME,FAULT,WHAT,DIFFERENCE)
+lockstep_case = rm -rf $(LOCKSTEP_DIR)/$(1) && mkdir -p $(LOCKSTEP_DIR)/$(1)/source \
+  && cp -r rtl $(LOCKSTEP_DIR)/$(1)/source/ \
+  && patch -s -p1 --fuzz=0 -d $(LOCKSTEP_DIR)/$(1)/source < $(2) || exit 1; \
+  ( $(call lockstep,$(LOCKSTEP_DIR)/$(1),$(LOCKSTEP_DIR)/$(1)/source) ) > $(LOCKSTEP_DIR)/$(1).txt 2>&1 \
+  && { cat $(LOCKSTEP_DIR)/$(1).txt; echo "check_lockstep: passed with $(3)"; exit 1; }; \
+  grep -E '^(DIFFERENCE .*first|FAULT|MASKED|bench|lockstep:|check_lockstep:)' $(LOCKSTEP_DIR)/$(1).txt; \
+  if grep -q '^FAULT' $(LOCKSTEP_DIR)/$(1).txt; then echo "check_lockstep: a run broke with $(3)"; exit 1; fi; \
+  grep -Eq '^DIFFERENCE .*: first difference in cycle [0-9]+ at $(4)' $(LOCKSTEP_DIR)/$(1).txt \
+  || { echo "check_lockstep: no difference at $(4) with $(3)"; exit 1; }; \
+  echo "check_lockstep: fails with $(3) as it must"
+
+# ID reads 0x0CF10106, whose bit 2 the comparison never masks.
 check_lockstep_case:
-	@rm -rf $(LOCKSTEP_CASE) && mkdir -p $(LOCKSTEP_CASE)/source
-	@cp -r rtl $(LOCKSTEP_CASE)/source/
-	@patch -s -p1 --fuzz=0 -d $(LOCKSTEP_CASE)/source < $(LOCKSTEP_FAULT)
-	@( $(call lockstep,$(LOCKSTEP_CASE),$(LOCKSTEP_CASE)/source) ) > $(LOCKSTEP_CASE).txt 2>&1 \
-	  && { cat $(LOCKSTEP_CASE).txt; echo "check_lockstep: passed with a wrong clock gate enable"; exit 1; }; \
-	  grep -E '^(DIFFERENCE .*first|FAULT|bench|lockstep:)' $(LOCKSTEP_CASE).txt; \
-	  if grep -q '^FAULT' $(LOCKSTEP_CASE).txt; then \
-	    echo "check_lockstep: a run broke with a wrong clock gate enable"; exit 1; fi; \
-	  grep -q '^DIFFERENCE .*first difference in cycle' $(LOCKSTEP_CASE).txt \
-	  || { echo "check_lockstep: no port difference with a wrong clock gate enable"; exit 1; }; \
-	  echo "check_lockstep: fails with a wrong clock gate enable as it must"
+	@$(call lockstep_case,id_0106,tests/faults/lockstep_id_0106.patch,ID 0x0CF10106,s_axi_rdata)
 
-.PHONY: check_lockstep check_lockstep_case
+# The wrong enable lets every pending record load when any record reaches the last ingest stage, so a record that
+# waits for its context is overwritten.
+check_lockstep_enable_case:
+	@$(call lockstep_case,wrong_enable,tests/faults/lockstep_wrong_enable.patch,a wrong clock gate enable,[a-z_]+)
+
+.PHONY: check_lockstep check_lockstep_case check_lockstep_enable_case
 
 # SKID REGISTER FULL
 # seg_valid is held high through a full skid register, with records sent against seg_slot_ready and stretches

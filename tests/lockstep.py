@@ -8,13 +8,19 @@ import shutil
 import subprocess
 import sys
 
-SIDES = ("release-1.1", "release-1.2")
+DESIGN = "design"
+RELEASE = "release-1.5"
+SIDES = (RELEASE, DESIGN)
 KIT_SUFFIX = "_ASAP7_75t_R"
 DESIGN_SUFFIX = "_ASAP7_75t_L"
 PORT = re.compile(r"^\s*(input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*(?://.*)?$")
 HANDSHAKES = (("seg_valid", "seg_ready"), ("vtx_valid", "vtx_ready"), ("s_axi_awvalid", "s_axi_awready"),
               ("s_axi_wvalid", "s_axi_wready"), ("s_axi_bvalid", "s_axi_bready"),
               ("s_axi_arvalid", "s_axi_arready"), ("s_axi_rvalid", "s_axi_rready"))
+
+# Register offsets whose read data may differ from release 1.5, with the s_axi_rdata bits that may differ
+MASKED_READS = {0x00: ("ID", (1, 0)), 0x04: ("STATUS", (11,))}
+READ_DATA_BITS = 32
 
 
 class Fault(Exception):
@@ -37,6 +43,17 @@ def test_name(plusargs):
     return "workload"
 
 
+def load_runs(design):
+    runs = design["bench"]["plusargs"]
+    names = {}
+    for plusargs in runs:
+        names.setdefault(test_name(plusargs), []).append(run_name(plusargs))
+    shared = [runs_of for runs_of in names.values() if len(runs_of) > 1]
+    if shared:
+        fault(f"runs {' and '.join(shared[0])} write the same trace")
+    return runs
+
+
 # PREPARATION
 def design_files(design, root):
     files = [os.path.join(root, path) for path in design["files"]]
@@ -49,16 +66,18 @@ def design_files(design, root):
     return files, top[0]
 
 
-def extract_reference(revision, folder):
+def extract_release(revision, design_file, folder):
     source = os.path.join(folder, "source")
     os.makedirs(source)
     archive = subprocess.run(["git", "archive", revision, "rtl"], capture_output=True)
     if archive.returncode != 0:
         fault(f"git archive {revision} rtl: {archive.stderr.decode().strip()}")
     subprocess.run(["tar", "-x", "-C", source], input=archive.stdout, check=True)
-    shown = subprocess.run(["git", "show", f"{revision}:design.json"], capture_output=True, text=True)
+    shown = subprocess.run(["git", "show", f"{revision}:{design_file}"], capture_output=True, text=True)
     if shown.returncode != 0:
-        fault(f"git show {revision}:design.json: {shown.stderr.strip()}")
+        fault(f"git show {revision}:{design_file}: {shown.stderr.strip()}")
+    with open(os.path.join(folder, os.path.basename(design_file)), "w") as target:
+        target.write(shown.stdout)
     return json.loads(shown.stdout), source
 
 
@@ -71,39 +90,81 @@ def write_cell_models(model_dir, path):
             target.write(open(source).read().replace(KIT_SUFFIX, DESIGN_SUFFIX) + "\n")
 
 
+def write_bind(path, top, traces):
+    # The bind puts the trace inside the design top, so neither the testbench nor the replay changes.
+    with open(path, "w") as target:
+        target.write(f'bind {top} cfl_lockstep_trace #(.FOLDER("{os.path.abspath(traces)}")) '
+                     f'u_lockstep_trace (.*);\n')
+
+
 def prepare(arguments):
     folder = arguments.folder
-    with open("design.json") as source:
+    with open(arguments.design_file) as source:
         design = json.load(source)
+    runs = load_runs(design)
     for side in SIDES:
         shutil.rmtree(os.path.join(folder, side), ignore_errors=True)
     os.makedirs(folder, exist_ok=True)
-    if os.path.exists(os.path.join(folder, "sides.json")):
-        os.remove(os.path.join(folder, "sides.json"))
+    for name in ("sides.json", "runs.txt"):
+        if os.path.exists(os.path.join(folder, name)):
+            os.remove(os.path.join(folder, name))
     cells = os.path.join(folder, "cells.v")
     write_cell_models(arguments.cell_models, cells)
 
-    reference_design, reference_root = extract_reference(arguments.reference, os.path.join(folder, SIDES[0]))
-    roots = {SIDES[0]: (reference_design, reference_root), SIDES[1]: (design, arguments.design)}
-    sides = {}
-    for side, (side_design, root) in roots.items():
-        side_folder = os.path.join(folder, side)
-        traces = os.path.join(side_folder, "traces")
-        os.makedirs(traces)
-        files, top = design_files(side_design, root)
+    # Both sides must be built for the part that make was called for.
+    release_design, release_root = extract_release(arguments.release, arguments.design_file,
+                                                   os.path.join(folder, RELEASE))
+    part_defines = sorted(arguments.defines.split())
+    for side, side_design in ((RELEASE, release_design), (DESIGN, design)):
+        if sorted(side_design.get("defines") or []) != part_defines:
+            fault(f"the {side} design file {arguments.design_file} defines "
+                  f"{' '.join(side_design.get('defines') or []) or 'nothing'}, the part "
+                  f"{' '.join(part_defines) or 'nothing'}")
+        if side_design["top"] != design["top"]:
+            fault(f"the {side} top is {side_design['top']}, not {design['top']}")
 
-        # The bind puts the trace inside the design top, so the testbench stays as it is.
-        bind = os.path.join(side_folder, "bind.sv")
-        with open(bind, "w") as target:
-            target.write(f'bind {design["top"]} cfl_lockstep_trace #(.FOLDER("{os.path.abspath(traces)}")) '
-                         f'u_lockstep_trace (.*);\n')
-        sources = files + arguments.macro_models + [cells, arguments.trace, bind]
-        with open(os.path.join(side_folder, "sources.txt"), "w") as target:
-            target.write(" ".join(sources) + "\n")
-        sides[side] = {"top": top, "traces": traces, "root": root}
-        print(f"lockstep {side}: {len(files)} design sources under {root}, top in {top}")
+    # DESIGN SIDE
+    design_folder = os.path.join(folder, DESIGN)
+    design_traces = os.path.join(design_folder, "traces")
+    os.makedirs(design_traces)
+    files, design_top = design_files(design, arguments.design)
+    bind = os.path.join(design_folder, "bind.sv")
+    write_bind(bind, design["top"], design_traces)
+    with open(os.path.join(design_folder, "sources.txt"), "w") as target:
+        target.write(" ".join(files + arguments.macro_models + [cells, arguments.trace, bind]) + "\n")
+    print(f"lockstep {DESIGN}: {len(files)} design sources under {arguments.design}, top in {design_top}")
 
-    sides[SIDES[0]]["revision"] = arguments.reference
+    # RELEASE SIDE
+    # The part's defines go into a source of their own ahead of the release's files.
+    release_folder = os.path.join(folder, RELEASE)
+    release_traces = os.path.join(release_folder, "traces")
+    os.makedirs(release_traces)
+    files, release_top = design_files(release_design, release_root)
+    bind = os.path.join(release_folder, "bind.sv")
+    write_bind(bind, release_design["top"], release_traces)
+    defines = os.path.join(release_folder, "defines.sv")
+    with open(defines, "w") as target:
+        for define in part_defines:
+            name, _, value = define.partition("=")
+            target.write(f"`define {name} {value}".rstrip() + "\n")
+    sources = [defines] + files + arguments.macro_models + [cells, arguments.trace, arguments.replay, bind]
+    with open(os.path.join(release_folder, "files.f"), "w") as target:
+        target.write("\n".join(os.path.abspath(path) for path in sources) + "\n")
+    period = design["clocks"][0]["period_ns"]
+    for plusargs in runs:
+        test = test_name(plusargs)
+        os.makedirs(os.path.join(release_folder, "runs", test))
+        stimulus = os.path.abspath(os.path.join(design_traces, test + ".trace"))
+        with open(os.path.join(release_folder, "runs", test, "plusargs.txt"), "w") as target:
+            target.write(f"+stimulus={stimulus} +test={test} +period_ns={period}\n")
+    print(f"lockstep {RELEASE}: {len(files)} design sources of {arguments.release} under {release_root}, "
+          f"top in {release_top}, {len(runs)} replays")
+
+    with open(os.path.join(folder, "runs.txt"), "w") as target:
+        target.write("".join(test_name(plusargs) + "\n" for plusargs in runs))
+    sides = {DESIGN: {"top": design_top, "traces": design_traces, "root": arguments.design},
+             RELEASE: {"top": release_top, "traces": release_traces, "root": release_root,
+                       "revision": arguments.release}}
     with open(os.path.join(folder, "sides.json"), "w") as target:
         json.dump(sides, target, indent=2)
 
@@ -134,8 +195,10 @@ def read_header(line, path):
         raise Fault(f"{path} has no port header")
     ports = []
     for word in words[1:]:
-        name, width, direction = word.split(":")
-        ports.append((name, int(width), direction))
+        parts = word.split(":")
+        if len(parts) != 3 or not parts[1].isdigit() or parts[2] not in ("input", "output"):
+            raise Fault(f"{path}: unparsed port header entry {word}")
+        ports.append((parts[0], int(parts[1]), parts[2]))
     return ports
 
 
@@ -145,8 +208,8 @@ def split_line(line, cycle, ports, path):
         raise Fault(f"{path}: line of cycle {cycle} is malformed")
     values = fields[1:]
     for value, (name, width, _) in zip(values, ports):
-        if len(value) != width:
-            raise Fault(f"{path}: {name} has {len(value)} bits in cycle {cycle}, not {width}")
+        if len(value) != width or not set(value) <= set("01xz"):
+            raise Fault(f"{path}: {name} holds '{value}' in cycle {cycle}, not {width} bits")
     return values
 
 
@@ -183,6 +246,58 @@ class Resets:
         self.before = (core, cfg)
 
 
+# Register reads of the design side's trace, one at a time. The slave keeps a read's data on s_axi_rdata after the
+# read ends, so the data counts as that read's from the cycle that s_axi_rvalid rises until the next read's data
+# replaces it.
+class Reads:
+    def __init__(self, ports, name):
+        self.index = {port: position for position, (port, _, _) in enumerate(ports)}
+        self.name = name
+        self.address = None
+        self.offset = None
+        self.differs = False
+        self.opened = None
+        self.valid_before = None
+        self.reads = {offset: 0 for offset in MASKED_READS}
+        self.differing = {offset: 0 for offset in MASKED_READS}
+        self.same_id = []
+
+    def close(self):
+        if self.offset in MASKED_READS:
+            self.differing[self.offset] += self.differs
+            if MASKED_READS[self.offset][0] == "ID" and not self.differs:
+                self.same_id.append(self.opened)
+        self.offset = None
+        self.differs = False
+
+    def take(self, values, cycle):
+        valid = values[self.index["s_axi_rvalid"]]
+        if valid == "1" and self.valid_before != "1":
+            self.close()
+            if self.address is None:
+                raise Fault(f"{self.name}: read data in cycle {cycle} without a read address before it")
+            self.offset = self.address & ~0x3
+            self.address = None
+            self.opened = cycle
+            if self.offset in MASKED_READS:
+                self.reads[self.offset] += 1
+        if values[self.index["s_axi_arvalid"]] == "1" and values[self.index["s_axi_arready"]] == "1":
+            if valid == "1":
+                raise Fault(f"{self.name}: a read address is taken in cycle {cycle} while read data is pending")
+            address = values[self.index["s_axi_araddr"]]
+            if not set(address) <= {"0", "1"}:
+                raise Fault(f"{self.name}: s_axi_araddr is {address} at the read handshake in cycle {cycle}")
+            # A read that a cfg reset dropped before its data leaves its address behind, so the last one taken
+            # holds.
+            self.address = int(address, 2)
+        self.valid_before = valid
+
+    def masked_bits(self):
+        if self.offset not in MASKED_READS:
+            return ()
+        return tuple(READ_DATA_BITS - 1 - bit for bit in MASKED_READS[self.offset][1])
+
+
 def compare_run(name, paths, expected_ports):
     for side, path in zip(SIDES, paths):
         if not os.path.isfile(path):
@@ -202,90 +317,113 @@ def compare_run(name, paths, expected_ports):
                 left_out = sorted(set(expected) - set(traced))
                 raise Fault(f"{name}: the trace does not match the ports of {side}'s top"
                             f"{' (not traced: ' + ' '.join(left_out) + ')' if left_out else ''}")
+        read_data = [position for position, (port, _, _) in enumerate(ports) if port == "s_axi_rdata"][0]
         resets = Resets(ports)
+        reads = Reads(ports, name)
         cycle = 0
         while True:
             lines = [first.readline(), second.readline()]
             ends = [line.startswith("end ") for line in lines]
             if any(ends) or not all(lines):
                 break
-            values = [split_line(line, cycle, ports, path) for line, path in zip(lines, paths)]
+            old, new = [split_line(line, cycle, ports, path) for line, path in zip(lines, paths)]
+            reads.take(new, cycle)
             if lines[0] != lines[1]:
-                differing = [(port, values[0][position], values[1][position])
-                             for position, (port, _, _) in enumerate(ports)
-                             if values[0][position] != values[1][position]]
-                port, old, new = differing[0]
-                also = f", {len(differing) - 1} more ports differ" if len(differing) > 1 else ""
-                print(f"DIFFERENCE {name}: first difference in cycle {cycle} at {port}: "
-                      f"release 1.1 {shown(old)}, release 1.2 {shown(new)}{also}")
-                for port, old, new in differing[1:4]:
-                    print(f"DIFFERENCE {name}: cycle {cycle} at {port}: release 1.1 {shown(old)}, "
-                          f"release 1.2 {shown(new)}")
-                return None
-            resets.take(values[0])
+                masked = reads.masked_bits()
+                differing = []
+                for position, (port, _, direction) in enumerate(ports):
+                    before, after = old[position], new[position]
+                    if before == after:
+                        continue
+                    if direction == "input":
+                        raise Fault(f"{name}: the replay drove {port} as {shown(before)} in cycle {cycle}, "
+                                    f"the trace holds {shown(after)}")
+                    if position == read_data and masked:
+                        kept = [bit for bit in range(READ_DATA_BITS) if bit not in masked]
+                        if all(before[bit] == after[bit] for bit in kept):
+                            reads.differs = True
+                            continue
+                    differing.append((port, before, after))
+                if differing:
+                    port, before, after = differing[0]
+                    also = f", {len(differing) - 1} more ports differ" if len(differing) > 1 else ""
+                    print(f"DIFFERENCE {name}: first difference in cycle {cycle} at {port}: "
+                          f"release 1.5 {shown(before)}, design {shown(after)}{also}")
+                    for port, before, after in differing[1:4]:
+                        print(f"DIFFERENCE {name}: cycle {cycle} at {port}: release 1.5 {shown(before)}, "
+                              f"design {shown(after)}")
+                    return None
+            resets.take(new)
             cycle += 1
+        reads.close()
         for side, line, end, path in zip(SIDES, lines, ends, paths):
             if not line:
                 raise Fault(f"{name}: the trace from {side} stops after cycle {cycle - 1} without its end line")
             if not end:
-                continue
+                raise Fault(f"{name}: the trace from {side} runs on after the other one ended in cycle {cycle}")
             if line.split() != ["end", str(cycle)]:
                 raise Fault(f"{name}: the trace from {side} ends at cycle {cycle} but counts {line.split()[1:]}")
-        if not all(ends):
-            longer = SIDES[ends.index(False)]
-            print(f"DIFFERENCE {name}: first difference in cycle {cycle}: the run on {SIDES[ends.index(True)]} "
-                  f"ended, {longer} ran on")
-            return None
         if cycle == 0:
             raise Fault(f"{name}: the traces hold no cycle")
         if not resets.start_in_reset:
             raise Fault(f"{name}: the traces begin after both resets were released")
-        return cycle, resets
+        if reads.same_id:
+            raise Fault(f"{name}: the ID read of cycle {reads.same_id[0]} has the same ID[1:0] on both sides, "
+                        f"so the reference is not release 1.5 or the read is placed wrongly")
+        return cycle, resets, reads
 
 
-def bench_verdicts(folder):
-    verdicts = {}
-    for side in SIDES:
-        status_path = os.path.join(folder, side, "bench.status")
-        log_path = os.path.join(folder, side, "bench.txt")
-        if not os.path.isfile(status_path) or not os.path.isfile(log_path):
-            raise Fault(f"the testbench of {side} left no status")
-        lines = [line.strip() for line in open(log_path) if line.strip()]
-        summary = [line for line in lines if line.startswith("bench:")]
-        if not summary:
-            raise Fault(f"the testbench of {side} ended without its summary ({log_path})")
-        failed = [line.split()[1] for line in lines if line.startswith("FAIL ")]
-        verdicts[side] = (open(status_path).read().strip(), summary[-1], failed)
-    return verdicts
+def bench_verdict(folder):
+    status_path = os.path.join(folder, DESIGN, "bench.status")
+    log_path = os.path.join(folder, DESIGN, "bench.txt")
+    if not os.path.isfile(status_path) or not os.path.isfile(log_path):
+        raise Fault("the testbench of the design left no status")
+    lines = [line.strip() for line in open(log_path) if line.strip()]
+    summary = [line for line in lines if line.startswith("bench:")]
+    if not summary:
+        raise Fault(f"the testbench of the design ended without its summary ({log_path})")
+    failed = [line.split()[1] for line in lines if line.startswith("FAIL ")]
+    return open(status_path).read().strip(), summary[-1], failed
+
+
+def replay_verdict(folder, name, test):
+    run_folder = os.path.join(folder, RELEASE, "runs", test)
+    status_path = os.path.join(run_folder, "replay.status")
+    log_path = os.path.join(run_folder, "replay.txt")
+    if not os.path.isfile(status_path) or not os.path.isfile(log_path):
+        raise Fault(f"{name}: the replay on {RELEASE} left no status ({run_folder})")
+    status = open(status_path).read().strip()
+    lines = [line.strip() for line in open(log_path) if line.strip()]
+    replayed = [line for line in lines if line.startswith("REPLAY ")]
+    if status != "0" or not replayed or " cycles from " not in replayed[-1]:
+        raise Fault(f"{name}: the replay on {RELEASE} broke (status {status}"
+                    f"{', ' + replayed[-1] if replayed else ''}, {log_path})")
 
 
 def compare(arguments):
     folder = arguments.folder
-    with open("design.json") as source:
-        runs = json.load(source)["bench"]["plusargs"]
+    with open(arguments.design_file) as source:
+        runs = load_runs(json.load(source))
     try:
         with open(os.path.join(folder, "sides.json")) as source:
             sides = json.load(source)
         expected_ports = [top_ports(sides[side]["top"]) for side in SIDES]
-        verdicts = bench_verdicts(folder)
+        status, summary, failed = bench_verdict(folder)
     except (Fault, OSError, KeyError, ValueError) as error:
         fault(error)
-
-    names = {}
-    for plusargs in runs:
-        names.setdefault(test_name(plusargs), []).append(run_name(plusargs))
-    shared = [runs_of for runs_of in names.values() if len(runs_of) > 1]
-    if shared:
-        fault(f"runs {' and '.join(shared[0])} write the same trace")
 
     equal = different = broken = 0
     cycles = 0
     core_alone = {}
     cfg_alone = {}
+    reads = {offset: 0 for offset in MASKED_READS}
+    differing = {offset: 0 for offset in MASKED_READS}
     for plusargs in runs:
         name = run_name(plusargs)
-        paths = [os.path.join(sides[side]["traces"], test_name(plusargs) + ".trace") for side in SIDES]
+        test = test_name(plusargs)
+        paths = [os.path.join(sides[side]["traces"], test + ".trace") for side in SIDES]
         try:
+            replay_verdict(folder, name, test)
             result = compare_run(name, paths, expected_ports)
         except (Fault, OSError, ValueError) as error:
             print(f"FAULT {error}")
@@ -294,23 +432,31 @@ def compare(arguments):
         if result is None:
             different += 1
             continue
-        run_cycles, resets = result
+        run_cycles, resets, run_reads = result
         equal += 1
         cycles += run_cycles
         if resets.core_alone:
             core_alone[name] = resets.core_alone
         if resets.cfg_alone:
             cfg_alone[name] = resets.cfg_alone
-        print(f"lockstep {name}: {run_cycles} cycles equal at every port")
+        masked = []
+        for offset, (register, _) in MASKED_READS.items():
+            reads[offset] += run_reads.reads[offset]
+            differing[offset] += run_reads.differing[offset]
+            masked.append(f"{run_reads.differing[offset]} of {run_reads.reads[offset]} {register} reads")
+        print(f"lockstep {name}: {run_cycles} cycles equal at every unmasked output, masked bits differ on "
+              f"{' and '.join(masked)}")
 
     def listed(episodes):
         return ", ".join(f"{name} ({count})" for name, count in episodes.items()) or "none"
 
     print(f"RESETS core reset alone in mid-traffic: {listed(core_alone)}")
     print(f"RESETS cfg reset alone in mid-traffic: {listed(cfg_alone)}")
-    for side in SIDES:
-        status, summary, failed = verdicts[side]
-        print(f"bench {side}: {summary.split(':', 1)[1].strip()}{' (' + ' '.join(failed) + ')' if failed else ''}")
+    print(f"bench {DESIGN}: {summary.split(':', 1)[1].strip()}{' (' + ' '.join(failed) + ')' if failed else ''}")
+    for offset, (register, bits) in MASKED_READS.items():
+        field = f"{register}[{bits[0]}:{bits[-1]}]" if len(bits) > 1 else f"{register}[{bits[0]}]"
+        print(f"MASKED {register} (offset 0x{offset:02x}): {field} differs on {differing[offset]} of "
+              f"{reads[offset]} reads")
     print(f"lockstep: {len(runs)} runs, {equal} equal over {cycles} cycles, {different} with a difference, "
           f"{broken} without a complete pair of traces")
 
@@ -318,10 +464,10 @@ def compare(arguments):
     covered = bool(core_alone) and bool(cfg_alone)
     if complete and not covered:
         print("FAULT the runs do not apply each reset alone in mid-traffic")
-    benches_pass = all(status == "0" and not failed for status, _, failed in verdicts.values())
-    if complete and not benches_pass:
+    bench_passes = status == "0" and not failed
+    if complete and not bench_passes:
         print("FAULT the traces are equal but a testbench run failed")
-    if complete and covered and benches_pass:
+    if complete and covered and bench_passes:
         print("PASS check_lockstep")
     else:
         print("FAIL check_lockstep")
@@ -333,13 +479,17 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     setup = commands.add_parser("prepare")
     setup.add_argument("folder")
-    setup.add_argument("--reference", required=True)
+    setup.add_argument("--release", required=True)
+    setup.add_argument("--design-file", required=True)
     setup.add_argument("--design", required=True)
+    setup.add_argument("--defines", default="")
     setup.add_argument("--cell-models", required=True)
     setup.add_argument("--macro-models", nargs="+", required=True)
     setup.add_argument("--trace", required=True)
+    setup.add_argument("--replay", required=True)
     check = commands.add_parser("compare")
     check.add_argument("folder")
+    check.add_argument("--design-file", required=True)
     arguments = parser.parse_args()
     if arguments.command == "prepare":
         prepare(arguments)

@@ -40,7 +40,8 @@ module cfl_lockstep_trace #(
   string  test;
 
   // HEADER
-  // The run is named as the testbench names it, so that each run of the bench writes a trace of its own.
+  // The run is named as the testbench names it, so that each run of the bench writes a trace of its own. The
+  // replay of a run is given the same name.
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -59,9 +60,9 @@ module cfl_lockstep_trace #(
   end
 
   // ONE LINE AN EDGE
-  // The testbench drives at the falling edge and the design changes only behind rising edges, so the values
-  // read here, before this edge's assignments land, are those that both sides take at the edge. The line
-  // carries the testbench's number of the cycle that the edge ends.
+  // The testbench and the replay drive at the falling edge and the design changes only behind rising edges, so
+  // the values read here, before this edge's assignments land, are those that the design takes at the edge. The
+  // line carries the testbench's number of the cycle that the edge ends.
   always @(posedge clk_core) begin
     $fwrite(trace, "%0d %b %b %b %b %b %b %b %b %b %b %b %b %b", cycle, seg_ready, seg_slot_ready, vtx_valid,
             vtx_data, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
