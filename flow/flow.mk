@@ -279,8 +279,8 @@ $(2)/cfl.gds: $(3)
 	@cp $$< $$@
 endef
 
-VIEWS_DIR = $(RESULTS_DIR)/views
-$(eval $(call view_rules,$(RESULTS_DIR)/13_final.odb,$(VIEWS_DIR),$(RESULTS_DIR)/final.gds,views))
+VIEWS_DIR = $(FINAL_DIR)/views
+$(eval $(call view_rules,$(FINAL_DIR)/13_final.odb,$(VIEWS_DIR),$(FINAL_DIR)/final.gds,views))
 
 views: $(VIEWS_DIR)/cfl_ss.lib $(VIEWS_DIR)/cfl_ff.lib $(VIEWS_DIR)/cfl.sdc $(VIEWS_DIR)/cfl.gds
 	@ls $(VIEWS_DIR)
@@ -298,8 +298,8 @@ ir_drop: $(RESULTS_DIR)/8_detail_place.odb
 
 # hold_report: where the hold buffers of the routed design end, and the clock skew at FF between chain neighbours.
 export HOLD_REPORT_SDC = constraints/cfl_func.sdc
-export HOLD_REPORT_CHAINS = $(REPORTS_DIR)/9_scan_chains.txt
-hold_report: $(RESULTS_DIR)/final.def
+export HOLD_REPORT_CHAINS = $(FINAL_DIR)/reports/9_scan_chains.txt
+hold_report: $(FINAL_DIR)/final.def
 	@$(call layout_check,hold_report,$<)
 
 # CLOCK SPREAD AND HOLD CAUSE
@@ -316,14 +316,14 @@ check_hold_cause check_hold_cause_case: export HOLD_SDC = $(FUNC_SDC)
 check_hold_cause check_hold_cause_case: export HOLD_SPEF = $(GRADE_PARASITICS)/FF.spef
 check_hold_cause check_hold_cause_case: export HOLD_LIB_FILES = $(FAST_LIB_FILES)
 
-check_clock_spread: $(RESULTS_DIR)/final.def
+check_clock_spread: $(FINAL_DIR)/final.def
 	@$(call layout_check,clock_spread,$<)
 
-check_hold_cause: $(RESULTS_DIR)/final.def
+check_hold_cause: $(FINAL_DIR)/final.def
 	@$(call layout_check,hold_cause,$<)
 
 # The same layout held to 3 ps of spread, and to no buffer for skew between free and gated registers, must fail.
-check_clock_spread_case: $(RESULTS_DIR)/final.def
+check_clock_spread_case: $(FINAL_DIR)/final.def
 	@mkdir -p $(REPORTS_DIR)
 	@CLOCK_SPREAD_LIMIT=3 LAYOUT_DEF=$< $(OPENROAD) scripts/clock_spread.tcl > $(REPORTS_DIR)/case_clock_spread.txt 2>&1 \
 	  && { echo "clock_spread: passed a limit of 3 ps"; exit 1; }; \
@@ -331,7 +331,7 @@ check_clock_spread_case: $(RESULTS_DIR)/final.def
 	    || { echo "clock_spread: no fault on a group's mean"; exit 1; }; \
 	  echo "clock_spread: fails on a limit of 3 ps as it must"
 
-check_hold_cause_case: $(RESULTS_DIR)/final.def
+check_hold_cause_case: $(FINAL_DIR)/final.def
 	@mkdir -p $(REPORTS_DIR)
 	@HOLD_SKEW_BUFFER_LIMIT=0 LAYOUT_DEF=$< $(OPENROAD) scripts/hold_cause.tcl > $(REPORTS_DIR)/case_hold_cause.txt 2>&1 \
 	  && { echo "hold_cause: passed a limit of 0 buffers"; exit 1; }; \
@@ -345,7 +345,7 @@ check_hold_cause_case: $(RESULTS_DIR)/final.def
 # design with the sign-off's parasitics of the 1 GHz grade, or on the placed design with estimated wires and ideal
 # clocks (setup_breakdown_placed). A record, not a check.
 BREAKDOWN_SLACK_MAX = 0
-setup_breakdown: $(RESULTS_DIR)/final.def
+setup_breakdown: $(FINAL_DIR)/final.def
 	@mkdir -p $(REPORTS_DIR)
 	@LAYOUT_DEF=$< BREAKDOWN_SDC=$(FUNC_SDC) BREAKDOWN_SPEF=$(GRADE_PARASITICS)/SS.spef BREAKDOWN_SLACK_MAX=$(BREAKDOWN_SLACK_MAX) \
 	  $(OPENROAD) scripts/setup_breakdown.tcl > $(REPORTS_DIR)/setup_breakdown.txt 2>&1 \
@@ -363,7 +363,7 @@ setup_breakdown_placed: $(RESULTS_DIR)/placed.def
 
 # clock_buildup: where the insertion delay is built, from the sign-off's SS parasitics of the routed design.
 BUILDUP_SPEF = build/signoff/$(basename $(notdir $(lastword $(SIGNOFF_CONFIGS))))/parasitics/SS.spef
-clock_buildup: $(RESULTS_DIR)/final.def
+clock_buildup: $(FINAL_DIR)/final.def
 	@mkdir -p $(CHECK_REPORTS_DIR)
 	@LAYOUT_DEF=$< BUILDUP_SDC=$(FUNC_SDC) BUILDUP_SPEF=$(BUILDUP_SPEF) $(OPENROAD) scripts/clock_buildup.tcl \
 	  > $(CHECK_REPORTS_DIR)/clock_buildup.txt 2>&1 || { tail -n 20 $(CHECK_REPORTS_DIR)/clock_buildup.txt; exit 1; }
@@ -375,7 +375,7 @@ clock_buildup: $(RESULTS_DIR)/final.def
 # Each check prints its figures and ends on a PASS or FAIL line. It passes only with a PASS line and exit status 0,
 # so a missing tool, file or crash fails it.
 LAYOUT_DEF = $(RESULTS_DIR)/placed.def
-FINAL_DEF = $(RESULTS_DIR)/final.def
+FINAL_DEF = $(FINAL_DIR)/final.def
 CHECK_REPORTS_DIR = $(REPORTS_DIR)
 
 # $(call layout_check,SCRIPT,DEF)
@@ -407,7 +407,7 @@ check_insertion_delay: $(FINAL_DEF)
 	@$(call layout_check,insertion_delay,$<)
 
 # The same layout held to figures 50 ps lower must fail on both means and on the SRAM clock pins.
-check_insertion_case: $(RESULTS_DIR)/final.def
+check_insertion_case: $(FINAL_DIR)/final.def
 	@mkdir -p $(REPORTS_DIR)
 	@INSERTION_TARGETS="clk_core 300 clk_cfg 370" LAYOUT_DEF=$< $(OPENROAD) scripts/insertion_delay.tcl \
 	  > $(REPORTS_DIR)/case_insertion_delay.txt 2>&1 && { echo "insertion_delay: passed figures 50 ps low"; exit 1; }; \

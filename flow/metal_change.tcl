@@ -614,6 +614,12 @@ lappend lines "" "worst slack in ps, before and after:"
 foreach label {"setup at SS" "hold at SS" "setup at FF" "hold at FF"} before $timing_before after $timing_after {
   lappend lines [format "%-12s %8.2f %8.2f" $label $before $after]
 }
+set file [open $reports/nets_rerouted.txt w]
+puts $file [join $rerouted \n]
+close $file
+set file [open $reports/changed_cells.txt w]
+puts $file [join [lsort [lmap entry [dict values $taken] { [lindex $entry 0] getName }]] \n]
+close $file
 set file [open $reports/metal_change.txt w]
 puts $file [join $lines \n]
 close $file
@@ -622,6 +628,8 @@ foreach line $lines {
 }
 
 # RESULTS
-write_db $::env(CHANGE_RESULTS)/final.odb
+# Spares keep their places in the chains, so the chain report is the base's.
+file copy -force $::env(CHANGE_CHAINS) $reports/9_scan_chains.txt
+write_db $::env(CHANGE_RESULTS)/13_final.odb
 write_def $::env(CHANGE_RESULTS)/final.def
 write_verilog $::env(CHANGE_RESULTS)/final.v

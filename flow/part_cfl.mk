@@ -54,3 +54,9 @@ SCAN_ORDER_WINDOW =
 HANDOFF_VIEW_DIR = handoff
 HANDOFF_VIEWS = cfl.lef cfl_ss.lib cfl_ff.lib cfl_1g.sdc cfl.sdc
 VIEW_SDC_NAME = cfl_1g.sdc
+
+# DRC DRAWS OF THE CHANGE
+# With the sign-off's own draw of the 1 GHz configuration, which reads c2r1, c2r5, c3r7 and c3r8, these seeds
+# read 15 of the other 17 changed windows, from 12 draws tried: 3, 7, 10 and 11. The platform's deck checks
+# c1r2 and c11r4, which none of them read.
+DRC_SEEDS = 3 7 10 11

@@ -57,3 +57,9 @@ SCAN_ORDER_WINDOW = 4
 HANDOFF_VIEW_DIR = handoff/cfl8
 HANDOFF_VIEWS = cfl.lef cfl_ss.lib cfl_ff.lib cfl.sdc
 VIEW_SDC_NAME = cfl.sdc
+
+# DRC DRAWS OF THE CHANGE
+# With the sign-off's own draw, which reads c2r0 and c2r1, these seeds read the other changed windows that 45
+# draws reached: c1r1 and c3r1 (7), c1r0 and c8r1 (14), c3r0 and c3r2 (22). No draw read c4r1 to c7r1, over the
+# south-west stack SRAM, which the platform's deck checks instead.
+DRC_SEEDS = 7 14 22

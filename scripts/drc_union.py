@@ -224,6 +224,9 @@ def main():
     parser = argparse.ArgumentParser(description="Union of the windows and markers of sign-off drc runs.")
     parser.add_argument("folders", nargs="+", help="a drc/ folder or the --out folder above it")
     parser.add_argument("--windows", action="store_true", help="list each run's windows too")
+    parser.add_argument("--changed", help="a file of windows (cCrR, one a line) that every union must read")
+    parser.add_argument("--unread", help="with --changed, write the changed windows that no run read to this file "
+                        "and leave them to another check instead of failing")
     arguments = parser.parse_args()
 
     try:
@@ -247,6 +250,19 @@ def main():
             if len(set(run["indices"])) != len(run["indices"]):
                 raise InputError("%s: two window files lie in the same window" % run["folder"])
             read.update(run["indices"])
+        changed = []
+        if arguments.changed:
+            path = Path(arguments.changed)
+            if not path.is_file():
+                raise InputError("%s: missing" % path)
+            labels = {grid.label(index): index for index in range(grid.total)}
+            for number, line in enumerate(path.read_text().splitlines(), 1):
+                if line.strip() not in labels:
+                    raise InputError("%s:%d: %r is no window of the %d x %d grid"
+                                     % (path, number, line, grid.columns, grid.rows))
+                changed.append(labels[line.strip()])
+            if not changed:
+                raise InputError("%s: lists no window" % path)
     except InputError as error:
         print("drc_union: FAIL: %s" % error)
         return 1
@@ -293,6 +309,23 @@ def main():
             print("  %s %.4f %.4f %.4f %.4f" % ((rule,) + box))
     else:
         print("markers outside the stock rules: none")
+
+    # CHANGED WINDOWS
+    if arguments.changed:
+        print()
+        for index in changed:
+            readers = [str(run["folder"]) for run in runs if index in run["indices"]]
+            print("changed window %s: %s" % (grid.label(index), ", ".join(readers) if readers else "not read"))
+        unread = [grid.label(index) for index in changed if index not in read]
+        if arguments.unread:
+            Path(arguments.unread).write_text("".join("%s\n" % label for label in unread))
+            print("drc_union: %d of %d changed windows read, %d left to %s: %s"
+                  % (len(changed) - len(unread), len(changed), len(unread), arguments.unread, " ".join(unread) or "none"))
+            return 0
+        if unread:
+            print("drc_union: FAIL: %d of %d changed windows not read: %s" % (len(unread), len(changed), " ".join(unread)))
+            return 1
+        print("drc_union: all %d changed windows read" % len(changed))
     return 0
 
 

@@ -3,7 +3,7 @@
 # to the part's hand-off folder from the last sign-off run of each grade. The inputs are not prerequisites, so the
 # target never starts the flow or the sign-off, and a missing one fails it.
 HANDOFF_DIR = $(HANDOFF_VIEW_DIR)
-HANDOFF_NETLIST = $(RESULTS_DIR)/final.v
+HANDOFF_NETLIST = $(FINAL_DIR)/final.v
 # Each grade as name, sign-off configuration and period of clk_core in ps.
 HANDOFF_GRADES_cfl = 1g:cfl_1g:$(CORE_PERIOD) 850:cfl:$(SLOW_GRADE_PERIOD)
 HANDOFF_GRADES_cfl8 = 850:cfl8:$(CORE_PERIOD)

@@ -2,8 +2,8 @@
 # The netlist and the chain report are not prerequisites, so a check never starts the flow. A missing file fails
 # the check like a crash or a missing PASS line.
 SIM_CHECKS_DIR = build/simchecks/$(PART)
-SIM_NETLIST = $(RESULTS_DIR)/final.v
-SCAN_REPORT = $(RESULTS_DIR)/reports/9_scan_chains.txt
+SIM_NETLIST = $(FINAL_DIR)/final.v
+SCAN_REPORT = $(FINAL_DIR)/reports/9_scan_chains.txt
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
 # $(call netlist_check,NAME,FOLDER,NETLIST,BENCH,PREPARE_OPTIONS,PLUSARGS)

@@ -369,6 +369,16 @@ run_check spare_check {
   # It is a figure for planning the next change, not a fault of the base.
   if {[dict size $used] > 0} {
     puts "spare_used: [dict size $used] used, named in $::env(SPARE_CHANGE_MAP), in clusters [join $used_clusters {, }]"
+    set left [dict create]
+    dict for {index cells} $clusters {
+      dict for {role inst} $cells {
+        regsub {_[01]$} $role {} function
+        if {$function ni {tielo tiehi} && ![dict exists $used spare_${index}_$role]} {
+          dict incr left $function
+        }
+      }
+    }
+    puts "spare_left: [join [lmap function [lsort [dict keys $left]] { format "%s %d" $function [dict get $left $function] }] {, }]"
     if {[dict size $intact] == 0} {
       puts "note: no cluster is left without a used spare"
     } else {

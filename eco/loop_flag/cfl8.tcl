@@ -25,3 +25,16 @@ gate loop_read nor2 {A _016616_ B loop_flag_n Y loop_read}
 gate snapshot_11_next ao22 {A1 loop_read A2 _016499_ B1 {u_regs.read_snapshot[11]$_DFFE_PP_ D}
   B2 {u_regs.read_snapshot[11]$_DFFE_PP_ D} Y snapshot_11_next}
 move_d {u_regs.read_snapshot[11]$_DFFE_PP_} snapshot_11_next
+
+# ID 0x0CF10102
+# At an ID read in the snapshot's cfg_phase cycle, bit 1 of the snapshot is set and bit 0 cleared. Nets of the
+# base:
+#   _016619_  low when the read address is ID
+gate id_read nor2 {A _016619_ B {u_clock_reset.cfg_phase$_DFF_P_ QN} Y id_read}
+gate snapshot_1_next ao22 {A1 id_read A2 id_read B1 {u_regs.read_snapshot[1]$_DFFE_PP_ D}
+  B2 {u_regs.read_snapshot[1]$_DFFE_PP_ D} Y snapshot_1_next}
+move_d {u_regs.read_snapshot[1]$_DFFE_PP_} snapshot_1_next
+gate snapshot_0_next_n oai21 {A1 _016619_ A2 {u_clock_reset.cfg_phase$_DFF_P_ QN}
+  B {u_regs.read_snapshot[0]$_DFFE_PP_ D} Y snapshot_0_next_n}
+gate snapshot_0_next inv {A snapshot_0_next_n Y snapshot_0_next}
+move_d {u_regs.read_snapshot[0]$_DFFE_PP_} snapshot_0_next
