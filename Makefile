@@ -88,8 +88,8 @@ OWN_CHECKS_cfl8 = check_base_layout final_checks check_insertion_delay check_sca
   check_clock_spread check_clock_spread_case check_hold_cause check_hold_cause_case $(CHANGE_CHECKS)
 OWN_CHECKS = $(OWN_CHECKS_$(PART))
 
-# On spares, the spare check of the routed layout takes the spares that the change used, and the scan capture
-# pairs the used spare flops with their registers by the change's name list.
+# On spares, the spare check of the routed layout takes the spares that the change used, and the scan capture and
+# its bad cases pair the used spare flops with their registers by the change's name list.
 CHANGE_LAYOUT = $(filter $(CHANGE_RESULTS),$(FINAL_DIR))
 SPARES_USED = $(if $(CHANGE_LAYOUT),$(CHANGE_REPORTS)/spares_used.txt)
 
@@ -98,7 +98,7 @@ final_checks: $(FINAL_DEF)
 	  $(if $(SPARE_PITCH),check_spares SPARE_CHANGE_MAP=$(SPARES_USED))
 
 ifneq ($(SPARE_PITCH),)
-check_scan_capture: SPARE_CHANGE_MAP = $(if $(CHANGE_LAYOUT),$(CHANGE_NAMES))
+check_scan_capture check_sim_cases: SPARE_CHANGE_MAP = $(if $(CHANGE_LAYOUT),$(CHANGE_NAMES))
 endif
 
 check_base_layout:
