@@ -390,7 +390,8 @@ Findings on the ``VERTICES`` register and the plan to put it into release 1.0's 
      - The plan named only the 0x20 select, so ``ID`` would still read ``0x0CF10100``.
      - low
      - The ECO logic sets bit 0 of the snapshot when ``araddr_q`` is 0.
-     - ``test=registers`` and ``test=cfg_sync`` read ``ID``, on the RTL and the netlists; planted fault ``old_id``
+     - ``test=registers`` and ``test=cfg_sync`` read ``ID``, on the RTL and the netlists; planted fault ``old_id``,
+       which release 1.6 rewrote as ``id_left_at_0101`` (M5)
    * - E13
      - The edges of the read and the clear were not said to be inclusive, so a checker could be one vertex off.
      - low
@@ -640,3 +641,64 @@ layout-9 and signoff-21 unless named.
        each flop, and the specification says that a change as large as ``VERTICES`` needs a new base.
      - ``check_spares`` (9 corner clusters, 10.50 um of reach in the corner) and its case, which must fail
        with the corner moved; dry-run-1, which takes a spare flop on each clock
+
+Release 1.6 change
+------------------
+
+Findings on the plan to ship ``STATUS[11]`` and ``ID`` 0x0CF10102 as a metal-only change of the eight-context
+part and an ECO of the six-context part, looking for failures in operation, at limits and mode changes and
+against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With the change in ``rtl/``, a make call that lays out a part from ``rtl/`` synthesizes a new netlist,
+       so the nets that the gate-level patch names are gone, and a base taken as ``rtl/`` with the patches
+       taken back moves with every later edit. Views and ``[[rebuilt]]`` entries that read the part's usual
+       results would describe a layout that no part ships.
+     - high
+     - Make rebuilds both bases from release 1.5's own commit in ``build/base``, holds their GDS, netlist and
+       SPEF to release 1.5's sums, and starts both change stages from those databases. The released
+       configurations, views, reports and pictures read the change's folders (``FINAL_DIR``). ``rtl/`` holds
+       the released function, and its patches against release 1.5 stand in ``eco/loop_flag``.
+     - ``check_base`` in the change stages, the release run from a clean clone (signoff-23) and its
+       ``[[rebuilt]]`` check of the changed views
+   * - M2
+     - The drc check reads a random draw of windows weighted by wire, so a pass could rest on none of the
+       windows where the change's new wires lie.
+     - medium
+     - ``make gds_compare`` lists the windows that hold a changed shape from a layer-by-layer comparison of the
+       two GDS files, and ``check_changed_windows`` fails unless the release run's draw and the seeds in
+       ``DRC_SEEDS`` read every one of them.
+     - ``check_changed_windows`` and its case, which must fail with every window listed; the windows and seeds
+       in signoff-23
+   * - M3
+     - The locked testbench expects the new ``ID`` and ``STATUS[11]``, so on release 1.5's RTL it fails five
+       runs and stops after 12 errors, and a lockstep that runs the testbench on both sides cannot pass.
+     - medium
+     - Release 1.5's RTL runs without a testbench, driven from the port traces of the testbench's runs on
+       ``rtl/``, and every output is compared at every edge, masking only ``STATUS[11]`` and ``ID[1:0]`` while
+       a read of that offset is on the data port.
+     - ``check_lockstep`` on both parts, and its cases with ``ID`` differing in bit 2 and with the wrong clock
+       gate enable
+   * - M4
+     - A flag written as ``(flag | set) & ~clear`` lets the clear win. The testbench never lands a clear on a
+       set, the equivalence check ties the layout to that RTL, and the lockstep masks ``STATUS[11]``.
+     - medium
+     - A directed simulation lands a write of 1 to each of the four flags on the edge at which the flag is
+       set, and one edge before and after, so the clear's edge is known to be hit.
+     - ``check_flag_edge`` in CI and its case, a clear that wins
+   * - M5
+     - The planted fault for ``ID`` rewrote the line that the change replaces, so its patch no longer applies
+       and ``faults`` fails in every configuration.
+     - low
+     - The fault is rewritten against the new line as ``ID`` left at 0x0CF10101, one entry in each
+       configuration, beside a loop flag that ignores its clear.
+     - ``faults`` in each configuration's sign-off (signoff-23)

@@ -1,16 +1,42 @@
 Beetleweed-CFL hand-off notes
 =============================
 
-The ``cfl`` macro is handed to chip integration as release 1.4, in two parts. The six-context part is release
-1.3 unchanged: one layout for two speed grades, built for ``clk_core`` at 1 GHz and signed off at 1 GHz and at
-850 MHz, with release 1.2's RTL, outline, pins, pin order, power grid and LEF (run records speed-1 and route-7).
-The chip carries 12 instances of the macro, one per stripe channel, and swaps them with no change of its
-floorplan. The eight-context part is new, with its own outline, and is signed off at 850 MHz (section The
-eight-context part). Sign-off run signoff-20 passed all three configurations with the release bars and every
-project check of both parts, from a clean checkout of the release commit ``a392183``; the six-context part's
-figures below are those of signoff-16 on the same layout, which signoff-20 repeated. These notes give the views
-and their checksums, the sign-off's verdict check by check, what rests on estimates, what the timing views leave
-out, and what the chip top must provide.
+The ``cfl`` macro is handed to chip integration as release 1.6, in two parts. Both read ``ID`` 0x0CF10102 and
+have ``STATUS[11]``, and each is a change of its release 1.5 layout: the eight-context part a metal-only change
+on its spare cells, the six-context part an ECO with new cells (section Release 1.6). The sections after it
+describe the release 1.5 layouts that the changes start from, which stand for release 1.6 wherever that section
+gives no figure of its own. The chip carries 12 instances of the macro, one per stripe channel.
+
+Release 1.6
+-----------
+
+Release 1.6 is the first metal revision of the eight-context part and a new base of the six-context part. Both
+read ``ID`` 0x0CF10102 and have ``STATUS[11]`` (interface specification). The changes notes give where each
+change put its cells and what it cost, and the integration notes what a chip that has taken release 1.5 does.
+
+- Views: ``handoff/`` (six-context) and ``handoff/cfl8/`` (eight-context) are rebuilt from the changed layouts by
+  ``make PART=P views`` into ``build/P_loop_flag/views`` and ``make PART=P handoff_views``, and each
+  configuration's ``[[rebuilt]]`` entries compare them. Both LEFs are release 1.5's byte for byte, and so are the
+  SDC files. The Liberty views moved by at most about 1 ps, where rerouted wires run beside clock nets and, in the
+  six-context part, where two clock leaves carry a new flop each. The release notes give every view's size and
+  SHA-256, and the GDS, netlist and SPEF are build results as before.
+- Masks: ``handoff/cfl8/masks.rpt`` and ``handoff/masks.rpt`` are the layer-by-layer comparisons of each change's
+  GDS with its base's (``make PART=P gds_compare``). The eight-context part changes M1 to M6 and V1 to V5 alone,
+  with no cell placement or cell layout changed. The six-context part changes the placements of its 15 new cells
+  and of the fill round them, so every layer of those cells changes.
+- Sign-off: signoff-23 judged the three configurations on the changed layouts, each ``[frozen]`` on its base's
+  DEF with goals set before its first run, and every project check of both parts (section Sign-off of the
+  changes notes). The timing, drop and Vt reports in ``handoff/`` and ``handoff/cfl8/`` come from its clean
+  builds.
+- DRC of the changed windows: the release draw and the seeds 7, 14 and 22 read 8 of the eight-context part's 12
+  changed windows, and the platform's deck finds no marker in the other four (c4r1 to c7r1) that the base lacks.
+  The release draw and the seed 3 read 9 of the six-context part's 21, and the deck finds two markers of M5.S.5
+  in c1r1, an M5 spacing rule that stock blocks break too, which the base lacks (open, ``signoff/pending``).
+  Every draw passed with no marker outside the stock rules.
+- Scan: the eight-context part's chains are release 1.5's, and its pattern list names ``spare_1_flop_1`` as
+  ``u_regs.flag_clear[3]`` and ``spare_2_flop_0`` as ``u_regs.flag[3]`` (``eco/loop_flag/cfl8_spares.txt``). The
+  six-context part's chain 7 gains ``u_regs.flag_clear[3]`` and chain 1 ``u_regs.flag[3]``, in the chain report of
+  ``build/cfl_loop_flag/reports``.
 
 Views
 -----

@@ -177,3 +177,25 @@ new layout.
 - A metal-only change keeps the LEF, the outline, the pins and every base layer, so the chip's floorplan and
   base masks stay. Only the metal and via masks of the changed nets change, and the timing views and the netlist
   are issued again with it.
+
+Release 1.6: the loop flag and ID 0x0CF10102
+--------------------------------------------
+
+Release 1.6 adds ``STATUS[11]``, a sticky flag of removed loops, and ``ID`` reads ``0x0CF10102``. Software that
+tells the releases apart by ``ID`` treats minor version 2 as the first with bit 11; on earlier releases the bit
+reads 0 and a write of 1 to it does nothing. The interface specification gives the flag, its clear and the
+revision history. Ports, pins, clocks, modes, port timing and every other register are release 1.5's.
+
+- Eight-context part: a metal-only change of release 1.5 on 14 of its spare cells. The base layers and the
+  layers M7 to M9 stay, so a chip that has taken release 1.5's base takes release 1.6 by new masks of M1 to M6
+  and V1 to V5 alone (the layer-by-layer comparison in ``handoff/cfl8/masks.rpt``). Its LEF is release 1.5's byte
+  for byte. 855 of its 869 spare gates and flops remain for later changes (specification, section Spare cells).
+- Six-context part: it has no spares, so its change adds 15 cells in free sites of release 1.5's layout, which
+  is release 1.3's. Every mask layer changes where those cells sit, so release 1.6 of the six-context part is a
+  new base (``handoff/masks.rpt``). Its LEF is release 1.3's byte for byte, so the chip's floorplan takes it
+  unchanged.
+- The Liberty views of both parts are issued again: rerouted wires beside clock nets move the port arcs by
+  fractions of a picosecond. The netlists carry the new cells, and the scan chain reports of both parts change
+  (the six-context part's chains 1 and 7 gain one flop each; the eight-context part's used spare flops keep
+  their places in the chains, so its chains are unchanged and its pattern list names the two spares with their
+  registers).

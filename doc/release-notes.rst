@@ -1,6 +1,106 @@
 Beetleweed-CFL release notes
 ============================
 
+Release 1.6
+-----------
+
+Release 1.6 adds ``STATUS[11]``, a sticky flag of removed loops, and raises ``ID`` to ``0x0CF10102`` in both
+parts (interface specification, sections Registers and Revision history). One set of sources serves both parts,
+so ``rtl/``, the testbench and the model carry the change, and each part's layout is a change of its release
+1.5 routed database, which make rebuilds from release 1.5's commit with release 1.5's GDS, netlist and SPEF sums:
+
+- The eight-context part by a metal-only change on 14 of its spare cells, with no cell added, removed, resized
+  or moved and its base layers kept. Only M1 to M6 and V1 to V5 change (metal-change-1).
+- The six-context part, which has no spares, by an ECO with 15 new cells in free sites and no base cell moved.
+  Every layer changes where the new cells sit, so it is a new base (eco-2).
+
+Every release 1.5 target of the eight-context part and every release 1.3 target of the six-context part holds,
+and both LEFs are release 1.5's byte for byte. The changes notes give both changes, where their cells went and
+what each cost.
+
+Release 1.6 is commit ``517ea30`` with the fix ``0810129``. The release sign-off (signoff-23) ran on clean clones
+of ``517ea30`` beside the locked files, one for each part side by side, with ``SIGNOFF_FLAGS=--release``: it
+rebuilt both release 1.5 bases with release 1.5's sums, ran both change stages, and gave SIGNOFF PASS for
+``cfl_1g`` and ``cfl`` (32 checks each) and, on its second whole run, for ``cfl8``; the first stopped in
+``faults`` on a full disk. Every project check of both parts passed, ``check_sim_cases`` of the eight-context
+part after the fix ``0810129``, which the first run showed to be needed, except ``check_changed_windows`` of the
+six-context part: the platform's deck finds two markers of the stock M5 spacing rule M5.S.5 in window c1r1 that
+the base lacks. The run record says what ran where and
+in which order. ``signoff/pending`` holds one 'tool:' row: the drc check's draw does not reach some windows that
+hold changed shapes, and the platform's deck checks those instead.
+
+Views
+~~~~~
+
+The views of both parts are rebuilt from the changed layouts. The GDS, the netlist and the SPEF are build results
+of ``make views`` in ``build/cfl8_loop_flag/views`` and ``build/cfl_loop_flag/views``, written without time
+stamps, so their sums hold for every build of this release's commit.
+
+Eight-context part:
+
+- ``handoff/cfl8/cfl.lef``: 73,539 bytes, ``88e7801a96a05263229f1e789f558f64aa29ebd179393a2c1d42c7b8b5135d43``, release 1.5's byte for byte
+- ``handoff/cfl8/cfl_ss.lib``: 1,226,034 bytes, ``ef879cfc54172c41056407c66a2dde686d91c0a6586e4bda9f7205ca341c9871``
+- ``handoff/cfl8/cfl_ff.lib``: 1,187,372 bytes, ``76903f4d22380b897171db598eb1260aabed7d7b661019987cd488444425de58``
+- ``handoff/cfl8/cfl.sdc``: 163,224 bytes, ``0ae33c277c7b1016602357ade978045ba7c00ee5a62566457583bf9c4aaccc52``, release 1.5's byte for byte
+- ``build/cfl8_loop_flag/views/cfl.gds``: 136,290,718 bytes, ``5354a87e3dc78d1c08bb07388e9e75a7e1645de1c669dfb2a1c83987cfd84eef``
+- ``build/cfl8_loop_flag/views/cfl.v``: 9,249,496 bytes, ``dd4b7b0613b86780bfd08a7685043e7b89ba6a31a3ac8b68156977c07a8f0900``
+- ``build/cfl8_loop_flag/views/cfl.spef``: 56,308,371 bytes, ``ffdb8f7cf6291e124a4ebbcda458f00c754e196b284ef243162a1f09deb0ae5d``
+
+Six-context part:
+
+- ``handoff/cfl.lef``: 73,128 bytes, ``1105bb12279bab140ac6dfb00b6fccf2a65d8e3ac1dd681c5710a562af089662``, release 1.5's (and 1.3's) byte for byte
+- ``handoff/cfl_ss.lib``: 1,226,526 bytes, ``b34dd08db98c0ce3e083c332000361a3ff14e28f03fefd8d4410f7391b738b33``
+- ``handoff/cfl_ff.lib``: 1,218,112 bytes, ``58b01d2248b8e2a87309b2d4715eb694f30c59c68180b8a677be99db912d8cd1``
+- ``handoff/cfl_1g.sdc``: 155,214 bytes, ``4668b79aa11f5076c9f8b093279aab34ef22f84d2bd1be4267e02097d7a9c3b6``, release 1.5's (and 1.3's) byte for byte
+- ``handoff/cfl.sdc``: 155,214 bytes, ``ab731be7285734466ea247ae8d917048ed9c578241387204d57480d931720d3a``, release 1.5's (and 1.3's) byte for byte
+- ``build/cfl_loop_flag/views/cfl.gds``: 116,957,026 bytes, ``6367e56ab10420ec291c96c9288132e99364da958d8a5521d6395eb28faf8dde``
+- ``build/cfl_loop_flag/views/cfl.v``: 8,317,029 bytes, ``43126af1a9a7acdc8f561a026627b63142335b4135cd59b32a29b1f6eff31fad``
+- ``build/cfl_loop_flag/views/cfl.spef``: 49,512,605 bytes, ``82e886cb8aadf0b29985a7d1f1d5966c2588b66f3e97350f4e35918ac3c57b74``
+
+The Liberty views moved because rerouted wires run beside clock nets of the register slave's corner, and, in the
+six-context part, two clock leaves carry a new flop each, which moves the clock arrival at the port registers: the eight-context part's arcs by at most 0.98 ps at SS
+and 0.43 ps at FF, the six-context part's by at most 0.77 ps at SS; one output arc of its FF view has a table
+with one slew breakpoint fewer.
+
+What changed
+~~~~~~~~~~~~
+
+- ``rtl/cfl_regs.sv``: ``FLAGS`` is 4, ``flag_clear`` takes ``wdata_q[11:8]``, ``STATUS`` reads the four flags,
+  and ``ID_VALUE`` is ``0x0CF10102``. The testbench and model are the ones that carry the change. The same
+  changes stand against release 1.5 in ``eco/loop_flag``.
+- ``eco/change.mk``: the release 1.5 bases in ``build/base`` (``make base``, ``check_base``), the change stages
+  (``make change``), their bad case (``change_case``), the layer-by-layer comparison (``gds_compare``), the drc
+  draws of the changed windows (``drc_seeds``, ``check_changed_windows`` and its case) and the picture of each
+  changed region (``change_picture``). ``FINAL_DIR`` points the views, the sign-off and the project's checks at
+  the changed layouts; ``FINAL_DIR=build/PART`` takes the flow's own layout of ``rtl/`` for a trial.
+- ``flow/eco_change.tcl``: the ECO stage for a part without spares. ``flow/metal_change.tcl`` now runs in the
+  checkout on the release 1.5 base, without the scratch copy; the dry run's folder left the checkout with it.
+- The three configurations are ``[frozen]`` on the bases, with goals on the cells added, moved, resized and
+  removed and the nets rerouted, set before their first run.
+- The planted faults: a loop flag that ignores its clear, and ``ID`` left at ``0x0CF10101``, which replaces the
+  old ``ID`` fault.
+- ``check_lockstep`` drives release 1.5's RTL, with no testbench, from the port traces of every testbench run
+  on ``rtl/`` and compares every output, masking only ``STATUS[11]`` and ``ID[1:0]`` on their reads; it runs on
+  both parts. ``check_flag_edge`` lands a clear of each flag on the edge of its set, in CI.
+- The spare check reports the spares left by function.
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of release 1.5 hold, with these changes:
+
+- The drc check draws its windows by signal wire and seldom draws some windows that hold changed shapes: of 52
+  draws on the eight-context part none read c4r1 to c6r1 and one (seed 25) read c7r1, all over the south-west
+  stack SRAM, and of 12 draws on the six-context part none read c1r2 and c11r4. The platform's deck checks those windows on the change and on the base, cut out alike,
+  and finds no marker that the base lacks (``check_changed_windows``); ``signoff/pending`` lists it as a 'tool:'
+  row.
+- After this change, a site of the eight-context part lies up to 30.43 um from a cluster with no used spare,
+  over the 25 um reach; a next change near the register slave takes spares from the partly used clusters.
+- The scan capture simulation rarely loads an ID or STATUS read in the ``cfg_phase`` cycle, so it tests the new
+  read logic weakly; the equivalence checks of the sign-off cover it.
+- The lockstep masks ``STATUS[11]`` and ``ID[1:0]``, so it says nothing of them; the testbench, the flag edge
+  test and the equivalence checks do.
+
 Release 1.5
 -----------
 

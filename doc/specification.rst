@@ -275,6 +275,15 @@ ordinary synchronous paths. A ``clk_cfg`` strobe lasts two ``clk_core`` cycles. 
 it only in the first of them, which it knows from the divider's phase, so it acts exactly once. The ``clk_core``
 flops of the register map are cleared by ``rst_cfg_n``, taken from its ``clk_cfg`` synchronizer.
 
+Each ``STATUS`` flag (bits 8 to 11) is a ``clk_core`` flop set by its event and cleared by a ``clk_cfg`` strobe
+flop that a write of 1 with byte 1 strobed loads. The clear acts in the first ``clk_core`` cycle of the strobe,
+and the flop's next state is the old value without the clear, ORed with the event, so an event at the clear's
+edge keeps the flag set. From release 1.6 bit 11 is set by every loop that repair removes, the same strobe that
+``LOOPS`` counts, and ``ID`` reads ``0x0CF10102``. Reads go through ``read_snapshot``, a ``clk_core`` register
+loaded in the ``cfg_phase`` cycle with the value of the read address, so ``STATUS[11]`` and the two changed
+``ID`` bits are formed at its D inputs. In both released layouts this logic is a change of release 1.5's
+routed database (section The eight-context part and the changes notes), not a fresh synthesis of it.
+
 Clocks, resets and modes
 ------------------------
 
@@ -745,3 +754,9 @@ each two-input gate. Around the register slave there are 7 or 8 clusters within 
 with their AO22s and about 50 gates. A register change of a few bits fits there. Release 1.1's ``VERTICES``
 change (35 flops and 174 gates, 34 of the flops on ``clk_core``) is larger than the corner holds, and needs a
 new base.
+
+Release 1.6 took 14 spares of the corner for ``STATUS[11]`` and the ``ID`` bits: the two flops
+``spare_1_flop_1`` (``clk_cfg``) and ``spare_2_flop_0`` (``clk_core``) and 12 gates of clusters 1, 2 and 5. The
+spares left are 155 AO22, 79 BUF, 156 flops, 155 INV, 78 NAND2, 76 NOR2, 77 OAI21 and 79 XOR2. Counting only
+clusters with no used cell, a site lies up to 30.43 um from one, so a next change near the slave takes spares
+from the partly used clusters 1, 2 and 5 or from farther ones (spare check on the changed layout).

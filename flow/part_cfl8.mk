@@ -59,7 +59,7 @@ HANDOFF_VIEWS = cfl.lef cfl_ss.lib cfl_ff.lib cfl.sdc
 VIEW_SDC_NAME = cfl.sdc
 
 # DRC DRAWS OF THE CHANGE
-# With the sign-off's own draw, which reads c2r0 and c2r1, these seeds read the other changed windows that 45
-# draws reached: c1r1 and c3r1 (7), c1r0 and c8r1 (14), c3r0 and c3r2 (22). No draw read c4r1 to c7r1, over the
-# south-west stack SRAM, which the platform's deck checks instead.
+# With the sign-off's own draw, which reads c2r0 and c2r1, these seeds read six more changed windows: c1r1 and
+# c3r1 (7), c1r0 and c8r1 (14), c3r0 and c3r2 (22). Of 52 draws none read c4r1 to c6r1 and one read c7r1, all
+# over the south-west stack SRAM, so the platform's deck checks those four instead.
 DRC_SEEDS = 7 14 22

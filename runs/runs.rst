@@ -636,3 +636,33 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0 beyond stock
      - 20,133 (cells and SRAMs)
      - dry-run-1
+   * - metal-change-1
+     - ``6145925``
+     - release 1.6 on the eight-context part: 14 spares, 30 nets routed again, no cell added, moved or resized
+     - +21.8 (stage, unchanged)
+     - 0
+     - +12.1 (stage, FF, unchanged)
+     - 
+     - 0 (router)
+     - 20,133 (cells and SRAMs)
+     - metal-change-1
+   * - eco-2
+     - ``6145925``
+     - release 1.6 on the six-context part: 15 new cells, 31 nets routed again, no base cell moved
+     - +30.2 (stage, 1 GHz, unchanged)
+     - 0
+     - +12.9 (stage, FF, unchanged)
+     - 
+     - 0 (router)
+     - 16,699 (cells and SRAMs)
+     - eco-2
+   * - signoff-23
+     - ``517ea30`` (and ``0810129`` for one check)
+     - release run of both parts; SIGNOFF PASS for cfl_1g, cfl and cfl8
+     - +37.1 / +213.1 / +30.9 (sign-off, SS)
+     - 0
+     - +12.6 / +12.6 / +11.4 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 16,699; 20,133 (cells and SRAMs)
+     - signoff-23
