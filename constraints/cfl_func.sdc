@@ -28,15 +28,9 @@ set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
 # SCAN ENABLE
-# Capture and shift paths are timed in mode shift. The flow sets scan_enable_free so that the scan paths get
-# their hold repair there too.
-if {[info exists scan_enable_free] && $scan_enable_free} {
-  set_input_delay -clock clk_core -max 470 [get_ports scan_en]
-  set_input_delay -clock clk_core -min 0 [get_ports scan_en]
-} else {
-  # Functional mode holds the scan enable low, which also closes the clock gates' test enable.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Functional mode holds the scan enable low, which also closes the clock gates' test enable. Capture and shift
+# paths are timed in mode shift.
+set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
