@@ -11,11 +11,9 @@ endif
 include flow/part_$(PART).mk
 SIGNOFF_CONFIG = $(firstword $(SIGNOFF_CONFIGS))
 
-# RELEASED LAYOUT
-# Release 1.6 signs off and hands off each part's change of its release 1.5 routed database (eco/change.mk).
-# FINAL_DIR=build/PART takes the flow's own layout of rtl/ instead, for trials.
-CHANGE = loop_flag
-FINAL_DIR = build/$(PART)_$(CHANGE)
+# SIGNED-OFF LAYOUT
+# The flow's own layout of rtl/. FINAL_DIR names another routed layout for trials.
+FINAL_DIR = $(RESULTS_DIR)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 MACRO_MODELS = model/fakeram7_64x256.sv model/fakeram_256x64.sv
@@ -28,11 +26,10 @@ include scripts/flag_edge.mk
 include scripts/handoff.mk
 include scripts/dropin.mk
 include scripts/spares.mk
-include eco/change.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: synth equivalence equivalence_placed flow_check early bench signoff signoff_part $(SIGNOFF_RUNS) \
-  final_checks check_base_layout ci ci_function ci_tests ci_flow ci_equivalence ci_early ci_layout
+  final_checks ci ci_function ci_tests ci_flow ci_equivalence ci_early ci_layout
 
 # SYNTHESIS
 synth: $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc
@@ -73,37 +70,20 @@ early: $(RESULTS_DIR)/placed.def
 SIGNOFF_WHOLE_CORES = 6
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS =
-# The outline, utilization and spare reach are judged on the base's placed design, which the change keeps, and
-# the rest on the change's routed layout. The lockstep compares the RTL with release 1.5's, the skid check the
-# six-context part with release 1.1, and the LEF check holds it to release 1.2. The eight-context part's pins keep
-# the six-context part's edges, layers and order. Each change is held to its stage's bad case, and the drc draws
-# must read every window that holds a changed shape.
-CHANGE_CHECKS = change_case gds_compare drc_seeds check_changed_windows check_changed_windows_case check_lockstep \
-  check_lockstep_case check_lockstep_enable_case check_flag_edge check_flag_edge_case
-OWN_CHECKS_cfl = check_base_layout final_checks check_insertion_delay check_scan_shift check_scan_capture \
-  check_reset_state check_sim_cases check_dropin check_lef check_vertices_wrap check_skid_full check_skid_full_case \
-  check_clock_spread check_clock_spread_case check_hold_cause check_hold_cause_case $(CHANGE_CHECKS)
-OWN_CHECKS_cfl8 = check_base_layout final_checks check_insertion_delay check_scan_shift check_scan_capture \
+# The outline and utilization are judged on the placed design, the rest on the routed one. The skid check
+# compares the six-context part with release 1.1, and the LEF check holds it to release 1.2. The eight-context
+# part's pins keep the six-context part's edges, layers and order.
+OWN_CHECKS_cfl = check_layout check_utilization final_checks check_insertion_delay check_scan_shift check_scan_capture \
+  check_reset_state check_sim_cases check_dropin check_lef check_vertices_wrap check_flag_edge check_flag_edge_case \
+  check_skid_full check_skid_full_case check_clock_spread check_clock_spread_case check_hold_cause \
+  check_hold_cause_case
+OWN_CHECKS_cfl8 = check_layout check_utilization final_checks check_insertion_delay check_scan_shift check_scan_capture \
   check_reset_state check_sim_cases check_dropin check_dropin_cases check_pin_order check_pin_order_case \
-  check_clock_spread check_clock_spread_case check_hold_cause check_hold_cause_case $(CHANGE_CHECKS)
+  check_clock_spread check_clock_spread_case check_hold_cause check_hold_cause_case check_spares check_spares_case
 OWN_CHECKS = $(OWN_CHECKS_$(PART))
 
-# On spares, the spare check of the routed layout takes the spares that the change used, and the scan capture and
-# its bad cases pair the used spare flops with their registers by the change's name list.
-CHANGE_LAYOUT = $(filter $(CHANGE_RESULTS),$(FINAL_DIR))
-SPARES_USED = $(if $(CHANGE_LAYOUT),$(CHANGE_REPORTS)/spares_used.txt)
-
 final_checks: $(FINAL_DEF)
-	@$(MAKE) --no-print-directory LAYOUT_DEF=$< check_rf_distance check_vt_mix \
-	  $(if $(SPARE_PITCH),check_spares SPARE_CHANGE_MAP=$(SPARES_USED))
-
-ifneq ($(SPARE_PITCH),)
-check_scan_capture check_sim_cases: SPARE_CHANGE_MAP = $(if $(CHANGE_LAYOUT),$(CHANGE_NAMES))
-endif
-
-check_base_layout:
-	@$(MAKE) --no-print-directory LAYOUT_DEF=$(BASE_RESULTS)/placed.def check_layout check_utilization \
-	  $(if $(SPARE_PITCH),check_spares check_spares_case)
+	@$(MAKE) --no-print-directory LAYOUT_DEF=$< check_rf_distance check_vt_mix $(if $(SPARE_PITCH),check_spares)
 
 # One whole run a grade, one after the other.
 SIGNOFF_RUNS = $(foreach config,$(SIGNOFF_CONFIGS),signoff_run_$(basename $(notdir $(config))))

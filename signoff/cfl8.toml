@@ -1,14 +1,12 @@
 include = ["signoff/cfl8.limits.toml", "signoff/cfl_common.toml"]
 design = "designs/cfl8.json"
 
-# Release 1.6: the loop flag as a metal-only change of release 1.5's routed database, on spare cells. The
-# netlist of the changed RTL is the checkout's synthesis. A trial layout in another results folder is judged with
-# -D results=FOLDER.
+# A trial layout in another results folder is judged with -D results=FOLDER.
 [vars]
-results = "build/cfl8_loop_flag"
+results = "build/cfl8"
 
 [files]
-synth = "build/cfl8/1_synth.v"
+synth = "$results/1_synth.v"
 def = "$results/final.def"
 gds = "$results/final.gds"
 
@@ -22,41 +20,6 @@ vars = { CORE_PERIOD = "1176" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/cfl_shift.sdc"]
-
-# FROZEN LAYOUT
-# The start is release 1.5's routed layout, fill included, as make rebuilds it from that release's commit. A
-# metal-only change keeps every cell of the base with its master and place, so the clock tree keeps its cells and
-# sinks too, and the ports, pins and outline stay. The supply straps above the routing layers are not touched.
-[frozen]
-start = "build/base/source/build/cfl8/final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only change on spare cells: no cell is added, removed, moved or resized, fill stays, and only signal nets on M1 to M7 are routed again"
-
-# CHANGE GOALS
-# Set before the change's first run from its size: twelve gates and two flops on spares touch about 35 nets (the
-# new nets, the base's nets that gain or lose a pin and the spares' tie nets), and the router may move about as
-# many neighbours again.
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 100
 
 # POWER
 # Logic power on the sustained workload, without the SRAMs' specification estimate, is held to the six-context

@@ -1,14 +1,12 @@
 include = ["signoff/cfl_1g.limits.toml", "signoff/cfl_common.toml", "signoff/six_context.toml"]
 design = "design.json"
 
-# Release 1.6: the loop flag as an ECO of release 1.5's routed database, which is release 1.3's layout. The
-# netlist of the changed RTL is the checkout's synthesis. A trial layout in another results folder is judged with
-# -D results=FOLDER.
+# A trial layout in another results folder is judged with -D results=FOLDER.
 [vars]
-results = "build/cfl_loop_flag"
+results = "build/cfl"
 
 [files]
-synth = "build/cfl/1_synth.v"
+synth = "$results/1_synth.v"
 def = "$results/final.def"
 gds = "$results/final.gds"
 

@@ -1,35 +1,6 @@
 # THE SIX-CONTEXT PART
 # Views and planted faults of the six-context part, which both of its speed grades share.
 
-# FROZEN LAYOUT
-# The start is release 1.5's routed layout, as make rebuilds it from that release's commit. The ECO places new
-# cells in free sites and keeps every other cell of the base with its master and place, so it keeps the clock
-# tree too but for the two new flops on its leaves, and the ports, pins, outline and the supply straps above the
-# routing layers stay. Fill gives way to the new cells, so the base layers are not kept.
-[frozen]
-start = "build/base/source/build/cfl/final.def"
-keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-except = ["u_regs.flag[3]$_DFF_P_", "u_regs.flag_clear[3]$_DFF_P_"]
-reason = "an ECO with new cells in free sites: no cell of the base is moved or resized, only signal nets on M2 to M7 are routed again, and the two new flops of STATUS[11] join clock leaves of their registers' neighbours"
-
-# ECO GOALS
-# Set before the ECO's first sign-off run from the size of the change: twelve gates and two flops, up to ten
-# repair buffers, and the fill that the router's stage puts back round them; the new and changed nets, with the
-# clock leaves and scan nets that the flops join, and as many neighbours again.
-
-[[goal]]
-figure = "cells_added"
-max = 80
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 150
-
 # BLOCK'S SHARE OF THE BUDGETS
 # The chip's grid adds its drop to the block's, so the block keeps to half of the 3% per rail. The sign-off's
 # size check passes up to 1.5 times the planned cells, so the locked ceiling is held here too.
