@@ -47,7 +47,9 @@ module cfl
   logic clk_cfg;
   logic cfg_phase;
   logic core_reset;
+  logic core_port_reset;
   logic cfg_reset;
+  logic cfg_port_reset;
 
   // REGISTERS
   logic [TOLERANCE_BITS-1:0] tolerance;
@@ -121,14 +123,16 @@ module cfl
   assign scan_out = '0;
 
   cfl_clock_reset u_clock_reset (
-    .clk_core   (clk_core),
-    .cfg_sync   (cfg_sync),
-    .rst_core_n (rst_core_n),
-    .rst_cfg_n  (rst_cfg_n),
-    .clk_cfg    (clk_cfg),
-    .cfg_phase  (cfg_phase),
-    .core_reset (core_reset),
-    .cfg_reset  (cfg_reset)
+    .clk_core        (clk_core),
+    .cfg_sync        (cfg_sync),
+    .rst_core_n      (rst_core_n),
+    .rst_cfg_n       (rst_cfg_n),
+    .clk_cfg         (clk_cfg),
+    .cfg_phase       (cfg_phase),
+    .core_reset      (core_reset),
+    .core_port_reset (core_port_reset),
+    .cfg_reset       (cfg_reset),
+    .cfg_port_reset  (cfg_port_reset)
   );
 
   cfl_regs u_regs (
@@ -136,6 +140,7 @@ module cfl
     .clk_cfg        (clk_cfg),
     .reset          (core_reset),
     .cfg_reset      (cfg_reset),
+    .cfg_port_reset (cfg_port_reset),
     .cfg_phase      (cfg_phase),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
@@ -168,6 +173,7 @@ module cfl
   cfl_ingest u_ingest (
     .clk_core         (clk_core),
     .reset            (core_reset),
+    .port_reset       (core_port_reset),
     .scan_en          (scan_en),
     .seg_valid        (seg_valid),
     .seg_ready        (seg_ready),
@@ -303,6 +309,7 @@ module cfl
   cfl_ring u_ring (
     .clk_core          (clk_core),
     .reset             (core_reset),
+    .port_reset        (core_port_reset),
     .scan_en           (scan_en),
     .ring_write_valid  (ring_write_valid),
     .ring_write_half   (ring_write_half),

@@ -7,7 +7,9 @@ module cfl_clock_reset (
   output logic clk_cfg,
   output logic cfg_phase,
   output logic core_reset,
-  output logic cfg_reset
+  output logic core_port_reset,
+  output logic cfg_reset,
+  output logic cfg_port_reset
 );
 
   // CFG_SYNC PORT REGISTER
@@ -44,15 +46,17 @@ module cfl_clock_reset (
 
   // RESET SYNCHRONIZERS
   cfl_reset_sync u_core_reset_sync (
-    .clock   (clk_core),
-    .reset_n (rst_core_n),
-    .reset   (core_reset)
+    .clock      (clk_core),
+    .reset_n    (rst_core_n),
+    .reset      (core_reset),
+    .port_reset (core_port_reset)
   );
 
   cfl_reset_sync u_cfg_reset_sync (
-    .clock   (clk_cfg),
-    .reset_n (rst_cfg_n),
-    .reset   (cfg_reset)
+    .clock      (clk_cfg),
+    .reset_n    (rst_cfg_n),
+    .reset      (cfg_reset),
+    .port_reset (cfg_port_reset)
   );
 
 endmodule

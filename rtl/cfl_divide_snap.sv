@@ -267,10 +267,16 @@ module cfl_divide_snap
   end
 
   // ASSERTIONS
-  // Repair relies on every point leaving exactly D cycles after it entered. The checks stay off while the
-  // reset is high or still unknown.
-  assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
-                   $past(point_valid, LATENCY) && !$past(reset, LATENCY) |-> vertex_valid);
+  // Repair relies on every point leaving exactly D cycles after it entered, unless a reset clears it at one of
+  // the edges between. So each step of the way is checked at its own edge, where the reset is low: into the
+  // first stage, from each stage to the next, and into the vertex registers. Together they say that a point
+  // that met no reset leaves LATENCY edges after it entered. The second check needs no guard, as a reset only
+  // clears. The checks stay off while the reset is high or still unknown.
+  assert property (@(posedge clk_core) disable iff (reset !== 1'b0) point_valid |=> stage_valid[0]);
+  for (genvar s = 1; s < DIVIDE_STAGES; s++) begin : g_stage_check
+    assert property (@(posedge clk_core) disable iff (reset !== 1'b0) stage_valid[s-1] |=> stage_valid[s]);
+  end
+  assert property (@(posedge clk_core) disable iff (reset !== 1'b0) stage_valid[LAST] |=> vertex_valid);
   assert property (@(posedge clk_core) disable iff (reset !== 1'b0) vertex_valid |-> $past(point_valid, LATENCY));
 
 endmodule

@@ -4,6 +4,7 @@ module cfl_ingest
 (
   input  logic                             clk_core,
   input  logic                             reset,
+  input  logic                             port_reset,       // reset of the port handshake flops
   input  logic                             scan_en,
 
   // SEGMENT PORT
@@ -82,9 +83,16 @@ module cfl_ingest
   always_ff @(posedge clk_core) begin
     if (reset) begin
       skid_valid <= 1'b0;
-      seg_ready <= 1'b0;
     end else begin
       skid_valid <= head_valid && !head_leaves;
+    end
+  end
+
+  // The port's handshake flops fall one edge before the rest, so they are low in every cycle of the reset.
+  always_ff @(posedge clk_core) begin
+    if (port_reset) begin
+      seg_ready <= 1'b0;
+    end else begin
       seg_ready <= !head_valid || head_leaves;
     end
   end
@@ -413,7 +421,7 @@ module cfl_ingest
   assign slot_free = ~(occupied_next | queued);
 
   always_ff @(posedge clk_core) begin
-    if (reset) begin
+    if (port_reset) begin
       seg_slot_ready <= '0;
     end else begin
       seg_slot_ready <= 8'(slot_free);

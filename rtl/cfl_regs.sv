@@ -6,6 +6,7 @@ module cfl_regs
   input  logic                      clk_cfg,
   input  logic                      reset,          // core
   input  logic                      cfg_reset,
+  input  logic                      cfg_port_reset, // reset of the port handshake flops
   input  logic                      cfg_phase,
 
   // REGISTER PORT
@@ -79,19 +80,23 @@ module cfl_regs
 
   // WRITE CHANNELS
   // The valid inputs are seen a cycle late, so a ready is raised for one cycle only, and the address and
-  // data sit in the input registers in the cycle after the handshake. bready acts on bvalid directly, so a
-  // response is never offered twice.
+  // data sit in the input registers in the cycle after the handshake. The handshake took place only if both
+  // valids were still high at the edge that ended the ready cycle, which the input registers hold in the
+  // cycle after it: a master in reset drops them without a transfer. bready acts on bvalid directly, so a
+  // response is never offered twice. The handshake flops and bvalid fall one edge before the rest of the
+  // register reset, so they are low in every cycle of it.
   logic write_ready;
-  logic write_accept;
+  logic write_taken;     // the cycle after a ready cycle
+  logic write_accept;    // a write takes place in this cycle
 
   always_ff @(posedge clk_cfg) begin
-    if (cfg_reset) begin
+    if (cfg_port_reset) begin
       write_ready <= 1'b0;
-      write_accept <= 1'b0;
+      write_taken <= 1'b0;
       s_axi_bvalid <= 1'b0;
     end else begin
-      write_ready <= awvalid_q && wvalid_q && !write_ready && !write_accept && !s_axi_bvalid;
-      write_accept <= write_ready;
+      write_ready <= awvalid_q && wvalid_q && !write_ready && !write_taken && !s_axi_bvalid;
+      write_taken <= write_ready;
       if (write_accept) begin
         s_axi_bvalid <= 1'b1;
       end else if (s_axi_bready) begin
@@ -100,6 +105,7 @@ module cfl_regs
     end
   end
 
+  assign write_accept = write_taken && awvalid_q && wvalid_q;
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
 
@@ -236,17 +242,20 @@ module cfl_regs
   end
 
   // READ CHANNEL
+  // As the write channels: a read takes place only if arvalid was still high at the edge that ended the ready
+  // cycle.
   logic read_ready;
-  logic read_accept;
+  logic read_taken;      // the cycle after a ready cycle
+  logic read_accept;     // a read takes place in this cycle
 
   always_ff @(posedge clk_cfg) begin
-    if (cfg_reset) begin
+    if (cfg_port_reset) begin
       read_ready <= 1'b0;
-      read_accept <= 1'b0;
+      read_taken <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
-      read_ready <= arvalid_q && !read_ready && !read_accept && !s_axi_rvalid;
-      read_accept <= read_ready;
+      read_ready <= arvalid_q && !read_ready && !read_taken && !s_axi_rvalid;
+      read_taken <= read_ready;
       if (read_accept) begin
         s_axi_rvalid <= 1'b1;
       end else if (s_axi_rready) begin
@@ -255,6 +264,7 @@ module cfl_regs
     end
   end
 
+  assign read_accept = read_taken && arvalid_q;
   assign s_axi_arready = read_ready;
 
   // read data

@@ -473,8 +473,11 @@ module cfl_repair
   end
 
   // ASSERTIONS
-  // The checks stay off while the reset is high or still unknown. Vertices of one context arrive at least
-  // N cycles apart, and one that follows within N + 2 cycles comes exactly N cycles after the one before.
+  // The checks stay off while the reset is high or still unknown. Those that look back several edges need no
+  // guard against a reset between: it clears every valid of the pipeline at once, and the first vertex after
+  // it arrives more than the divide and snap latency (D >= N + 2 edges) later, so no window holds an arrival
+  // or ring write from each side of a reset. Vertices of one context arrive at least N cycles apart, and one
+  // that follows within N + 2 cycles comes exactly N cycles after the one before.
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_arrival_check
     for (genvar d = 1; d <= CONTEXTS + 2; d++) begin : g_distance
       if (d != CONTEXTS) begin : g_check

@@ -4,6 +4,7 @@ module cfl_ring
 (
   input  logic                              clk_core,
   input  logic                              reset,
+  input  logic                              port_reset,       // reset of the port handshake flops
   input  logic                              scan_en,
 
   // RING WRITES
@@ -199,13 +200,19 @@ module cfl_ring
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      vtx_valid <= 1'b0;
       load_taken <= 1'b0;
     end else begin
-      if (port_enable) begin
-        vtx_valid <= head_available;
-      end
       load_taken <= port_enable && head_available;
+    end
+  end
+
+  // vtx_valid falls one edge before the rest, so it is low in every cycle of the reset. A vertex that leaves
+  // the buffer at that edge is lost with the buffer at the next.
+  always_ff @(posedge clk_core) begin
+    if (port_reset) begin
+      vtx_valid <= 1'b0;
+    end else if (port_enable) begin
+      vtx_valid <= head_available;
     end
   end
 

@@ -126,3 +126,13 @@ fails = "bench:run/test=registers"
 [[fault]]
 patch = "tests/faults/loop_flag_ignores_clear.patch"
 fails = "bench:run/test=registers"
+
+# N1: the port handshake flops take the synchronized reset alone
+[[fault]]
+patch = "tests/faults/ports_on_synchronized_reset.patch"
+fails = "bench:run/test=core_reset"
+
+# N2: a register access taken without the valids at its handshake edge
+[[fault]]
+patch = "tests/faults/access_without_handshake.patch"
+fails = "bench:run/test=cfg_reset"

@@ -86,28 +86,175 @@ package cfl_tb_pkg;
       end
     endtask
 
+    // SYNCHRONIZED RESETS
+    // The bench's copies of the two reset synchronizers, two flops and the reset register each, give the
+    // synchronized reset of every clk_core cycle: high from the third edge of its own clock after the pin falls
+    // up to the third edge after the pin rises. The pins change only between clock edges, so the pin sampled
+    // at the negedge before an edge is what the first flop takes at it.
+    localparam int HISTORY = 16;
+    bit core_reset_at[HISTORY];            // by clk_core cycle, modulo HISTORY
+    bit cfg_reset_at[HISTORY];
+    bit resets_known;                      // the start-up reset has acted on every port
+
+    // Every handshake output of a port is low while the synchronized reset behind it is high, and in the first
+    // cycle after it ends. The ports of the core reset show ready again in the second cycle. The monitor notes
+    // in which cycle after a reset ends each output first shows ready or valid, the first cycle with the
+    // reset low being cycle 1, in clk_cfg cycles for the register port.
+    localparam int SEG_READY = 0;
+    localparam int SEG_SLOT_READY = 1;
+    localparam int VTX_VALID = 2;
+    localparam int AWREADY = 0;
+    localparam int WREADY = 1;
+    localparam int ARREADY = 2;
+    localparam int BVALID = 3;
+    localparam int RVALID = 4;
+    int core_cycles_after;                 // 0 while the core reset is high
+    int cfg_cycles_after;
+    int core_port_cycle[3];                // first cycle with ready or valid since the last reset, 0 if none
+    int cfg_port_cycle[5];
+    bit bvalid_forbidden;                  // a write was dropped at a cfg reset, and none has been offered since
+    bit rvalid_forbidden;
+
+    function automatic string core_port_text();
+      return $sformatf("seg_ready %0d, seg_slot_ready %0d, vtx_valid %0d", core_port_cycle[SEG_READY],
+                       core_port_cycle[SEG_SLOT_READY], core_port_cycle[VTX_VALID]);
+    endfunction
+
+    function automatic string cfg_port_text();
+      return $sformatf("s_axi_awready %0d, s_axi_wready %0d, s_axi_arready %0d, s_axi_bvalid %0d, s_axi_rvalid %0d",
+                       cfg_port_cycle[AWREADY], cfg_port_cycle[WREADY], cfg_port_cycle[ARREADY],
+                       cfg_port_cycle[BVALID], cfg_port_cycle[RVALID]);
+    endfunction
+
+    task automatic reset_monitor();
+      bit core_stage[2];
+      bit cfg_stage[2];
+      bit core_reset;
+      bit cfg_reset;
+      bit core_pin;
+      bit cfg_pin;
+      bit core_low;
+      bit cfg_low;
+      bit core_shown[3];
+      bit cfg_shown[5];
+      bit core_reported;
+      bit cfg_reported;
+      bit core_exit_reported;
+      bit cfg_exit_reported;
+      int index;
+      core_reset = 1;
+      cfg_reset = 1;
+      forever begin
+        @(negedge port.clk_core);
+        core_reset = !core_stage[1];
+        core_stage[1] = core_stage[0];
+        core_stage[0] = core_pin;
+        if (port.cfg_rose) begin
+          cfg_reset = !cfg_stage[1];
+          cfg_stage[1] = cfg_stage[0];
+          cfg_stage[0] = cfg_pin;
+        end
+        core_pin = port.rst_core_n === 1'b1;
+        cfg_pin = port.rst_cfg_n === 1'b1;
+        index = int'(port.cycle % HISTORY);
+        core_reset_at[index] = core_reset;
+        cfg_reset_at[index] = cfg_reset;
+        if (!resets_known)
+          continue;
+
+        // core reset
+        core_low = port.seg_ready === 1'b0 && port.seg_slot_ready === 8'h00 && port.vtx_valid === 1'b0;
+        core_shown = '{port.seg_ready === 1'b1, (|port.seg_slot_ready) === 1'b1, port.vtx_valid === 1'b1};
+        if (core_reset) begin
+          if (core_cycles_after != 0)
+            core_reported = 0;
+          core_cycles_after = 0;
+          if (!core_low && !core_reported) begin
+            fail($sformatf("seg_ready %b, seg_slot_ready %b, vtx_valid %b while the synchronized core reset is high",
+                           port.seg_ready, port.seg_slot_ready, port.vtx_valid));
+            core_reported = 1;
+          end
+        end
+        else begin
+          if (core_cycles_after == 0)
+            core_port_cycle = '{0, 0, 0};
+          core_cycles_after++;
+          foreach (core_shown[i])
+            if (core_port_cycle[i] == 0 && core_shown[i])
+              core_port_cycle[i] = core_cycles_after;
+          if (!core_exit_reported && core_cycles_after == 1 && !core_low) begin
+            fail($sformatf("seg_ready %b, seg_slot_ready %b, vtx_valid %b in the first cycle after a core reset",
+                           port.seg_ready, port.seg_slot_ready, port.vtx_valid));
+            core_exit_reported = 1;
+          end
+          if (!core_exit_reported && core_cycles_after == 2
+              && (port.seg_ready !== 1'b1 || port.seg_slot_ready !== ALL_BUSY)) begin
+            fail($sformatf("seg_ready %b, seg_slot_ready %b in the second cycle after a core reset, expected 1, %b",
+                           port.seg_ready, port.seg_slot_ready, ALL_BUSY));
+            core_exit_reported = 1;
+          end
+        end
+
+        // cfg reset
+        cfg_low = port.s_axi_awready === 1'b0 && port.s_axi_wready === 1'b0 && port.s_axi_arready === 1'b0
+                  && port.s_axi_bvalid === 1'b0 && port.s_axi_rvalid === 1'b0;
+        cfg_shown = '{port.s_axi_awready === 1'b1, port.s_axi_wready === 1'b1, port.s_axi_arready === 1'b1,
+                      port.s_axi_bvalid === 1'b1, port.s_axi_rvalid === 1'b1};
+        if (cfg_reset) begin
+          if (cfg_cycles_after != 0)
+            cfg_reported = 0;
+          cfg_cycles_after = 0;
+          if (!cfg_low && !cfg_reported) begin
+            fail($sformatf("register port handshake high while the synchronized cfg reset is high (%h)",
+                           axi_outputs()));
+            cfg_reported = 1;
+          end
+        end
+        else begin
+          if (port.cfg_rose) begin
+            if (cfg_cycles_after == 0)
+              cfg_port_cycle = '{0, 0, 0, 0, 0};
+            cfg_cycles_after++;
+          end
+          foreach (cfg_shown[i])
+            if (cfg_port_cycle[i] == 0 && cfg_shown[i])
+              cfg_port_cycle[i] = cfg_cycles_after;
+          if (!cfg_exit_reported && cfg_cycles_after == 1 && !cfg_low) begin
+            fail($sformatf("register port handshake high in the first clk_cfg cycle after a cfg reset (%h)",
+                           axi_outputs()));
+            cfg_exit_reported = 1;
+          end
+        end
+
+        // responses of accesses dropped at a cfg reset
+        if (bvalid_forbidden && port.s_axi_bvalid !== 1'b0) begin
+          fail("s_axi_bvalid rose for a write that was dropped before its handshake");
+          bvalid_forbidden = 0;
+        end
+        if (rvalid_forbidden && port.s_axi_rvalid !== 1'b0) begin
+          fail("s_axi_rvalid rose for a read that was dropped before its handshake");
+          rvalid_forbidden = 0;
+        end
+      end
+    endtask
+
     // VERTEX COUNT
     // The bench's own copy of VERTICES holds one value for each clk_core edge, from the transfers it takes, the
-    // writes it sees answered and its own copy of the rst_cfg_n synchronizer. The register port and rst_cfg_n
-    // change only just after a clk_cfg edge, so what is sampled at the negedge before an edge is what the
-    // block takes at it. The block registers vtx_valid and vtx_ready first, so a transfer at edge t counts at
-    // edge t + 1, where a clear acts before it and the synchronized reset holds the count at 0.
-    localparam int HISTORY = 16;
+    // writes it sees answered and the copy of the cfg reset above. The register port changes only just after a
+    // clk_cfg edge, so what is sampled at the negedge before an edge is what the block takes at it. The block
+    // registers vtx_valid and vtx_ready first, so a transfer at edge t counts at edge t + 1, where a clear acts
+    // before it and the synchronized reset holds the count at 0.
     logic [31:0] vertex_count;
     logic [31:0] vertex_history[HISTORY];  // by edge, modulo HISTORY
     bit taken_at[HISTORY];                 // a vertex transfer at that edge
     longint transfer_edges[$];             // edge of every transfer while recording
     bit record_transfers;
-    bit cfg_first_copy;
-    bit cfg_reset_copy;
     bit clear_next;
     logic [7:0] write_address;
 
     task automatic vertex_counter();
       int index;
       int previous;
-      bit reset_before;
-      bit pin_before;
       bit aw_before;
       logic [7:0] address_before;
       bit bvalid_before;
@@ -115,12 +262,7 @@ package cfl_tb_pkg;
         @(negedge port.clk_core);
         index = int'(port.cycle % HISTORY);
         previous = int'((port.cycle + HISTORY - 1) % HISTORY);
-        reset_before = cfg_reset_copy;
-        if (port.cfg_rose) begin
-          cfg_reset_copy = !cfg_first_copy;
-          cfg_first_copy = pin_before;
-        end
-        if (reset_before)
+        if (cfg_reset_at[previous])
           vertex_count = 0;
         else
           vertex_count = (clear_next ? 32'd0 : vertex_count) + 32'(taken_at[previous]);
@@ -135,7 +277,6 @@ package cfl_tb_pkg;
           if (port.s_axi_bvalid === 1'b1 && !bvalid_before && write_address[7:2] == ADDRESS_VERTICES[7:2])
             clear_next = 1;
         end
-        pin_before = port.rst_cfg_n === 1'b1;
         aw_before = port.s_axi_awvalid === 1'b1 && port.s_axi_awready === 1'b1;
         address_before = port.s_axi_awaddr;
         bvalid_before = port.s_axi_bvalid === 1'b1;
@@ -751,6 +892,7 @@ package cfl_tb_pkg;
         @(negedge port.clk_core);
       phase_known = 1;
       cfg_wait_cycles(3);
+      resets_known = 1;
       port.rst_cfg_n = 1'b1;
       port.rst_core_n = 1'b1;
       cfg_wait_cycles(3);
@@ -1422,6 +1564,52 @@ package cfl_tb_pkg;
       check_counters();
     endtask
 
+    // A closed contour of one cubic, so that a record cut by a reset leaves no open contour behind. It splits
+    // into 8 chords at tolerances from 64 to 128.
+    function automatic logic [255:0] loop_record(int slot, longint x, longint y);
+      longint size;
+      longint loop_x[4];
+      longint loop_y[4];
+      size = 1024;
+      loop_x = '{x, x + 2 * size, x + size, x};
+      loop_y = '{y, y + size, y + 2 * size, y};
+      return cubic_record(slot, 1, loop_x, loop_y, ONE);
+    endfunction
+
+    // A write and a read of ID whose responses the master leaves waiting, with bready and rready low
+    task automatic owe_responses(bit write, bit read);
+      bit aw_ready_seen;
+      bit ar_ready_seen;
+      int count;
+      cfg_wait();
+      port.s_axi_bready = 1'b0;
+      port.s_axi_rready = 1'b0;
+      port.s_axi_awaddr = ADDRESS_ID;
+      port.s_axi_wdata = 32'h0;
+      port.s_axi_wstrb = 4'hF;
+      port.s_axi_araddr = ADDRESS_ID;
+      port.s_axi_awvalid = write;
+      port.s_axi_wvalid = write;
+      port.s_axi_arvalid = read;
+      count = 0;
+      while ((write && port.s_axi_bvalid !== 1'b1) || (read && port.s_axi_rvalid !== 1'b1)) begin
+        aw_ready_seen = port.s_axi_awready === 1'b1;
+        ar_ready_seen = port.s_axi_arready === 1'b1;
+        cfg_wait();
+        if (aw_ready_seen) begin
+          port.s_axi_awvalid = 1'b0;
+          port.s_axi_wvalid = 1'b0;
+        end
+        if (ar_ready_seen)
+          port.s_axi_arvalid = 1'b0;
+        count++;
+        if (count > 20) begin
+          fail("the responses to be held did not come");
+          return;
+        end
+      end
+    endtask
+
     task automatic run_core_reset();
       longint px[$];
       longint py[$];
@@ -1429,8 +1617,19 @@ package cfl_tb_pkg;
       int loops_before;
       int closure_before;
       logic [31:0] status;
+      logic [31:0] data;
       logic [1:0] response;
-      logic [255:0] first_record;
+      logic [63:0] waiting_vertex;
+      longint pin_cycle;
+      longint release_cycle;
+      longint transfer_edge;
+      longint first_after;
+      longint sent;
+      bit entry_ready;
+      bit response_lost;
+      int slot;
+      int count;
+      int unseen;
 
       // counted events before the reset, and register values away from the defaults
       set_register(ADDRESS_TOLERANCE, 80);
@@ -1454,17 +1653,64 @@ package cfl_tb_pkg;
       if (vertices_seen < 50)
         fail("too little traffic before the core reset");
 
-      // reset the preprocessor and rasterizer with the block
+      // two responses owed and a vertex waiting when the reset comes
+      owe_responses(1, 1);
+      pause++;
+      stall_from = port.cycle;
+      stall_to = longint'(1) <<< 40;
+      repeat (20)
+        @(negedge port.clk_core);
+      while (presenting)
+        @(negedge port.clk_core);
+      if (port.vtx_valid !== 1'b1)
+        fail("no vertex waits at the port when the core reset comes");
+      waiting_vertex = port.vtx_data;
+
+      // Reset the preprocessor and rasterizer with the block. The preprocessor offers a closed contour of one
+      // record for every slot through the reset, those for free slots first, so that seg_ready stays high up to
+      // it. The records taken up to the edge at which the synchronized reset rises are cleared with the rest.
       ready_exempt = 1;
-      preprocessor_reset = 1;
-      rasterizer_reset = 1;
       port.rst_core_n = 1'b0;
+      pin_cycle = port.cycle;
       for (int slot = 0; slot < CONTEXTS; slot++)
         outbox[slot].delete();
       model.reset_core();
-      note("core reset asserted");
-      repeat (3)
+      for (int pass = 0; pass < 2; pass++)
+        for (int slot = 0; slot < CONTEXTS; slot++)
+          if ((port.seg_slot_ready[slot] === 1'b1) == (pass == 0))
+            forced.push_back(loop_record(slot, (slot - 4) * 3000 * GRID, 30000 * GRID));
+      forced_from = port.cycle;
+      sent = records_sent;
+      note("core reset asserted with records offered, a vertex waiting and two responses owed");
+      for (int i = 0; i < 3; i++) begin
+        if (port.vtx_valid !== 1'b1 || port.vtx_data !== waiting_vertex)
+          fail("the waiting vertex was withdrawn before the synchronized core reset rose");
+        if (i == 2) begin
+          entry_ready = port.seg_ready === 1'b1;
+          rasterizer_reset = 1;
+        end
         @(negedge port.clk_core);
+      end
+      model.reset_core();
+      note($sformatf("%0d records taken before the synchronized reset rose, seg_ready %0d in the cycle before it",
+                     records_sent - sent, entry_ready));
+
+      // a core reset leaves the register port alone
+      response_lost = 0;
+      repeat (16) begin
+        if (port.s_axi_bvalid !== 1'b1 || port.s_axi_bresp !== OKAY || port.s_axi_rvalid !== 1'b1
+            || port.s_axi_rdata !== ID_VALUE || port.s_axi_rresp !== OKAY)
+          response_lost = 1;
+        @(negedge port.clk_core);
+      end
+      if (response_lost)
+        fail("a register response owed across the core reset was lost or changed");
+      port.s_axi_bready = 1'b1;
+      port.s_axi_rready = 1'b1;
+      cfg_wait();
+      port.s_axi_bready = 1'b0;
+      port.s_axi_rready = 1'b0;
+
       fork
         begin
           cfg_wait();
@@ -1478,36 +1724,216 @@ package cfl_tb_pkg;
           @(negedge port.clk_core);
         end
       join
-      // the reset ends two edges after the pin, so the record goes out in the first cycle after it
+
+      // The reset ends at the third edge after the pin rises, so the records still offered are seen from the
+      // first cycle after it, and the first is taken at the end of the second.
       port.rst_core_n = 1'b1;
-      levels = '{4, 4, 4, 4};
-      queue_pillow(5, 0, 0, 4800 * GRID, levels);
-      first_record = outbox[5].pop_front();
-      forced_from = port.cycle + 2;
-      forced.push_back(first_record);
-      preprocessor_reset = 0;
+      release_cycle = port.cycle;
+      stream_vertices();
       rasterizer_reset = 0;
-      note("record offered in the first cycle after the core reset");
+      while (forced.size() > 0 || presenting)
+        @(negedge port.clk_core);
+      first_after = -1;
+      for (int slot = 0; slot < CONTEXTS; slot++)
+        for (int i = 0; i < transfer_cycle[slot].size(); i++)
+          if (transfer_cycle[slot][i] >= release_cycle && (first_after < 0 || transfer_cycle[slot][i] < first_after))
+            first_after = transfer_cycle[slot][i];
+      if (first_after + 1 != release_cycle + 5)
+        fail($sformatf("the first record after the core reset was taken %0d edges after the pin rose, expected 5",
+                       first_after + 1 - release_cycle));
+      pause--;
       repeat (6)
         @(negedge port.clk_core);
       ready_exempt = 0;
 
+      levels = '{4, 4, 4, 4};
       for (int contour = 0; contour < 2; contour++)
         for (int slot = 0; slot < CONTEXTS; slot++)
           queue_pillow(slot, (slot - 4) * 6000 * GRID, (contour + 4) * 6000 * GRID, 4800 * GRID, levels);
       drain();
+      note($sformatf("first cycle with ready or valid after the core reset: %s", core_port_text()));
       if (model.loops != loops_before || model.closure_errors != closure_before)
         fail("the traffic after the reset counted events");
       expect_read(ADDRESS_TOLERANCE, 80);
       expect_read(ADDRESS_DEPTH_LIMIT, 10);
       check_counters();
+
+      // SHORT CORE RESETS
+      // The pin is low at 1 to 4 edges, from 9 to 22 cycles after the transfer of a record that splits, so that
+      // the reset meets points of it in divide and snap, where the design's own assertions watch every stage. A
+      // record offered in the first cycle after each reset must come out whole. A pin low at one edge alone may
+      // go unseen, which the ports tell.
+      unseen = 0;
+      for (int edges = 1; edges <= 4; edges++)
+        for (int delay = 9; delay <= 22; delay++) begin
+          slot = (edges + delay) % CONTEXTS;
+          count = transfer_cycle[slot].size();
+          forced_from = port.cycle;
+          forced.push_back(loop_record(slot, (delay - 16) * 3000 * GRID, edges * 3000 * GRID));
+          while (transfer_cycle[slot].size() == count)
+            @(negedge port.clk_core);
+          transfer_edge = transfer_cycle[slot][count] + 1;
+          while (port.cycle < transfer_edge + delay - 1)
+            @(negedge port.clk_core);
+
+          ready_exempt = 1;
+          port.rst_core_n = 1'b0;
+          pin_cycle = port.cycle;
+          repeat (edges)
+            @(negedge port.clk_core);
+          port.rst_core_n = 1'b1;
+          release_cycle = port.cycle;
+          while (port.cycle < pin_cycle + 3)
+            @(negedge port.clk_core);
+          if (port.seg_ready !== 1'b0) begin
+            unseen++;
+            if (edges > 1)
+              fail($sformatf("a core reset of %0d edges left seg_ready high", edges));
+          end
+          else begin
+            model.reset_core();
+          end
+
+          forced_from = release_cycle + 3;
+          forced.push_back(loop_record((slot + 1) % CONTEXTS, (delay - 16) * 3000 * GRID, -edges * 3000 * GRID));
+          drain();
+          ready_exempt = 0;
+        end
+      note($sformatf("56 short core resets, %0d unseen; after the last: %s", unseen, core_port_text()));
+      check_counters();
+      expect_vertices(data);
+    endtask
+
+    // A register access is offered, and rst_cfg_n falls in the clk_cfg cycle in which the slave shows its ready,
+    // as the master drops its valids at once, so no access takes place. Records go out one a clk_core cycle on
+    // every slot across the reset, a vertex waits and the other channel owes its response. The next access is
+    // offered from the first edge after the pin rises, so its ready shows in the second clk_cfg cycle after the
+    // reset ends.
+    task automatic drop_access_at_cfg_reset(bit write);
+      int levels[4];
+      int first_record;
+      logic [31:0] status;
+      logic [31:0] data;
+      logic [1:0] response;
+      longint pin_cycle;
+      longint first_edge;
+      longint last_edge;
+      bit ready_seen;
+      bit taken_edge[longint];
+      int count;
+
+      // every context ends its contour while the rasterizer stalls, so all are idle and a vertex waits
+      stall_from = port.cycle;
+      stall_to = longint'(1) <<< 40;
+      for (int slot = 0; slot < CONTEXTS; slot++)
+        outbox[slot].push_back(loop_record(slot, (slot - 4) * 3000 * GRID, (write ? 33000 : 36000) * GRID));
+      count = 0;
+      do begin
+        repeat (60)
+          @(negedge port.clk_core);
+        cfg_wait();
+        axi_read(ADDRESS_STATUS, status, response);
+        count++;
+      end while (status[7:0] != 0 && count < 20);
+      if (status[7:0] != 0)
+        fail("contexts still busy before the cfg reset");
+      if (port.vtx_valid !== 1'b1)
+        fail("no vertex waits at the port when the cfg reset comes");
+      expect_read(ADDRESS_TOLERANCE, 64);
+      owe_responses(!write, write);
+
+      // two sides of a contour for every slot, sent from just before the ready cycle on
+      levels = '{3, 3, 3, 3};
+      first_record = chords_of_record.size();
+      pause++;
+      for (int slot = 0; slot < CONTEXTS; slot++)
+        queue_pillow(slot, (slot - 4) * 6000 * GRID, (write ? 42000 : 48000) * GRID, 4800 * GRID, levels);
+      cfg_wait();
+      if (write) begin
+        port.s_axi_awaddr = ADDRESS_TOLERANCE;
+        port.s_axi_wdata = 32'h0FFF_FFFF;
+        port.s_axi_wstrb = 4'hF;
+        port.s_axi_awvalid = 1'b1;
+        port.s_axi_wvalid = 1'b1;
+        bvalid_forbidden = 1;
+      end
+      else begin
+        port.s_axi_araddr = ADDRESS_TOLERANCE;
+        port.s_axi_arvalid = 1'b1;
+        rvalid_forbidden = 1;
+      end
+      @(negedge port.clk_core);
+      pause--;
+      count = 0;
+      do begin
+        cfg_wait();
+        ready_seen = (write ? port.s_axi_awready : port.s_axi_arready) === 1'b1;
+        count++;
+      end while (!ready_seen && count < 10);
+      if (!ready_seen)
+        fail("the slave showed no ready for the access offered before the cfg reset");
+
+      // the pin falls in the ready cycle, and the valids fall before the edge that ends it
+      port.rst_cfg_n = 1'b0;
+      port.s_axi_awvalid = 1'b0;
+      port.s_axi_wvalid = 1'b0;
+      port.s_axi_arvalid = 1'b0;
+      pin_cycle = port.cycle;
+      if (write)
+        note("cfg reset asserted in the ready cycle of a write of 0x0FFFFFFF to TOLERANCE, which the master drops");
+      else
+        note("cfg reset asserted in the ready cycle of a read of TOLERANCE, which the master drops");
+      cfg_wait_cycles(4);
+      port.rst_cfg_n = 1'b1;
+      model.clear_counts();
+      model.clear_loop_flag();
+      cfg_wait();
+      if (write) begin
+        expect_read(ADDRESS_TOLERANCE, 64);
+        if (cfg_port_cycle[ARREADY] != 2)
+          fail($sformatf("s_axi_arready first high in clk_cfg cycle %0d after the cfg reset ends, expected 2",
+                         cfg_port_cycle[ARREADY]));
+      end
+      else begin
+        expect_write(ADDRESS_TOLERANCE, 64);
+        if (cfg_port_cycle[AWREADY] != 2 || cfg_port_cycle[WREADY] != 2)
+          fail($sformatf("s_axi_awready, s_axi_wready first high in clk_cfg cycles %0d, %0d after the reset, not 2",
+                         cfg_port_cycle[AWREADY], cfg_port_cycle[WREADY]));
+        rvalid_forbidden = 0;
+        expect_read(ADDRESS_TOLERANCE, 64);
+      end
+      note($sformatf("first clk_cfg cycle with ready or valid after the cfg reset: %s", cfg_port_text()));
+      bvalid_forbidden = 0;
+      rvalid_forbidden = 0;
+
+      // records went out at every edge around the reset, and all were cut at tolerance 64
+      for (int slot = 0; slot < CONTEXTS; slot++)
+        for (int i = 0; i < transfer_cycle[slot].size(); i++)
+          taken_edge[transfer_cycle[slot][i] + 1] = 1;
+      first_edge = pin_cycle + 1;
+      while (taken_edge.exists(first_edge - 1))
+        first_edge--;
+      last_edge = pin_cycle + 1;
+      while (taken_edge.exists(last_edge + 1))
+        last_edge++;
+      note($sformatf("records taken at every edge from %0d to %0d edges after the start of the ready cycle",
+                     first_edge - pin_cycle, last_edge - pin_cycle));
+      if (!taken_edge.exists(pin_cycle + 1) || last_edge < pin_cycle + 2 * CONTEXTS - 3)
+        fail("the records across the cfg reset did not go out one a cycle");
+      stream_vertices();
+      drain();
+      for (int i = first_record; i < chords_of_record.size(); i++)
+        if (chords_of_record[i] != 8)
+          fail($sformatf("record %0d sent across the cfg reset has %0d chords at tolerance 64, not 8", i,
+                         chords_of_record[i]));
+      check_counters();
+      expect_vertices(data);
     endtask
 
     task automatic run_cfg_reset();
       longint px[$];
       longint py[$];
       int levels[4];
-      logic [31:0] data;
       logic [1:0] response;
 
       set_register(ADDRESS_TOLERANCE, 48);
@@ -1529,22 +1955,18 @@ package cfl_tb_pkg;
       repeat (16)
         @(negedge port.clk_core);
 
-      // a read whose response is still owed when the reset comes
-      cfg_wait();
-      port.s_axi_araddr = ADDRESS_ID;
-      port.s_axi_arvalid = 1'b1;
-      do begin
-        data[0] = port.s_axi_arready;
-        cfg_wait();
-      end while (data[0] !== 1'b1);
-      port.s_axi_arvalid = 1'b0;
+      // two responses owed, a vertex waiting and a write address offered alone when the reset comes
+      stall_from = port.cycle;
+      stall_to = longint'(1) <<< 40;
+      owe_responses(1, 1);
+      if (port.vtx_valid !== 1'b1)
+        fail("no vertex waits at the port when the cfg reset comes");
       port.s_axi_awvalid = 1'b1;
       port.s_axi_awaddr = ADDRESS_TOLERANCE;
       port.s_axi_wvalid = 1'b0;
       cfg_wait_cycles(2);
       port.rst_cfg_n = 1'b0;
       port.s_axi_awvalid = 1'b0;
-      port.s_axi_rready = 1'b0;
       note("cfg reset asserted");
       cfg_wait_cycles(3);
       for (int i = 0; i < 6; i++) begin
@@ -1554,9 +1976,14 @@ package cfl_tb_pkg;
         cfg_wait();
       end
       port.rst_cfg_n = 1'b1;
-      cfg_wait_cycles(2);
-      // first clk_cfg cycle after the reset ends
+      cfg_wait_cycles(3);
+      // first clk_cfg cycle after the reset ends; the responses owed before it never come
+      bvalid_forbidden = 1;
       expect_read(ADDRESS_TOLERANCE, 64);
+      note($sformatf("read offered in the first clk_cfg cycle after the cfg reset: %s", cfg_port_text()));
+      if (cfg_port_cycle[ARREADY] != 3)
+        fail($sformatf("s_axi_arready first high in clk_cfg cycle %0d after the cfg reset ends, expected 3",
+                       cfg_port_cycle[ARREADY]));
       tolerance_now = 64;
       depth_now = 12;
       model.clear_counts();
@@ -1564,11 +1991,12 @@ package cfl_tb_pkg;
       expect_read(ADDRESS_DEPTH_LIMIT, 12);
       expect_read(ADDRESS_ERR_CLOSURE, 0);
       expect_read(ADDRESS_STATUS, 0, 32'hFFFF_FF00);
+      stream_vertices();
       repeat (10)
         @(negedge port.clk_core);
       pause--;
 
-      // the segments loaded reference_chords it keep 48 and 9, the later ones take the defaults
+      // the segments loaded before it keep 48 and 9, the later ones take the defaults
       for (int slot = 0; slot < CONTEXTS; slot++)
         queue_pillow(slot, (slot - 4) * 6000 * GRID, 4 * 6000 * GRID, 4800 * GRID, levels);
       queue_polygon(2, px, py, 0);
@@ -1576,6 +2004,11 @@ package cfl_tb_pkg;
       check_counters();
       if (model.closure_errors != 1)
         fail("the open contour after the cfg reset was not counted once");
+
+      // accesses dropped at a cfg reset
+      bvalid_forbidden = 0;
+      drop_access_at_cfg_reset(0);
+      drop_access_at_cfg_reset(1);
       cfg_wait();
       expect_write(ADDRESS_TOLERANCE, 77);
       expect_read(ADDRESS_TOLERANCE, 77);
@@ -2092,7 +2525,7 @@ package cfl_tb_pkg;
       queue_pillow(5, 0, 0, 4800 * GRID, levels);
       first_record = outbox[5].pop_front();
       start = port.cycle;
-      release_cycle = start + accept_latency - 3;
+      release_cycle = start + accept_latency - 4;
       fork
         begin
           while (port.cycle < release_cycle) begin
@@ -2101,13 +2534,13 @@ package cfl_tb_pkg;
             @(negedge port.clk_core);
           end
           port.rst_core_n = 1'b1;
-          forced_from = port.cycle + 2;
+          forced_from = port.cycle + 3;
           forced.push_back(first_record);
           preprocessor_reset = 0;
         end
         expect_vertices(data);
       join
-      if (ar_handshake_edge != release_cycle + 3)
+      if (ar_handshake_edge != release_cycle + 4)
         fail("the read of VERTICES was not accepted at the end of the first cycle after the core reset");
       if (data !== held)
         fail($sformatf("VERTICES reads %0d after the core reset, expected %0d", data, held));
@@ -2178,14 +2611,14 @@ package cfl_tb_pkg;
         fail("no vertex left during the cfg reset");
       stall_vertices();
 
-      // The synchronized reset falls at the second clk_cfg edge after the pin, at edge 4. The transfer at edge 3
-      // counts at edge 4, where the reset still holds the count at 0, and those at edges 4 to 6 count.
+      // The synchronized reset falls at the third clk_cfg edge after the pin, at edge 6. The transfer at edge 5
+      // counts at edge 6, where the reset still holds the count at 0, and those at edges 6 to 8 count.
       port.rst_cfg_n = 1'b1;
       release_cycle = port.cycle;
       seen = vertices_seen;
-      for (int offset = 3; offset <= 6; offset++)
+      for (int offset = 5; offset <= 8; offset++)
         take_vertex_at(release_cycle + offset);
-      cfg_wait_cycles(2);
+      cfg_wait_cycles(3);
       // first clk_cfg cycle after the reset ends
       expect_vertices(data);
       if (vertices_seen != seen + 4)
@@ -2232,8 +2665,15 @@ package cfl_tb_pkg;
         vertex_history[i] = 0;
         taken_at[i] = 0;
       end
-      cfg_first_copy = 0;
-      cfg_reset_copy = 1;
+      resets_known = 0;
+      bvalid_forbidden = 0;
+      rvalid_forbidden = 0;
+      core_cycles_after = 0;
+      cfg_cycles_after = 0;
+      for (int i = 0; i < HISTORY; i++) begin
+        core_reset_at[i] = 1;
+        cfg_reset_at[i] = 1;
+      end
       clear_next = 0;
       record_transfers = 0;
       preprocessor_reset = 1;
@@ -2283,6 +2723,7 @@ package cfl_tb_pkg;
         phase_monitor();
         rasterizer();
         preprocessor();
+        reset_monitor();
         vertex_counter();
       join_none
       start_up();

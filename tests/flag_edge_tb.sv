@@ -39,21 +39,25 @@ module flag_edge_tb;
   wire                       clk_cfg;
   wire                       cfg_phase;
   wire                       core_reset;
+  wire                       core_port_reset;
   wire                       cfg_reset;
+  wire                       cfg_port_reset;
   wire  [TOLERANCE_BITS-1:0] tolerance;
   wire  [LEVEL_BITS-1:0]     depth_limit;
 
   // The event inputs of the register unit are clk_core signals of the units that raise them, so an event
   // that is high before edge t sets its flag at edge t.
   cfl_clock_reset u_clock_reset (
-    .clk_core   (clk_core),
-    .cfg_sync   (cfg_sync),
-    .rst_core_n (rst_core_n),
-    .rst_cfg_n  (rst_cfg_n),
-    .clk_cfg    (clk_cfg),
-    .cfg_phase  (cfg_phase),
-    .core_reset (core_reset),
-    .cfg_reset  (cfg_reset)
+    .clk_core        (clk_core),
+    .cfg_sync        (cfg_sync),
+    .rst_core_n      (rst_core_n),
+    .rst_cfg_n       (rst_cfg_n),
+    .clk_cfg         (clk_cfg),
+    .cfg_phase       (cfg_phase),
+    .core_reset      (core_reset),
+    .core_port_reset (core_port_reset),
+    .cfg_reset       (cfg_reset),
+    .cfg_port_reset  (cfg_port_reset)
   );
 
   cfl_regs u_regs (
@@ -61,6 +65,7 @@ module flag_edge_tb;
     .clk_cfg        (clk_cfg),
     .reset          (core_reset),
     .cfg_reset      (cfg_reset),
+    .cfg_port_reset (cfg_port_reset),
     .cfg_phase      (cfg_phase),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
