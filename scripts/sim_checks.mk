@@ -217,7 +217,12 @@ check_lockstep_enable_case:
 # of vertex back-pressure. The bench runs on release 1.1's RTL and on the design's, checks every vertex and the
 # counters against the model, counts how often the skid was full behind the port register and handed over, and
 # writes a trace of every port at every clk_core edge. Both runs must pass and the traces must be equal.
+# Release 1.1's RTL takes the reset-entry repair of release 1.7 first, as its commit's diff of the files below,
+# because the repair moves every port by an edge after a reset by design.
 SKID_FULL_DIR = build/skid
+RESET_ENTRY_REPAIR = 6ac9205f1b08a11b35e2842c9b546e0d7888a9d6
+RESET_ENTRY_FILES = rtl/cfl_reset_sync.sv rtl/cfl_clock_reset.sv rtl/cfl.sv rtl/cfl_ingest.sv rtl/cfl_ring.sv \
+  rtl/cfl_regs.sv
 SKID_FULL_BENCH = tests/skid_full_tb.sv
 SKID_FULL_SECONDS = 120
 
@@ -231,6 +236,8 @@ skid_full_files = python3 -c 'import json, os, sys; \
 skid_full = mkdir -p $(1) && start=$$(date +%s); \
   { rm -rf $(1)/release-1.1 $(1)/release-1.2 && mkdir -p $(1)/release-1.1/source $(1)/release-1.2 \
     && git archive $(LOCKSTEP_REFERENCE) rtl | tar -x -C $(1)/release-1.1/source \
+    && git diff $(RESET_ENTRY_REPAIR)^ $(RESET_ENTRY_REPAIR) -- $(RESET_ENTRY_FILES) \
+       | patch -s -p1 --fuzz=0 -d $(1)/release-1.1/source \
     && git show $(LOCKSTEP_REFERENCE):design.json > $(1)/release-1.1/design.json \
     && sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v > $(1)/cells.v \
     && $(call skid_full_files,$(1)/release-1.1,$(1)/release-1.1/design.json,$(1)/release-1.1/source) \
