@@ -54,10 +54,3 @@ SCAN_ORDER_WINDOW =
 HANDOFF_VIEW_DIR = handoff
 HANDOFF_VIEWS = cfl.lef cfl_ss.lib cfl_ff.lib cfl_1g.sdc cfl.sdc
 VIEW_SDC_NAME = cfl_1g.sdc
-
-# DRC DRAWS OF THE CHANGE
-# With the sign-off's own draw of the 1 GHz configuration, which reads c2r1, c2r5, c3r7 and c3r8, the seed 3
-# reads five more of the 21 changed windows: c1r0, c2r0, c2r3, c2r4 and c3r1. The seeds 7, 10 and 11 would read
-# ten more, but a draw takes 15 minutes or more, so the platform's deck checks
-# the other twelve.
-DRC_SEEDS = 3

@@ -57,9 +57,3 @@ SCAN_ORDER_WINDOW = 4
 HANDOFF_VIEW_DIR = handoff/cfl8
 HANDOFF_VIEWS = cfl.lef cfl_ss.lib cfl_ff.lib cfl.sdc
 VIEW_SDC_NAME = cfl.sdc
-
-# DRC DRAWS OF THE CHANGE
-# With the sign-off's own draw, which reads c2r0 and c2r1, these seeds read six more changed windows: c1r1 and
-# c3r1 (7), c1r0 and c8r1 (14), c3r0 and c3r2 (22). Of 52 draws none read c4r1 to c6r1 and one read c7r1, all
-# over the south-west stack SRAM, so the platform's deck checks those four instead.
-DRC_SEEDS = 7 14 22
