@@ -34,9 +34,10 @@ set checks [lookup $run checks]
 set run_folder [file dirname $run_report]
 set written [clock format [file mtime $run_report] -format "%Y-%m-%d %H:%M UTC" -gmt 1]
 
-# Hand-off reports come from the build of a clean commit, which they name.
+# Hand-off reports come from the build of a clean commit, which they name. The reports that an earlier grade of
+# the same call wrote into the hand-off folders don't count.
 set commit [exec git rev-parse --short HEAD]
-if {[exec git status --porcelain --untracked-files=no] ne ""} {
+if {[exec git status --porcelain --untracked-files=no -- . :(exclude)handoff] ne ""} {
   puts "handoff_reports: the checkout of $commit has uncommitted changes; the reports come from a clean commit"
   exit 1
 }
