@@ -7,7 +7,8 @@ release 1.1 and its ECO plan, and the clock gating of release 1.2, each had one 
 the requirements, the specifications and the plan of the change. The plan of the eight-context part had one
 review before its work, and its floorplan, clock tree and power grid one more on its first routed layout. The
 spare cells of release 1.5 and their metal-only changes had one review of their plan, together with a finding on
-release 1.4's clock tree. The tables keep each finding with its failing case, the fix, and the test or run that
+release 1.4's clock tree. The repair of release 1.7 lists the faults that simulation at the ports found. The
+tables keep each finding with its failing case, the fix, and the test or run that
 covers it. Test names are the testbench runs (``test=NAME``) and the project's scripts.
 
 First review
@@ -702,3 +703,59 @@ against the budgets.
      - The fault is rewritten against the new line as ``ID`` left at 0x0CF10101, one entry in each
        configuration, beside a loop flag that ignores its clear.
      - ``faults`` in each configuration's sign-off (signoff-23)
+
+Release 1.7 repair
+------------------
+
+Findings from simulation at the ports of release 1.6, each with the input that shows it, and one in the
+constraints. The repair changes port flops of every unit with a port, so both parts are laid out again and the
+change stages of release 1.6 leave the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The handshake outputs kept their value in the first cycle of a synchronized reset: a record offered or a
+       vertex waiting at that edge was taken and then cleared by the reset, and a response still owed was
+       offered, although the logic behind the port was in reset.
+     - high
+     - Each synchronizer gains a third flop, which now holds the synchronized reset, and the port handshake flops
+       are cleared by the second flop's output ORed with it, so they fall at the edge at which the reset rises.
+       The second flop is the last stage of the synchronizer, which may feed logic. Clearing the ports one edge
+       earlier against the pin would need the first stage's output in logic, which the synchronizer rule of
+       the crossing check forbids, since a first stage that is still settling must feed its second alone.
+       The reset now takes effect three edges after the pin, and the ports show ready again in the second cycle
+       after it ends, as before.
+     - ``test=core_reset`` and ``test=cfg_reset``, ports checked low in every cycle of each synchronized reset
+       with a record offered, vertices waiting and a response owed; planted fault
+       ``ports_on_synchronized_reset``
+   * - N2
+     - The register slave took the edge after a ready cycle as the handshake without the valids sampled at it.
+       A write or read that the master dropped at a cfg reset was still performed and answered: ``TOLERANCE``
+       held the abandoned value for a ``clk_cfg`` cycle, and records taken then were cut with it.
+     - high
+     - An access takes place only if the input registers still show its valids in the cycle after the ready
+       cycle, that is, if the valids were high at the edge that ended it, on every channel.
+     - ``test=cfg_reset``, a write to ``TOLERANCE`` and a read dropped in the ready cycle at a cfg reset, with
+       records around it; planted fault ``access_without_handshake``
+   * - N3
+     - The divide and snap assertion that a point leaves D edges after it entered excluded a reset only at the
+       entry edge, so a core reset of one to four edges while a point was in the pipeline failed it.
+     - medium
+     - Each step of the way is asserted at its own edge, where the reset is low, which together give the same
+       end-to-end rule for a point that meets no reset. The repair unit's checks that look back several edges
+       need no guard, because the first vertex after a reset arrives more than D >= N + 2 edges later.
+     - ``test=core_reset``, core resets of one to four edges at every delay from 9 to 22 cycles after a splitting
+       cubic's transfer, with the assertions on
+   * - N4
+     - The functional constraints held a branch for a variable that no flow stage set, so they said that the scan
+       paths got their hold repair in the flow, which they did not.
+     - low
+     - The branch is removed. Scan paths are timed in mode ``shift`` alone.
+     - sign-off ``slack`` in mode ``shift``

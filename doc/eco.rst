@@ -2,8 +2,13 @@ Beetleweed-CFL changes of routed layouts
 ========================================
 
 Two releases changed a routed layout instead of laying the block out again: release 1.1 added ``VERTICES`` as an
-ECO of release 1.0, and release 1.6 adds ``STATUS[11]`` and raises ``ID`` on both parts, as a metal-only change of
-the eight-context part on its spare cells and as an ECO of the six-context part. Release 1.6 comes first below.
+ECO of release 1.0, and release 1.6 added ``STATUS[11]`` and raised ``ID`` on both parts, as a metal-only change
+of the eight-context part on its spare cells and as an ECO of the six-context part. Release 1.6 comes first below.
+
+Release 1.7 lays both parts out again from ``rtl/``, so neither change is part of its build. Their scripts and
+patches stay in the tree: ``eco/change.mk``, which make no longer includes, ``eco/loop_flag``,
+``flow/metal_change.tcl`` and ``flow/eco_change.tcl`` run as described here at commit ``715455c``, the last
+commit of release 1.6, where the make targets named below exist.
 
 Release 1.6: the loop flag
 --------------------------

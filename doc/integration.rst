@@ -5,13 +5,12 @@ The chip carries 12 instances of the ``cfl`` macro, one per stripe channel. Each
 channel's curve preprocessor (west) and rasterizer (east), with the AXI4-Lite fabric and the clock and reset
 pins on the south edge. These notes list what the chip top must provide and what it can rely on.
 
-Release 1.4 keeps the six-context part of release 1.3 and adds the eight-context part, which has a section of
-its own at the end. Release 1.3 is one layout for two speed grades: ``clk_core`` at 1 GHz, which it is built
-for, and at 850 MHz, as before. It swaps in for release 1.2 with no change of the floorplan. Its function,
-ports, outline, pins, pin order and supply straps are release 1.2's, and its LEF equals release 1.2's byte for
-byte. Its Liberty views replace release 1.2's in the chip's timing at both grades, and each grade has its own
-SDC: ``cfl_1g.sdc`` for 1 GHz and ``cfl.sdc`` for 850 MHz. The figures below are release 1.3's (sign-off run
-signoff-16, both grades).
+Release 1.7 is laid out again from the RTL in both parts (section Release 1.7 below). The six-context part is
+one layout for two speed grades, ``clk_core`` at 1 GHz, which it is built for, and at 850 MHz. Its outline,
+pins, pin order and supply straps are those of every release since 1.2, and its LEF equals release 1.6's byte
+for byte, so the chip's floorplan takes it unchanged. Each grade has its own SDC: ``cfl_1g.sdc`` for 1 GHz and
+``cfl.sdc`` for 850 MHz. The eight-context part has a section of its own at the end. The figures below are
+release 1.7's (sign-off run signoff-24).
 
 Clocks
 ------
@@ -22,7 +21,7 @@ Clocks
   between them unretimed.
 - At FF the neighbours' registers must be clocked where a tree built for these figures at SS lands. The
   drop-in check takes the figures to scale with the macro's own clock path between its SS and FF views, which
-  gives about 211 ps and 254 ps. The hold margins of the outputs at FF rest on this (see the hand-off notes).
+  gives about 207 ps and 248 ps. The hold margins of the outputs at FF rest on this (see the hand-off notes).
 - ``clk_cfg`` (500 MHz in the 1 GHz grade, 425 MHz in the other) is made inside the macro. Its registers see it
   about 420 ps after the ``clk_core`` pin. The fabric must be balanced to that figure and must take its phase
   from the chip's ``cfg_sync``, as every instance does.
@@ -53,8 +52,13 @@ Resets
 - ``rst_core_n`` must reset the whole ``clk_core`` domain of the channel, the preprocessor and rasterizer
   included, because the macro drops every contour in flight and does not terminate contours that were cut.
 - ``rst_cfg_n`` is the register port's ARESETn and must be asserted together with the fabric's side of it.
-- Both are asynchronous to the macro and synchronized inside it. Their paths are bounded by
-  ``set_max_delay`` in the macro's constraints.
+- Both are asynchronous to the macro and synchronized inside it, and each takes effect at the third rising edge
+  of its own clock after the pin falls. Their paths are bounded by ``set_max_delay`` in the macro's
+  constraints.
+- Each pin must stay low across at least two rising edges of its own running clock, at power-up too: two
+  ``clk_core`` edges for ``rst_core_n``, two ``clk_cfg`` edges (four ``clk_core`` cycles) for ``rst_cfg_n``. A
+  shorter pulse may go unseen, and a ``rst_cfg_n`` pulse that ends before the macro's reset is in force leaves
+  the fabric reset and the register slave not.
 
 Port timing
 -----------
@@ -122,7 +126,7 @@ Views
 The hand-off views are GDS, LEF, Liberty at SS and at FF, the netlist, SPEF and an SDC for each grade. ``make
 views`` writes them into ``build/cfl/views``, each Liberty view in a session of its own with only its corner
 loaded, from an SDC without a driving cell on the ports. The Liberty views serve both grades; ``cfl_1g.sdc`` and
-``cfl.sdc`` differ only in the periods. Release 1.3's LEF equals release 1.2's byte for byte, which equals release
+``cfl.sdc`` differ only in the periods. Release 1.7's LEF equals release 1.2's byte for byte, which equals release
 1.1's but for its first line, so a floorplan made for any of them takes it unchanged. Earlier releases are built
 from their own commits (release notes, section Rebuilding earlier releases). The Liberty figures rest on the
 SRAMs' typical-only timing, so they are estimates.
@@ -149,10 +153,10 @@ with these differences:
   sustained workload at 850 MHz at the typical corner, SRAMs included, so the chip's grid must carry about
   13 mW more to each instance than to the six-context part (an estimate).
 - Clocks: the same insertion delay targets of 350 and 420 ps at SS. At FF the drop-in check clocks the
-  neighbours at about 209 ps and 251 ps, where the part's own clock path scales the SS figures.
+  neighbours at about 210 ps and 252 ps, where the part's own clock path scales the SS figures.
 - Views in ``handoff/cfl8/``: ``cfl.lef``, ``cfl_ss.lib``, ``cfl_ff.lib`` and ``cfl.sdc``. GDS, netlist and SPEF
   are written by ``make PART=cfl8 views`` into ``build/cfl8/views``.
-- Test: the same eight chains, with 2,098 or 2,099 flops on each of chains 0 to 6 and 140 on chain 7, spare
+- Test: the same eight chains, with 2,098 or 2,099 flops on each of chains 0 to 6 and 142 on chain 7, spare
   flops included, so a load takes 2,099 shift cycles where the six-context part takes 1,787.
 
 Spare cells and metal-only changes
@@ -178,24 +182,22 @@ new layout.
   base masks stay. Only the metal and via masks of the changed nets change, and the timing views and the netlist
   are issued again with it.
 
-Release 1.6: the loop flag and ID 0x0CF10102
---------------------------------------------
+Release 1.7: reset entry and the register handshake
+---------------------------------------------------
 
-Release 1.6 adds ``STATUS[11]``, a sticky flag of removed loops, and ``ID`` reads ``0x0CF10102``. Software that
-tells the releases apart by ``ID`` treats minor version 2 as the first with bit 11; on earlier releases the bit
-reads 0 and a write of 1 to it does nothing. The interface specification gives the flag, its clear and the
-revision history. Ports, pins, clocks, modes, port timing and every other register are release 1.5's.
+Release 1.7 repairs how the ports enter a reset and how the register slave takes an access. Ports, pins,
+outline, clocks, modes, port budgets, the register map and ``ID`` (``0x0CF10102``, with ``STATUS[11]``) are
+release 1.6's. What the chip sees:
 
-- Eight-context part: a metal-only change of release 1.5 on 14 of its spare cells. The base layers and the
-  layers M7 to M9 stay, so a chip that has taken release 1.5's base takes release 1.6 by new masks of M1 to M6
-  and V1 to V5 alone (the layer-by-layer comparison in ``handoff/cfl8/masks.rpt``). Its LEF is release 1.5's byte
-  for byte. 855 of its 869 spare gates and flops remain for later changes (specification, section Spare cells).
-- Six-context part: it has no spares, so its change adds 15 cells in free sites of release 1.5's layout, which
-  is release 1.3's. Every mask layer changes where those cells sit, so release 1.6 of the six-context part is a
-  new base (``handoff/masks.rpt``). Its LEF is release 1.3's byte for byte, so the chip's floorplan takes it
-  unchanged.
-- The Liberty views of both parts are issued again: rerouted wires beside clock nets move the port arcs by
-  fractions of a picosecond. The netlists carry the new cells, and the scan chain reports of both parts change
-  (the six-context part's chains 1 and 7 gain one flop each; the eight-context part's used spare flops keep
-  their places in the chains, so its chains are unchanged and its pattern list names the two spares with their
-  registers).
+- Each reset now takes effect at the third rising edge of its own clock after the pin falls, one edge later
+  than before, and every handshake output (``seg_ready``, ``seg_slot_ready``, ``vtx_valid`` and the register
+  port's readies and response valids) is low in every cycle of it. After the pin rises, the ports first show
+  ready in the second cycle after the synchronized reset ends, one edge later against the pin than before.
+- Each reset pin must stay low across at least two rising edges of its own running clock (section Resets).
+- A write or read whose valids fall without a handshake, as the fabric's do when it enters reset, leaves no
+  access and no response behind.
+- Both parts are laid out again from the repaired RTL, so every mask layer changes. The LEFs are release 1.6's
+  byte for byte, so the chip's floorplan takes them unchanged. The Liberty views, the SDC files, the netlists
+  and the scan chain reports are issued again. The eight-context part's 869 spare gates and flops are all free
+  again, and no pattern list of used spares applies to it.
+- Software cannot tell release 1.7 from 1.6 by ``ID``, because the register map did not change.

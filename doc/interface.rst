@@ -95,7 +95,9 @@ The register port has ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[7:0]`
 ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
 ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[7:0]``, ``s_axi_rvalid``,
 ``s_axi_rready``, ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. There is no ``AxPROT``: the block has one
-privilege level.
+privilege level. A write takes place only at a ``clk_cfg`` edge at which ``s_axi_awvalid``, ``s_axi_wvalid`` and
+the two readies are all high, and a read only at one at which ``s_axi_arvalid`` and ``s_axi_arready`` are. A
+valid that falls without its handshake, as a master's must when it enters reset, leaves no access behind.
 
 Clocks
 ------
@@ -111,8 +113,12 @@ divider has no reset and runs through both resets.
 Resets
 ------
 
-Both resets are asynchronous and active low, and each is synchronized into its own clock by two flops, so it
-takes effect two edges of its clock after the pin changes. The table gives what each reset does alone.
+Both resets are asynchronous and active low. Each is synchronized into its own clock by two flops and
+registered once more, so its synchronized reset changes at the third rising edge of that clock after the pin
+changes: if the pin falls between edges e0 and e1, the synchronized reset is high from e3, and the registers
+take their reset values at e4. Each pin must stay low across at least two rising edges of its own running clock,
+at power-up too (for ``rst_cfg_n`` two ``clk_cfg`` edges, which are four ``clk_core`` cycles). A shorter pulse
+may go unseen. The table gives what each reset does alone.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +141,14 @@ traffic restarts at a contour boundary. Contours cut by a core reset are not ter
 of them that left before the reset stay sent, and nothing more of them follows. ``rst_cfg_n`` is asserted
 together with the fabric's side of the register port, so no response is owed across it.
 
-The first cycle after a reset ends is the first cycle in which its synchronized reset is low. In that cycle the
-ports behind it may show ready, and a transfer in it is accepted and handled as any other.
+The handshake outputs in the table's last column are low in every cycle in which the synchronized reset is high,
+so no port takes a transfer while the logic behind it is in reset. A transfer at e3 itself, the edge at which the
+synchronized reset rises, is taken, and the reset then clears it with the rest of the pipeline. The first cycle
+after a reset ends is the first cycle in which its synchronized reset is low. The ports behind it first show
+ready in the second cycle after the reset ends (for ``rst_cfg_n`` the second ``clk_cfg`` cycle), and from then on
+a transfer is accepted and handled as any other. On the register port that holds for a valid that is already
+high; an access first offered in the first cycle sees its ready in the third, after the usual cycle of the input
+registers.
 
 Segment port
 ------------
@@ -170,10 +182,12 @@ fraction bits, so 1.0 is ``0x4000000``.
 
 An arc must have ``W0`` and ``W2`` equal to 1.0. The block does not read ``v2`` and ``v8[26:0]`` of an arc and
 takes both as 1.0. ``W1`` is the cosine of half the arc's angle, so an arc spans at most a half circle. The
-control points of a cubic and the end points of an arc must lie within 2^27 - 1 of each other in each
-coordinate. A segment continues where the one before it in the same slot ended: only the first segment of a
-contour gives the contour's start point, and the ``X0 Y0`` of later segments must equal the end of the one
-before (they are not read).
+control points of a cubic must lie within 2^27 - 1 of each other in each coordinate. The end points of an arc may
+be any two values of the 28-bit range, because the block translates the arc by their rounded midpoint, so half
+the chord always fits in 28 bits (design specification, section Load). A segment continues where the one before it in the same
+slot ended: only the first segment of a contour gives the contour's start point. The ``X0 Y0`` of a later
+segment must carry the end point of the one before in this segment's weight (the same values where the weights
+are equal). The block uses them as the start of the segment's first piece, but sends no vertex for them.
 
 Slots and ``seg_slot_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,12 +197,14 @@ s is free and no record for s is on its way to it. In the six-context part, slot
 ``seg_slot_ready[7:6]`` stay low, and a record sent for them anyway is taken, dropped and counted in
 ``ERR_SLOT``. In the eight-context part every slot has a context, and ``ERR_SLOT`` stays 0. The preprocessor
 sends a record for slot s only while the bit is high, and must ignore the bit for the two cycles after a
-transfer for s, because it is registered on both sides. From the third cycle after the transfer the bit includes
-the accepted record. It can be high again at that point, if the context was idle and took the record at once.
+transfer for s, because it is registered on both sides. The port's bit includes the accepted record from the
+second cycle after the transfer, so a registered copy of it does from the third. It can be high again at that
+point, if the context was idle and took the record at once.
 
 ``seg_ready`` falls only when a record waits for a pending record that is taken, which a preprocessor that keeps
-the rule above never causes, and during a core reset. A record that waits blocks the port for all slots until its
-pending record frees. Records of one slot are handled in the order they arrive.
+the rule above never causes, during a core reset, and in the first cycle after a core reset ends (section
+Resets). A record that waits blocks the port for all slots until its pending record frees. Records of one slot
+are handled in the order they arrive.
 
 Vertex port
 -----------
@@ -213,7 +229,8 @@ A vertex is taken in every cycle where ``vtx_valid`` and ``vtx_ready`` are high.
    * - ``[54:53]``
      - source: 0 start point, 1 cubic chord end, 2 arc chord end
    * - ``[55]``
-     - closure error: the contour's end did not meet its start (on its last vertex only)
+     - closure error: the contour's end did not meet its start, or the contour collapsed to its start point (on
+       its last vertex only)
    * - ``[63:56]``
      - zero
 
@@ -253,12 +270,13 @@ bit is set, except where the table says that any write acts. A read of an addres
      - ``TOLERANCE``
      - RW
      - 64
-     - [27:0] chord tolerance, same units as the values (64 is one grid unit)
+     - [27:0] chord tolerance, unsigned, same units as the values (64 is one grid unit)
    * - 0x0C
      - ``DEPTH_LIMIT``
      - RW
      - 12
-     - [5:0] largest subdivision level, 0 to 32; a write of more than 32 stores 32
+     - [5:0] largest subdivision level, 0 to 32; a write of more than 32 in bits [5:0] stores 32, and bits [31:6]
+       are ignored
    * - 0x10
      - ``ERR_STACK``
      - RO, any write clears
@@ -268,7 +286,7 @@ bit is set, except where the table says that any write acts. A read of an addres
      - ``ERR_CLOSURE``
      - RO, any write clears
      - 0
-     - [15:0] contours whose end did not meet their start, saturating
+     - [15:0] contours whose end did not meet their start or that collapsed to their start point, saturating
    * - 0x18
      - ``ERR_SLOT``
      - RO, any write clears
@@ -341,7 +359,8 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - a write address and write data arriving in different cycles
      - the write takes place when both have arrived; ``s_axi_awready`` and ``s_axi_wready`` rise together
    * - a new read or write while a response waits for ``s_axi_rready`` or ``s_axi_bready``
-     - it is not accepted until the response is taken (one access of each kind at a time)
+     - it is not accepted until the response is taken (one access of each kind at a time), at the earliest at
+       the second ``clk_cfg`` edge after the edge that takes the response
    * - two contexts on one stack SRAM or one ring SRAM
      - each context has its own cycles on the macro, so they never meet
    * - a record for slot s while the pending record of s is taken
@@ -359,7 +378,11 @@ The table gives the outcome wherever two requests can meet on one address or res
      - as in section Resets; ``STATUS[7:0]`` reads 0 while it is asserted; ``VERTICES`` keeps its count, and no
        vertex is taken while ``vtx_valid`` is low
    * - ``rst_cfg_n`` alone
-     - as in section Resets; segments in flight keep the tolerance and depth limit they loaded; ``VERTICES`` holds
+     - as in section Resets; segments in flight keep the tolerance and depth limit they loaded; a record
+       transferred from the fall of ``rst_cfg_n`` until 10 ``clk_core`` cycles after the synchronized reset rises
+       may load the values from before the reset or the defaults (the registers take the defaults one ``clk_cfg``
+       cycle after it rises, and the margin is the same as for a write), and a later one loads the defaults;
+       ``VERTICES`` holds
        0 at every edge at which the synchronized reset is high, though vertices go on leaving, and counts at the
        first edge after it ends the vertex taken at the edge before
 

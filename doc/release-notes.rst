@@ -1,6 +1,91 @@
 Beetleweed-CFL release notes
 ============================
 
+Release 1.7
+-----------
+
+Release 1.7 repairs how the ports enter a reset and how the register slave takes an access, in both parts, and
+lays both parts out again from ``rtl/`` (design review, section Release 1.7 repair):
+
+- Each reset synchronizer has a third flop, so a reset takes effect at the third rising edge of its own clock
+  after the pin changes, and every port handshake output is low in every cycle of it (interface specification,
+  section Resets). After the reset ends, the ports show ready in its second cycle, as before.
+- A register access takes place only if its valids were high at the edge at which its ready was high, so an
+  access that the fabric drops on entering reset leaves no write and no response.
+- The divide and snap assertions hold across core resets of any length.
+- The functional constraints lose a scan enable branch that no stage took.
+
+Ports, pins, outline, clocks, port budgets, the register map and ``ID`` (``0x0CF10102``) are release 1.6's, and
+both LEFs are release 1.6's byte for byte. Every mask layer changes. The change stages of release 1.6 are not
+part of the build: their scripts and patches stay in ``eco/`` and ``flow/`` and run at commit ``715455c``.
+
+Release 1.7's design, flow and views are those of commit ``30dd1f9``; the later commits of the release change
+the skid test, the hand-off report script and documents only. The release sign-off (signoff-24) ran ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean clone of ``30dd1f9`` beside the locked files and gave SIGNOFF PASS
+for ``cfl_1g``, ``cfl`` and ``cfl8``. Of the project's checks, ``check_skid_full`` failed there on a reference
+without the repair and passed at ``6a9570c``, which gives it the repair, and ``check_hold_cause`` of the
+eight-context part fails: 113 hold buffers stand for skew between free and gated registers, over the bound of
+100 (open).
+
+Views
+~~~~~
+
+The views of both parts come from the flow's own layouts, ``make PART=P views`` into ``build/P/views``. The GDS,
+the netlist and the SPEF are build results, written without time stamps, so their sums hold for every build of
+this release's commit.
+
+Eight-context part:
+
+- ``handoff/cfl8/cfl.lef``: 73,539 bytes, ``88e7801a96a05263229f1e789f558f64aa29ebd179393a2c1d42c7b8b5135d43``, release 1.6's byte for byte
+- ``handoff/cfl8/cfl_ss.lib``: 1,197,138 bytes, ``6e108bc104835518c9806c7400ee9734c61c68b556de124a52a559aa32d8672c``
+- ``handoff/cfl8/cfl_ff.lib``: 1,184,736 bytes, ``89b70a5dde896fab8a5b07d27a9c20c53c7b84976c20077150f9fbc5941d43c2``
+- ``handoff/cfl8/cfl.sdc``: 152,814 bytes, ``74ed861f4054c1575ddeaec593bf7d5246a462dae46dd0d5bc008498d0da580a``
+- ``build/cfl8/views/cfl.gds``: 136,272,022 bytes, ``ccbc23a99f2101b43c05224a4aa401945a3bfc402ada72d8de0d529aa51f0c03``
+- ``build/cfl8/views/cfl.v``: 9,192,698 bytes, ``1510c4adbb4696bcbcb0718742a263b765173806d40473d10aa05552a5292d9b``
+- ``build/cfl8/views/cfl.spef``: 56,270,395 bytes, ``2be9d15b4675007aa2540b2a0374879dfae1b3f38777898636da60b4de56ed8b``
+
+Six-context part:
+
+- ``handoff/cfl.lef``: 73,128 bytes, ``1105bb12279bab140ac6dfb00b6fccf2a65d8e3ac1dd681c5710a562af089662``, release 1.6's (and 1.3's) byte for byte
+- ``handoff/cfl_ss.lib``: 1,212,797 bytes, ``517374d43b7e24a56a784fe4dbb6d43e1aef394a370f33951e84ec0f1ab603a6``
+- ``handoff/cfl_ff.lib``: 1,183,163 bytes, ``84ef8554276db390326c0af8d1cbbf81d9a0abb783773963d72071ff8b2ac5c1``
+- ``handoff/cfl_1g.sdc``: 166,260 bytes, ``1003bf99bc5d4e870c88de0252ef41452420805ab20cb7bc17ee3867df3fe31c``
+- ``handoff/cfl.sdc``: 166,260 bytes, ``7efe1f5b73080b3f74adf7c8a54dd2ace7fc62b7c476eeec6d6110ad37033231``
+- ``build/cfl/views/cfl.gds``: 116,262,188 bytes, ``a6e6930a4accaae913e9526da9e1a0c9cc12b40271e254458f58bc93ceda4545``
+- ``build/cfl/views/cfl.v``: 8,316,868 bytes, ``f41025f091601bc12ca4b17dcad405f43882343a7581b8030d7d483167653bac``
+- ``build/cfl/views/cfl.spef``: 49,415,012 bytes, ``4861e03f6528bd5c99b92878e7da8300353eeeacc4b440ddc56b533e7f207ed1``
+
+What changed
+~~~~~~~~~~~~
+
+- ``rtl/cfl_reset_sync.sv``: two synchronizer flops and the reset register, and ``port_reset``, the second flop's
+  output ORed with the reset, which ``rtl/cfl_clock_reset.sv`` and ``rtl/cfl.sv`` carry to the port flops of
+  ``rtl/cfl_ingest.sv`` (``seg_ready``, ``seg_slot_ready``), ``rtl/cfl_ring.sv`` (``vtx_valid``) and
+  ``rtl/cfl_regs.sv`` (the readies, ``s_axi_bvalid``, ``s_axi_rvalid``).
+- ``rtl/cfl_regs.sv``: ``write_taken`` and ``read_taken`` follow a ready cycle, and an access takes place when
+  the input registers still hold its valids.
+- ``rtl/cfl_divide_snap.sv``: the end-to-end assertion becomes one per pipeline step.
+- The testbench models the three-edge synchronizers and checks the ports in every cycle of every reset, with
+  new cases in ``test=core_reset`` and ``test=cfg_reset``. Two planted faults join both parts.
+- The skid test applies this release's repair to release 1.1's RTL before it compares the traces.
+- ``make handoff_reports`` no longer stops at a part's second grade on the reports that its first grade wrote.
+- The build signs off the flow's own layouts again. The ``[frozen]`` tables and change goals, the base and
+  change checks and the lockstep against release 1.5 left the configurations and ``make signoff``.
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of release 1.6 hold, with these changes:
+
+- The limits that came from the change stages (the drc windows of the changes, the M5.S.5 markers of the
+  six-context part's change, the spares' reach after the change, the lockstep's masks) no longer apply.
+- The bench takes the synchronized reset from the pin. Against the pin, release 1.6's ports fell at the same
+  edge as release 1.7's, so the check of the ports in reset alone does not tell them apart; release 1.6 fails
+  the bench on the first ready after a reset, on the dropped accesses and on the divide and snap assertion.
+- No transfer at the edge at which the reset rises is exercised on the register port or the vertex port.
+- The eight-context part's layout has 113 hold buffers for skew between free and gated registers, over the
+  project's bound of 100 (release 1.6: 62), so ``check_hold_cause`` fails. The sign-off's hold is met.
+
 Release 1.6
 -----------
 
@@ -548,7 +633,10 @@ Rebuilding earlier releases
 Each earlier release is rebuilt from its own commit, in a worktree of its own beside this checkout, with that
 worktree's ``build/`` a link to an empty folder. The committed views of each stay in ``handoff/release-1.2/``,
 ``handoff/release-1.1/`` and ``handoff/release-1.0/`` of this checkout, and ``handoff/`` holds those of the newest
-release. Release 1.3 is commit ``f6035db``. Its views are the six-context part's in ``handoff/``, which release
+release. Release 1.6 is commit ``517ea30`` with the fix ``0810129``, and ``715455c`` holds both: its ``make
+signoff SIGNOFF_FLAGS=--release`` rebuilds both release 1.5 bases from ``ba3f4fb`` in a clone with history,
+applies both changes and signs them off, and its ``handoff/`` holds release 1.6's views. Release 1.3 is commit
+``f6035db``. Its views are the six-context part's in ``handoff/``, which release
 1.4 rebuilds byte for byte, so ``make views`` in this checkout gives release 1.3's six-context views.
 
 Release 1.2 is commit ``4bf84ef``:

@@ -171,6 +171,14 @@ A start step and a split that sends the start point clear the start-pending flag
 nothing and repeats at the context's next turn. A step that is not cancelled counts towards the step rate,
 except a start step.
 
+The step rate is the share of a context's turns that give a counted step while its slot is kept busy. It is
+measured on the testbench's sustained workload (``test=workload``): four closed contours of four cubic segments
+on each of the N slots, each segment cut into 16 chords (31 steps), with each slot's next record sent as soon as
+``seg_slot_ready`` allows. For a slot with n records the count takes the steps of segments 1 to n - 3 and the
+turns of its context (one in N cycles) between the transfers of records 2 and n - 1, which is the time those
+segments occupy, since a record is sent when the segment two records back has finished. Steps and turns are
+summed over the slots.
+
 Split
 ~~~~~
 
@@ -239,8 +247,9 @@ back leaves repair with its remaining crossings, which the rasterizer's fill rul
 
 When the vertex marked last has been handled, the contour closes. If the window's newest vertex equals S and the
 window holds more than one vertex, the newest is dropped, because the rasterizer closes every contour to its
-first vertex. Otherwise the end did not meet the start: ``ERR_CLOSURE`` counts, and the newest vertex stays and
-carries the closure error flag. The remaining window vertices are then final in order, and the last of them
+first vertex. Otherwise the end did not meet the start, or the contour collapsed to its start point (the window
+holds S alone, as after S, V, S): ``ERR_CLOSURE`` counts, and the newest vertex stays and carries the closure
+error flag. The remaining window vertices are then final in order, and the last of them
 carries the last-vertex flag. The start point is the contour's first vertex and carries the first-vertex flag,
 also when it is the only one.
 
@@ -281,8 +290,12 @@ and the flop's next state is the old value without the clear, ORed with the even
 edge keeps the flag set. From release 1.6 bit 11 is set by every loop that repair removes, the same strobe that
 ``LOOPS`` counts, and ``ID`` reads ``0x0CF10102``. Reads go through ``read_snapshot``, a ``clk_core`` register
 loaded in the ``cfg_phase`` cycle with the value of the read address, so ``STATUS[11]`` and the two changed
-``ID`` bits are formed at its D inputs. In both released layouts this logic is a change of release 1.5's
-routed database (section The eight-context part and the changes notes), not a fresh synthesis of it.
+``ID`` bits are formed at its D inputs.
+
+The slave raises a ready for one ``clk_cfg`` cycle when its input registers show the valids, and takes the
+access in the next cycle only if the input registers still show them, that is, if the valids were high at the
+edge that ended the ready cycle. A master that drops a valid without a handshake, as it must on entering reset,
+leaves no access and no response behind.
 
 Clocks, resets and modes
 ------------------------
@@ -293,8 +306,12 @@ Clocks, resets and modes
   the divider flop, never on the flop itself. ``cfg_sync`` has a port register of its own, and the divider acts
   on it a cycle later, because the divider flop sits early in the ``clk_core`` tree to give ``clk_cfg`` its
   insertion delay, 190 ps before the port registers' mean.
-- ``rst_core_n`` and ``rst_cfg_n`` are synchronized into their own clocks. Flops have synchronous resets,
-  because the kit's scan flops have no reset pin.
+- ``rst_core_n`` and ``rst_cfg_n`` are synchronized into their own clocks by two flops, and a third flop holds
+  the synchronized reset. Flops have synchronous resets, because the kit's scan flops have no reset pin. The
+  port handshake flops (``seg_ready``, ``seg_slot_ready``, ``vtx_valid`` and the register port's readies and
+  response valids) are cleared by ``port_reset``, the second flop's output ORed with the synchronized reset, so
+  they fall at the edge at which the reset rises and are low in every cycle of it. The second flop is the last
+  stage of the synchronizer, so its output may feed logic, where the first stage's may not.
 - Mode ``func`` times both clocks at speed, with ``scan_en`` held at 0. Mode ``shift`` runs ``clk_core`` at
   10 ns and ``clk_cfg`` at 20 ns and leaves ``scan_en`` free, with the budget of the other scan ports (40% of
   the shift period). It therefore times the shift paths into the chain inputs, the capture paths into the data
@@ -669,7 +686,7 @@ any flop beyond 36 um onto the line to its port A register, which holds the 40 u
   register port stays under its slave.
 - Power grid: the six-context part's grid, M9 straps every 5 um a net, over the larger core. The eight SRAMs take
   6 mW each, 48 mW against 36.
-- Scan: eight chains, 2,098 or 2,099 flops on each of chains 0 to 6 and 140 on chain 7, with the 158 spare
+- Scan: eight chains, 2,098 or 2,099 flops on each of chains 0 to 6 and 142 on chain 7, with the 158 spare
   flops of release 1.5 (2,076 to 2,078 and 131 in release 1.4).
 
 Spare cells
@@ -755,8 +772,6 @@ with their AO22s and about 50 gates. A register change of a few bits fits there.
 change (35 flops and 174 gates, 34 of the flops on ``clk_core``) is larger than the corner holds, and needs a
 new base.
 
-Release 1.6 took 14 spares of the corner for ``STATUS[11]`` and the ``ID`` bits: the two flops
-``spare_1_flop_1`` (``clk_cfg``) and ``spare_2_flop_0`` (``clk_core``) and 12 gates of clusters 1, 2 and 5. The
-spares left are 155 AO22, 79 BUF, 156 flops, 155 INV, 78 NAND2, 76 NOR2, 77 OAI21 and 79 XOR2. Counting only
-clusters with no used cell, a site lies up to 30.43 um from one, so a next change near the slave takes spares
-from the partly used clusters 1, 2 and 5 or from farther ones (spare check on the changed layout).
+Release 1.7 lays the part out again, with its logic in the RTL, so every spare is free: 158 flops and 711 gates
+(spare check of release 1.7's routed layout, the same 1,027 cells, 1.22% of 10,948.2 um2, reach 21.52 um and
+10.50 um in the corner).

@@ -666,3 +666,24 @@ flow's own timing unless the row says sign-off. Area is the placed standard-cell
      - 0 beyond stock
      - 16,699; 20,133 (cells and SRAMs)
      - signoff-23
+   * - layout-10
+     - ``6ac9205`` RTL, ``9ac0ae6`` constraints
+     - both parts laid out again for the reset-entry repair, to GDS
+     - +25.1 / +25.3 (stage, six-context at 1 GHz / eight-context)
+     - 0
+     - +13.0 / +10.5 (stage, FF)
+     - 0 edges at detailed routing
+     - 0 (router)
+     - 16,683; 20,115 (cells and SRAMs, sign-off)
+     - layout-10
+   * - signoff-24
+     - ``30dd1f9`` (and ``6a9570c`` for the skid test and the hand-off reports)
+     - release run of both parts; SIGNOFF PASS for cfl_1g, cfl and cfl8; the eight-context part's hold cause
+       fails (113 over 100)
+     - +33.5 / +209.5 / +34.1 (sign-off, SS)
+     - 0
+     - +11.8 / +11.8 / +10.0 (sign-off, FF)
+     - 
+     - 0 beyond stock
+     - 16,683; 20,115 (cells and SRAMs)
+     - signoff-24
