@@ -38,7 +38,12 @@ What failed
   with the same flow settings. The gated groups' means lie within -3.6 to +3.3 ps of the free registers' (the
   clock spread check passed), so the buffers come from the spread inside the groups of this placement, not
   from a group's offset. The sign-off's hold check passes (+10.0 ps at FF). No layout was tried to mend it; it
-  stays open.
+  stays open. A copy of the check that printed its ends (in the clone, not committed) found 53 ends behind the
+  113 buffers: 22 from ``u_subdivide.tolerance``, behind the per-context load gates, whose group lies 3.6 ps
+  before the free registers, into free registers, most of them ``u_subdivide.l2_tolerance`` (two are scan hops, one into a spare flop); 21 from the free
+  ``u_subdivide.point_*`` registers into divide and snap's gated stage registers; 9 from the register file's
+  contexts into its read registers; 1 scan hop from the ring into repair. The tree stage resizes only gates whose branch lies late,
+  not early ones such as the load gates.
 
 Figures
 -------
