@@ -486,7 +486,7 @@ From the integration notes, the chip top must:
 - assert ``cfg_sync`` at least once after power-up and before it releases ``rst_cfg_n``, and take its fabric's
   ``clk_cfg`` phase from it with the same delay as the macro;
 - reset the whole ``clk_core`` domain of the channel with ``rst_core_n``, and the fabric's side of the register
-  port with ``rst_cfg_n``, each pin low across at least two rising edges of its own running clock (four
+  port with ``rst_cfg_n``, each pin low across at least three rising edges of its own running clock (six
   ``clk_core`` cycles for ``rst_cfg_n``), at power-up too;
 - keep the ``seg_slot_ready`` rule of the interface specification;
 - let software compare ``VERTICES`` with the rasterizer's count after each stripe, and clear it after a core

@@ -55,10 +55,10 @@ Resets
 - Both are asynchronous to the macro and synchronized inside it, and each takes effect at the third rising edge
   of its own clock after the pin falls. Their paths are bounded by ``set_max_delay`` in the macro's
   constraints.
-- Each pin must stay low across at least two rising edges of its own running clock, at power-up too: two
-  ``clk_core`` edges for ``rst_core_n``, two ``clk_cfg`` edges (four ``clk_core`` cycles) for ``rst_cfg_n``. A
-  shorter pulse may go unseen, and a ``rst_cfg_n`` pulse that ends before the macro's reset is in force leaves
-  the fabric reset and the register slave not.
+- Each pin must stay low across at least three rising edges of its own running clock, at power-up too: three
+  ``clk_core`` edges for ``rst_core_n``, three ``clk_cfg`` edges (six ``clk_core`` cycles) for ``rst_cfg_n``. A
+  shorter pulse may go unseen, or may leave a neighbour out of reset while a port still shows a valid or ready
+  from before it.
 
 Port timing
 -----------
@@ -193,7 +193,7 @@ release 1.6's. What the chip sees:
   than before, and every handshake output (``seg_ready``, ``seg_slot_ready``, ``vtx_valid`` and the register
   port's readies and response valids) is low in every cycle of it. After the pin rises, the ports first show
   ready in the second cycle after the synchronized reset ends, one edge later against the pin than before.
-- Each reset pin must stay low across at least two rising edges of its own running clock (section Resets).
+- Each reset pin must stay low across at least three rising edges of its own running clock (section Resets).
 - A write or read whose valids fall without a handshake, as the fabric's do when it enters reset, leaves no
   access and no response behind.
 - Both parts are laid out again from the repaired RTL, so every mask layer changes. The LEFs are release 1.6's

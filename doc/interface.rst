@@ -116,9 +116,9 @@ Resets
 Both resets are asynchronous and active low. Each is synchronized into its own clock by two flops and
 registered once more, so its synchronized reset changes at the third rising edge of that clock after the pin
 changes: if the pin falls between edges e0 and e1, the synchronized reset is high from e3, and the registers
-take their reset values at e4. Each pin must stay low across at least two rising edges of its own running clock,
-at power-up too (for ``rst_cfg_n`` two ``clk_cfg`` edges, which are four ``clk_core`` cycles). A shorter pulse
-may go unseen. The table gives what each reset does alone.
+take their reset values at e4. Each pin must stay low across at least three rising edges of its own running
+clock, at power-up too (for ``rst_cfg_n`` three ``clk_cfg`` edges, which are six ``clk_core`` cycles), because the
+ports fall at the third. A shorter pulse may go unseen or end before the ports fall. The table gives what each reset does alone.
 
 .. list-table::
    :header-rows: 1
